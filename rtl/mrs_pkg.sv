@@ -1,0 +1,79 @@
+// =============================================================================
+// mrs_pkg.sv : shared constants of Lukmanier-MRS
+// =============================================================================
+
+package mrs_pkg;
+
+  // Frame opcodes
+  localparam logic [2:0] OP_NOP   = 3'd0;
+  localparam logic [2:0] OP_RD    = 3'd1;
+  localparam logic [2:0] OP_WR    = 3'd2;
+  localparam logic [2:0] OP_REFAB = 3'd3;
+  localparam logic [2:0] OP_REFSB = 3'd4;
+
+  // CA4:0 command codes
+  localparam logic [4:0] CA_WR  = 5'b01101;
+  localparam logic [4:0] CA_RD  = 5'b11101;
+  localparam logic [4:0] CA_PRE = 5'b11011;
+  localparam logic [4:0] CA_PRS = 5'b01011;
+  localparam logic [4:0] CA_REF = 5'b10011;
+
+  // Ring packet opcodes
+  localparam logic [1:0] RING_WRITE    = 2'd0;
+  localparam logic [1:0] RING_READ     = 2'd1;
+  localparam logic [1:0] RING_COMMIT   = 2'd2;
+  localparam logic [1:0] RING_RESPONSE = 2'd3;
+
+  // Partition registers
+  localparam int REG_TRCD      = 8'h00;
+  localparam int REG_TRP       = 8'h01;
+  localparam int REG_TRAS      = 8'h02;
+  localparam int REG_TRC       = 8'h03;
+  localparam int REG_TRTP      = 8'h04;
+  localparam int REG_TWR       = 8'h05;
+  localparam int REG_TCCD_S    = 8'h06;
+  localparam int REG_TCCD_L    = 8'h07;
+  localparam int REG_TCCD_L_WR = 8'h08;
+  localparam int REG_TWTR_S    = 8'h09;
+  localparam int REG_TWTR_L    = 8'h0A;
+  localparam int REG_TRRD_S    = 8'h0B;
+  localparam int REG_TRRD_L    = 8'h0C;
+  localparam int REG_TFAW      = 8'h0D;
+  localparam int REG_TRTW      = 8'h0E;
+  localparam int REG_TRFC_LO   = 8'h0F;
+  localparam int REG_TRFC_HI   = 8'h10;
+  localparam int REG_TRFCSB_LO = 8'h11;
+  localparam int REG_TRFCSB_HI = 8'h12;
+  localparam int REG_WL        = 8'h13;
+  localparam int REG_RDEN      = 8'h14;
+  localparam int REG_RDWIN     = 8'h15;
+  localparam int REG_STATUS    = 8'h16;
+  localparam int PARAM_COUNT   = 22;
+
+  // Register defaults, DDR5-4000
+  localparam logic [8*PARAM_COUNT-1:0] PARAM_DEFAULTS = {
+    8'd28,   // RDWIN
+    8'd18,   // RDEN
+    8'd17,   // WL
+    8'd0,    // tRFCSB_HI
+    8'd130,  // tRFCSB_LO
+    8'd1,    // tRFC_HI
+    8'd39,   // tRFC_LO
+    8'd6,    // tRTW
+    8'd20,   // tFAW
+    8'd5,    // tRRD_L
+    8'd4,    // tRRD_S
+    8'd33,   // tWTR_L
+    8'd26,   // tWTR_S
+    8'd10,   // tCCD_L_WR
+    8'd5,    // tCCD_L
+    8'd4,    // tCCD_S
+    8'd53,   // tWR
+    8'd8,    // tRTP
+    8'd48,   // tRC
+    8'd32,   // tRAS
+    8'd16,   // tRP
+    8'd16    // tRCD
+  };
+
+endpackage

@@ -1,0 +1,28 @@
+// =============================================================================
+// mrs_sram_64x64.sv : 64 x 64 two-port register file
+// =============================================================================
+
+module mrs_sram_64x64 (
+  input  logic        clock,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data
+);
+
+  // Write mask tied high: rows are always written whole
+  fakeregfile_64x64 u_macro (
+    .wclk      (clock),
+    .rclk      (clock),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  ({64{1'b1}}),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule
