@@ -1,5 +1,5 @@
 // =============================================================================
-// mrs_pkg.sv : shared constants of Lukmanier-MRS
+// mrs_pkg.sv : common constants of Lukmanier-MRS
 // =============================================================================
 
 package mrs_pkg;
@@ -25,29 +25,29 @@ package mrs_pkg;
   localparam logic [1:0] RING_RESPONSE = 2'd3;
 
   // Partition registers
-  localparam int REG_TRCD      = 8'h00;
-  localparam int REG_TRP       = 8'h01;
-  localparam int REG_TRAS      = 8'h02;
-  localparam int REG_TRC       = 8'h03;
-  localparam int REG_TRTP      = 8'h04;
-  localparam int REG_TWR       = 8'h05;
-  localparam int REG_TCCD_S    = 8'h06;
-  localparam int REG_TCCD_L    = 8'h07;
-  localparam int REG_TCCD_L_WR = 8'h08;
-  localparam int REG_TWTR_S    = 8'h09;
-  localparam int REG_TWTR_L    = 8'h0A;
-  localparam int REG_TRRD_S    = 8'h0B;
-  localparam int REG_TRRD_L    = 8'h0C;
-  localparam int REG_TFAW      = 8'h0D;
-  localparam int REG_TRTW      = 8'h0E;
-  localparam int REG_TRFC_LO   = 8'h0F;
-  localparam int REG_TRFC_HI   = 8'h10;
-  localparam int REG_TRFCSB_LO = 8'h11;
-  localparam int REG_TRFCSB_HI = 8'h12;
-  localparam int REG_WL        = 8'h13;
-  localparam int REG_RDEN      = 8'h14;
-  localparam int REG_RDWIN     = 8'h15;
-  localparam int REG_STATUS    = 8'h16;
+  localparam int REG_TRCD      = 'h00;
+  localparam int REG_TRP       = 'h01;
+  localparam int REG_TRAS      = 'h02;
+  localparam int REG_TRC       = 'h03;
+  localparam int REG_TRTP      = 'h04;
+  localparam int REG_TWR       = 'h05;
+  localparam int REG_TCCD_S    = 'h06;
+  localparam int REG_TCCD_L    = 'h07;
+  localparam int REG_TCCD_L_WR = 'h08;
+  localparam int REG_TWTR_S    = 'h09;
+  localparam int REG_TWTR_L    = 'h0A;
+  localparam int REG_TRRD_S    = 'h0B;
+  localparam int REG_TRRD_L    = 'h0C;
+  localparam int REG_TFAW      = 'h0D;
+  localparam int REG_TRTW      = 'h0E;
+  localparam int REG_TRFC_LO   = 'h0F;
+  localparam int REG_TRFC_HI   = 'h10;
+  localparam int REG_TRFCSB_LO = 'h11;
+  localparam int REG_TRFCSB_HI = 'h12;
+  localparam int REG_WL        = 'h13;
+  localparam int REG_RDEN      = 'h14;
+  localparam int REG_RDWIN     = 'h15;
+  localparam int REG_STATUS    = 'h16;
   localparam int PARAM_COUNT   = 22;
 
   // Register defaults, DDR5-4000
