@@ -1,0 +1,73 @@
+# =============================================================================
+# common.tcl : kit files, corners and stage settings
+# =============================================================================
+
+set level    $::env(MRS_LEVEL)
+set root     $::env(MRS_ROOT)
+set build    $::env(MRS_BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(MRS_THREADS)
+
+# Kit views
+set tech_lef     $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs    [lmap flavour {L R SL} { file join $platform lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+set sram_lef     $platform/lef/fakeregfile_64x64.lef
+set sram_lib     $platform/lib/NLDM/fakeregfile_64x64.lib
+set rank_views   $::env(MRS_RANK_VIEWS)
+
+# Routing layers by level
+if {$level eq "mrs_rank"} {
+  set top_layer M5
+} else {
+  set top_layer M7
+}
+
+# Cells the flow never picks
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+
+# Slow and fast corners, each with every flavour and the macros' views
+proc read_libraries {{corners {slow fast}}} {
+  global platform sram_lib rank_views level
+  define_corners {*}$corners
+  foreach corner $corners {
+    set kit_corner [dict get {slow SS fast FF} $corner]
+    foreach flavour {LVT RVT SLVT} {
+      foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_$release
+      }
+    }
+    if {$level eq "mrs_top"} {
+      read_liberty -corner $corner $sram_lib
+      read_liberty -corner $corner $rank_views/mrs_rank_$corner.lib
+    }
+  }
+}
+
+proc read_physical {} {
+  global tech_lef cell_lefs sram_lef rank_views level
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  if {$level eq "mrs_top"} {
+    read_lef $sram_lef
+    read_lef $rank_views/mrs_rank.lef
+  }
+}
+
+# Constraints of the flow: both modes at once
+proc read_constraints {} {
+  global root level platform
+  read_sdc $root/constraints/$level.sdc
+  source $platform/setRC.tcl
+  # Clock wires go on M5, whose resistance is a third of the platform's
+  # default clock estimate
+  set_wire_rc -clock -layer M5
+}
+
+# Scan chains by functional clock, as the level's SDC times their ends
+if {$level eq "mrs_rank"} {
+  set chains {core_clk {0 1 2 3 4} rd_clk {5 6} ring_clk {7}}
+} else {
+  set chains {core_clk {0 1 2 3 4 5 6} ring_clk {7}}
+}

@@ -1,0 +1,128 @@
+# =============================================================================
+# flow.mk : synthesis, floorplan and placement of both levels
+# =============================================================================
+
+# Each stage starts from the saved result of the one before. A stage runs
+# again only when the content of one of its inputs changes: its digest file
+# is rewritten only then, and the stage depends on the digest.
+
+FLOW_HOME    ?= /opt/orfs/flow
+MRS_ROOT     := $(abspath .)
+BUILD_ROOT   ?= build
+RTL_DIR      ?= rtl
+RANK_THREADS ?= 4
+TOP_THREADS  ?= 4
+
+RTL_FILES    = $(RTL_DIR)/mrs_pkg.sv $(filter-out $(RTL_DIR)/mrs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RANK_BUILD   = $(BUILD_ROOT)/mrs_rank
+TOP_BUILD    = $(BUILD_ROOT)/mrs_top
+RANK_VIEWS   = $(RANK_BUILD)/views
+
+# DFFHQx4 has no scan twin, and the platform's config overwrites this list
+# unless it comes from the command line
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+COMMON_TCL   = flow/common.tcl
+FLOORPLAN_TCL = flow/floorplan.tcl flow/scan_swap.tcl
+PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
+
+.PHONY: FORCE rank-synth rank-floorplan rank-place rank-views \
+        top-synth top-floorplan top-place flow-clean
+FORCE:
+
+# $(1) digest file, $(2) inputs
+define digest
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(1) level, $(2) build folder, $(3) threads
+openroad_stage = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(2) MRS_THREADS=$(3) \
+  MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) openroad -no_init -threads $(3) -exit
+
+# =============================================================================
+# mrs_rank
+# =============================================================================
+
+# Synthesis takes only the period from the SDC, and that is set in the config
+$(eval $(call digest,$(RANK_BUILD)/synth.digest,$(RTL_FILES) flow/orfs_mrs_rank.mk))
+$(RANK_BUILD)/synth.v: $(RANK_BUILD)/synth.digest
+	rm -rf $(RANK_BUILD)/orfs
+	mkdir -p $(RANK_BUILD)/logs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MRS_ROOT)/flow/orfs_mrs_rank.mk \
+	  WORK_HOME=$(abspath $(RANK_BUILD))/orfs MRS_ROOT=$(MRS_ROOT) MRS_RTL_FILES="$(abspath $(RTL_FILES))" \
+	  NUM_CORES=$(RANK_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(RANK_BUILD)/logs/synth.log 2>&1
+	cp $(RANK_BUILD)/orfs/results/asap7/mrs_rank/base/1_2_yosys.v $@
+	cp $(RANK_BUILD)/orfs/reports/asap7/mrs_rank/base/synth_stat.txt $(RANK_BUILD)/synth_stat.txt
+
+$(eval $(call digest,$(RANK_BUILD)/floorplan.digest,$(RANK_BUILD)/synth.v $(COMMON_TCL) $(FLOORPLAN_TCL) \
+  flow/outline_mrs_rank.tcl flow/pins_mrs_rank.tcl flow/pdn_mrs_rank.tcl constraints/mrs_rank.sdc))
+$(RANK_BUILD)/floorplan.odb: $(RANK_BUILD)/floorplan.digest
+	mkdir -p $(RANK_BUILD)/logs
+	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/floorplan.tcl > $(RANK_BUILD)/logs/floorplan.log 2>&1
+
+$(eval $(call digest,$(RANK_BUILD)/place.digest,$(RANK_BUILD)/floorplan.odb $(COMMON_TCL) $(PLACE_TCL) constraints/mrs_rank.sdc))
+$(RANK_BUILD)/place.odb: $(RANK_BUILD)/place.digest
+	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/place.tcl > $(RANK_BUILD)/logs/place.log 2>&1
+	MRS_STAGE=place SIGNOFF_MODE=func $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/report.tcl > $(RANK_BUILD)/logs/report_place.log 2>&1
+
+# Abstract and one Liberty view a corner, each corner in its own session
+$(eval $(call digest,$(RANK_BUILD)/views.digest,$(RANK_BUILD)/place.odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
+$(RANK_VIEWS)/mrs_rank.lef: $(RANK_BUILD)/views.digest
+	for corner in slow fast; do \
+	  MRS_CORNER=$$corner $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/views.tcl \
+	    > $(RANK_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+$(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib: $(RANK_VIEWS)/mrs_rank.lef
+
+rank-synth:     $(RANK_BUILD)/synth.v
+rank-floorplan: $(RANK_BUILD)/floorplan.odb
+rank-place:     $(RANK_BUILD)/place.odb
+rank-views:     $(RANK_VIEWS)/mrs_rank.lef
+
+# =============================================================================
+# mrs_top
+# =============================================================================
+
+$(eval $(call digest,$(TOP_BUILD)/synth.digest,$(RTL_FILES) flow/orfs_mrs_top.mk flow/synth_blackbox.tcl $(RANK_VIEWS)/mrs_rank.lef))
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.digest
+	rm -rf $(TOP_BUILD)/orfs
+	mkdir -p $(TOP_BUILD)/logs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MRS_ROOT)/flow/orfs_mrs_top.mk \
+	  WORK_HOME=$(abspath $(TOP_BUILD))/orfs MRS_ROOT=$(MRS_ROOT) MRS_RTL_FILES="$(abspath $(RTL_FILES))" \
+	  MRS_RANK_LEF=$(abspath $(RANK_VIEWS))/mrs_rank.lef \
+	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(TOP_BUILD)/logs/synth.log 2>&1
+	cp $(TOP_BUILD)/orfs/results/asap7/mrs_top/base/1_2_yosys.v $@
+	cp $(TOP_BUILD)/orfs/reports/asap7/mrs_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
+
+$(eval $(call digest,$(TOP_BUILD)/floorplan.digest,$(TOP_BUILD)/synth.v $(COMMON_TCL) $(FLOORPLAN_TCL) \
+  flow/outline_mrs_top.tcl flow/macros_mrs_top.tcl flow/pins_mrs_top.tcl flow/pdn_mrs_top.tcl flow/crossing_tracks.tcl \
+  constraints/mrs_top.sdc $(RANK_VIEWS)/mrs_rank.lef $(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib))
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
+	mkdir -p $(TOP_BUILD)/logs
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/floorplan.tcl > $(TOP_BUILD)/logs/floorplan.log 2>&1
+
+$(eval $(call digest,$(TOP_BUILD)/place.digest,$(TOP_BUILD)/floorplan.odb $(COMMON_TCL) $(PLACE_TCL) constraints/mrs_top.sdc))
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1
+	MRS_STAGE=place SIGNOFF_MODE=func $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/report.tcl > $(TOP_BUILD)/logs/report_place.log 2>&1
+
+top-synth:     $(TOP_BUILD)/synth.v
+top-floorplan: $(TOP_BUILD)/floorplan.odb
+top-place:     $(TOP_BUILD)/place.odb
+
+flow-clean:
+	rm -rf $(RANK_BUILD) $(TOP_BUILD)
+
+# =============================================================================
+# Floorplan and scan check of the placed levels
+# =============================================================================
+
+.PHONY: rank-check top-check
+rank-check: $(RANK_BUILD)/place.odb
+	MRS_LEVEL=mrs_rank MRS_ODB=$< openroad -no_init -threads $(RANK_THREADS) -exit scripts/check_floorplan.tcl
+
+top-check: $(TOP_BUILD)/place.odb
+	MRS_LEVEL=mrs_top MRS_ODB=$< openroad -no_init -threads $(TOP_THREADS) -exit scripts/check_floorplan.tcl

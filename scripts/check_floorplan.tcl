@@ -1,0 +1,469 @@
+# =============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# =============================================================================
+
+# Usage: MRS_LEVEL=mrs_rank|mrs_top MRS_ODB=placed.odb openroad -exit scripts/check_floorplan.tcl
+# Each rule prints PASS or FAIL. Anything that cannot be judged fails.
+
+set level $::env(MRS_LEVEL)
+set odb   $::env(MRS_ODB)
+set root  [file normalize [file join [file dirname [info script]] ..]]
+set passed 0
+set failed 0
+
+proc verdict {rule ok detail} {
+  global passed failed
+  if {$ok} {
+    incr passed
+    puts "PASS $rule: $detail"
+  } else {
+    incr failed
+    puts "FAIL $rule: $detail"
+  }
+}
+
+proc finish {} {
+  global passed failed
+  puts "$passed passed, $failed failed"
+  exit [expr {$failed > 0}]
+}
+
+if {[catch {read_db $odb} message]} {
+  verdict database 0 "cannot read $odb: $message"
+  finish
+}
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDefUnits]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# Flow settings common to the stages
+set ::env(MRS_ROOT) $root
+set ::env(MRS_BUILD) [file dirname $odb]
+set ::env(MRS_THREADS) 1
+set ::env(MRS_RANK_VIEWS) ""
+source $root/flow/common.tcl
+
+# =============================================================================
+# Utilization
+# =============================================================================
+
+set macros {}
+set srams {}
+set ranks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "fakeregfile_64x64"} {
+    lappend srams $inst
+    lappend macros $inst
+  } elseif {[$master isBlock]} {
+    lappend ranks $inst
+    lappend macros $inst
+  }
+}
+
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set footprints 0.0
+foreach inst $ranks {
+  set box [$inst getBBox]
+  set footprints [expr {$footprints + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set cell_property [odb::dbDoubleProperty_find $block mrs_cell_area_um2]
+set sram_property [odb::dbDoubleProperty_find $block mrs_sram_area_um2]
+if {$cell_property eq "NULL" || $sram_property eq "NULL"} {
+  verdict utilization 0 "the floorplan left no cell area on the database"
+} else {
+  set cell_area [$cell_property getValue]
+  set sram_area [$sram_property getValue]
+  set utilization [expr {100 * ($cell_area + $sram_area) / ($core_area - $footprints)}]
+  if {$level eq "mrs_rank"} {
+    verdict utilization [expr {abs($utilization - 58) <= 1.0}] [format "%.1f%% of the core at synthesis, target 58%%" $utilization]
+  } else {
+    # The die may grow beyond the target only as far as the regions need
+    set area_width   [odb::dbDoubleProperty_find $block mrs_area_width_um]
+    set region_width [odb::dbDoubleProperty_find $block mrs_region_width_um]
+    if {$area_width eq "NULL" || $region_width eq "NULL"} {
+      verdict utilization 0 "the floorplan left no outline widths on the database"
+    } else {
+      set needed [expr {max([$area_width getValue], [$region_width getValue])}]
+      set width [um [$core dx]]
+      verdict utilization [expr {$utilization <= 53.0 && $width <= $needed + 0.5}] \
+        [format "%.1f%% of the core less the partitions at synthesis, target 52%%; core %.2f um wide, %.2f um needed (area %.2f, regions %.2f)" \
+          $utilization $width $needed [$area_width getValue] [$region_width getValue]]
+    }
+  }
+}
+
+# Placed utilization, all cells and taps, for the record
+set placed_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [$master getName] ne "fakeregfile_64x64"} {
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set placed [expr {100 * $placed_area / ($core_area - $footprints)}]
+verdict placed_utilization [expr {$placed <= 75.0}] [format "%.1f%% after repair, at most 75%%" $placed]
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+set inside 1
+set unfixed {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    set inside 0
+  }
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED" && [$inst getPlacementStatus] ne "COVER"} {
+    lappend unfixed [$inst getName]
+  }
+}
+verdict macros_inside $inside "[llength $macros] macros inside the core"
+verdict macros_fixed [expr {[llength $unfixed] == 0}] "unfixed: [lrange $unfixed 0 4]"
+
+# No standard cell under a macro
+set overlaps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] && [$box xMax] > [$keep xMin] && [$box yMin] < [$keep yMax] && [$box yMax] > [$keep yMin]} {
+      incr overlaps
+    }
+  }
+}
+verdict keep_out [expr {$overlaps == 0}] "$overlaps cells under macros"
+
+if {$level eq "mrs_top"} {
+  # Partitions: four, unrotated, stacked on the east edge, u_rank0 north,
+  # plain channels of 4 to 12 um
+  set order [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $ranks]
+  set names [lmap inst $order { regsub {.*u_rank} [$inst getName] {} }]
+  verdict partition_order [expr {$names eq {0 1 2 3}}] "north to south: $names"
+  set orient [lsort -unique [lmap inst $ranks { $inst getOrient }]]
+  verdict partition_orientation [expr {$orient eq "R0"}] "orientations $orient"
+  set east [expr {[um [$core xMax]] - [tcl::mathfunc::max {*}[lmap inst $ranks { um [[$inst getBBox] xMax] }]]}]
+  verdict east_strip [expr {$east >= 2.9 && $east <= 12.0}] [format "%.2f um east of the partitions" $east]
+  set gaps {}
+  foreach upper [lrange $order 0 end-1] lower [lrange $order 1 end] {
+    lappend gaps [format %.2f [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]]
+  }
+  set widths [concat $gaps [format %.2f [um [expr {[$core yMax] - [[lindex $order 0] getBBox] yMax]}]]] \
+                           [format %.2f [um [expr {[[lindex $order end] getBBox] yMin - [$core yMin]}]]]]
+  verdict plain_channels [expr {[tcl::mathfunc::min {*}$widths] >= 3.99 && [tcl::mathfunc::max {*}$widths] <= 12.0}] \
+    "channels $widths um"
+
+  # SRAMs: 20, unrotated so their pins face west, seven bands of three and
+  # a last of two, bands at least 2 um apart
+  verdict sram_count [expr {[llength $srams] == 20}] "[llength $srams] SRAMs"
+  set orient [lsort -unique [lmap inst $srams { $inst getOrient }]]
+  verdict sram_orientation [expr {$orient eq "R0"}] "orientations $orient (pins west)"
+  set rows {}
+  foreach inst $srams {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+  set band_ys [lsort -integer -decreasing [dict keys $rows]]
+  set counts [lmap y $band_ys { llength [dict get $rows $y] }]
+  verdict sram_bands [expr {$counts eq {3 3 3 3 3 3 2}}] "bands of $counts, north to south"
+  set band_gaps {}
+  foreach upper [lrange $band_ys 0 end-1] lower [lrange $band_ys 1 end] {
+    set height [[[lindex [dict get $rows $lower] 0] getMaster] getHeight]
+    lappend band_gaps [format %.2f [um [expr {$upper - $lower - $height}]]]
+  }
+  verdict sram_band_gaps [expr {[llength $band_gaps] && [tcl::mathfunc::min {*}$band_gaps] >= 2.0}] "gaps $band_gaps um"
+
+  # Each macro's west channel: at least 4 um of rows and nothing else
+  set narrow {}
+  foreach inst $srams {
+    set box [$inst getBBox]
+    set channel_x0 [expr {[$box xMin] - 4 * $dbu}]
+    foreach other $macros {
+      set keep [$other getBBox]
+      if {$other ne $inst && [$keep xMax] > $channel_x0 && [$keep xMin] < [$box xMin] && [$keep yMax] > [$box yMin] && [$keep yMin] < [$box yMax]} {
+        lappend narrow [$inst getName]
+      }
+    }
+    set rows_in_channel 0
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] <= $channel_x0 && [$row_box xMax] >= [$box xMin] - 0.3 * $dbu && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+        incr rows_in_channel
+      }
+    }
+    if {$rows_in_channel < 90} {
+      lappend narrow "[$inst getName] ($rows_in_channel rows)"
+    }
+  }
+  verdict sram_pin_channels [expr {[llength $narrow] == 0}] "channels under 4 um or without rows: [lrange $narrow 0 3]"
+
+  # Subchannel 0 north; both pseudo-ranks of a slice in one band or adjacent bands
+  set band_of {}
+  foreach inst $srams {
+    if {![regexp {read_fifo([0-3])\.u_slice([0-4])} [$inst getName] -> rank slice]} {
+      verdict sram_names 0 "[$inst getName] names no read FIFO and slice"
+      continue
+    }
+    dict set band_of $rank $slice [lsearch $band_ys [[$inst getBBox] yMin]]
+  }
+  set apart {}
+  set north_ok 1
+  foreach subchannel {0 1} {
+    foreach slice {0 1 2 3 4} {
+      set first  [dict get $band_of [expr {2 * $subchannel}] $slice]
+      set second [dict get $band_of [expr {2 * $subchannel + 1}] $slice]
+      if {abs($first - $second) > 1} {
+        lappend apart "$subchannel/$slice"
+      }
+      if {$subchannel == 1 && min($first, $second) < 3} {
+        set north_ok 0
+      }
+    }
+  }
+  verdict slice_pairs [expr {[llength $apart] == 0}] "slices apart: $apart"
+  verdict subchannel_north $north_ok "subchannel 0 in the northern bands"
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+proc expected_side {name} {
+  global level ranks
+  if {$level eq "mrs_rank"} {
+    switch -regexp -- $name {
+      {^(dfi_|rd_clk|rd_rst_n)}                                            { return {east M4} }
+      {^(ring_in_|ring_clk|ring_rst_n|scan_in|scan_clk|scan_mode|scan_en)} { return {north M5} }
+      {^(ring_out_|scan_out)}                                              { return {south M5} }
+      default                                                              { return {west M4} }
+    }
+  }
+  switch -regexp -- $name {
+    {^(dfi|rd_clk|rd_rst)([0-3])} { return {east {M4 M6}} }
+    {^loopback_out}               { return {east {M4 M6}} }
+    {^(ring_|scan_)}              { return {north M5} }
+    default                       { return {west {M4 M6}} }
+  }
+}
+
+set wrong {}
+set outside_partition {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  lassign [expected_side $name] side layers
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend wrong "$name unplaced"
+    continue
+  }
+  foreach box [[lindex $pins 0] getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    set found [expr {
+      [$box xMin] <= [$die xMin] ? "west" :
+      [$box xMax] >= [$die xMax] ? "east" :
+      [$box yMax] >= [$die yMax] ? "north" :
+      [$box yMin] <= [$die yMin] ? "south" : "inside"}]
+    if {$found ne $side || $layer ni $layers} {
+      lappend wrong "$name $found $layer"
+    }
+    if {$level eq "mrs_top" && [regexp {^(dfi|rd_clk|rd_rst)([0-3])} $name -> kind rank]} {
+      set partition [lsearch -inline -regexp [lmap inst $ranks { $inst getName }] "u_rank$rank\$"]
+      set keep [[$block findInst $partition] getBBox]
+      if {[$box yMin] < [$keep yMin] || [$box yMax] > [$keep yMax]} {
+        lappend outside_partition $name
+      }
+    }
+  }
+}
+verdict pin_sides [expr {[llength $wrong] == 0}] "misplaced: [lrange $wrong 0 4]"
+if {$level eq "mrs_top"} {
+  verdict dfi_beside_partition [expr {[llength $outside_partition] == 0}] "outside their partition: [lrange $outside_partition 0 4]"
+}
+
+# =============================================================================
+# Routing layers
+# =============================================================================
+
+set limit_layer ""
+set limits [open $root/signoff/$level.limits.toml]
+set in_routing 0
+while {[gets $limits line] >= 0} {
+  if {[regexp {^\s*\[(.*)\]} $line -> table]} {
+    set in_routing [expr {$table eq "routing"}]
+  } elseif {$in_routing && [regexp {^\s*top_layer\s*=\s*"(\w+)"} $line -> name]} {
+    set limit_layer $name
+  }
+}
+close $limits
+verdict routing_setting [expr {$limit_layer eq $top_layer}] "flow top layer $top_layer, limits $limit_layer"
+
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set above {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend above [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > $top_level} {
+        lappend above "[$net getName] grid"
+        break
+      }
+    }
+  }
+}
+verdict routing_layers [expr {[llength $above] == 0}] "above $top_layer: [lrange [lsort -unique $above] 0 4]"
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+# Loads reached from a net through buffers, or through inverters too
+proc loads_through_buffers {net {pass {^BUF}}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp $pass [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[loads_through_buffers $output $pass]
+      }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+# Functional clock of each scan cell, from the flow's constraints
+read_libraries slow
+read_sdc $root/constraints/$level.sdc
+set domain_of {}
+dict for {clock indices} $chains {
+  foreach register [all_registers -clock [get_clocks $clock] -cells] {
+    dict set domain_of [sta::sta_to_db_inst $register] $clock
+  }
+}
+
+set scan_cells {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_cells $inst 0
+  }
+}
+set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]
+verdict scan_cells [expr {$plain == 0 && [dict size $scan_cells] > 0}] "[dict size $scan_cells] scan cells, $plain plain flip-flops"
+
+set enable [[$block findBTerm scan_en] getNet]
+set off_enable 0
+dict for {inst unused} $scan_cells {
+  set net [[$inst findITerm SE] getNet]
+  set driver_ok [expr {$net eq $enable}]
+  while {!$driver_ok && $net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+    set driver_ok [expr {$net eq $enable}]
+  }
+  if {!$driver_ok} {
+    incr off_enable
+  }
+}
+verdict scan_enable [expr {$off_enable == 0}] "$off_enable scan cells whose SE is not scan_en"
+
+set problems {}
+set lengths {}
+dict for {clock indices} $chains {
+  foreach index $indices {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set net [$port getNet]
+    set length 0
+    set ended 0
+    set previous ""
+    while {$net ne "NULL"} {
+      set next ""
+      set functional ""
+      foreach load [loads_through_buffers $net {^(BUF|INV)}] {
+        if {![catch {$load getMTerm} mterm] && [$mterm getName] eq "D"} {
+          lappend functional [$load getInst]
+        }
+      }
+      foreach load [loads_through_buffers $net] {
+        if {![catch {$load getMTerm} mterm]} {
+          set inst [$load getInst]
+          if {[$mterm getName] eq "SI" && [dict exists $scan_cells $inst]} {
+            lappend next $inst
+          }
+        } elseif {[$load getName] eq "scan_out\[$index\]"} {
+          set ended 1
+        }
+      }
+      if {$ended} {
+        if {$previous ne "" && [string match *stage1* [$previous getName]]} {
+          lappend problems "chain $index ends on [$previous getName]"
+        }
+        break
+      }
+      if {[llength $next] != 1} {
+        lappend problems "chain $index breaks after $length cells"
+        break
+      }
+      set inst [lindex $next 0]
+      if {[dict get $scan_cells $inst]} {
+        lappend problems "chain $index reaches [$inst getName] twice"
+        break
+      }
+      dict set scan_cells $inst 1
+      if {![dict exists $domain_of $inst] || [dict get $domain_of $inst] ne $clock} {
+        lappend problems "chain $index ($clock) holds [$inst getName]"
+      }
+      if {$previous ne "" && [string match *stage1* [$previous getName]] && $inst ni $functional} {
+        lappend problems "first stage [$previous getName] is not followed by its second stage"
+      }
+      set previous $inst
+      set net [[$inst findITerm QN] getNet]
+      incr length
+    }
+    if {!$ended} {
+      lappend problems "chain $index does not reach scan_out\[$index\]"
+    }
+    lappend lengths $length
+  }
+}
+set missing [llength [lsearch -all [dict values $scan_cells] 0]]
+verdict scan_chains [expr {[llength $problems] == 0}] "lengths $lengths; [lrange $problems 0 3]"
+verdict scan_coverage [expr {$missing == 0}] "$missing scan cells on no chain"
+
+finish

@@ -1,0 +1,64 @@
+# =============================================================================
+# mrs_rank.toml : partition sign-off configuration
+# =============================================================================
+
+include = "signoff/mrs_rank.limits.toml"
+design  = "designs/mrs_rank.json"
+
+[files]
+synth = "build/mrs_rank/synth.v"
+odb   = "build/mrs_rank/final.odb"
+gds   = "build/mrs_rank/final.gds"
+
+# Modes, one SDC read with SIGNOFF_MODE set
+[[mode]]
+name = "func"
+sdc  = ["constraints/mrs_rank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mrs_rank.sdc"]
+
+# Scan cells and chains are added after synthesis
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flip-flops become scan cells and are stitched into eight chains after placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rd_rst_n"]
+modes  = ["func"]
+reason = "asynchronous read-clock reset port, released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_read.u_fifo.write_gray*", "u_read.u_fifo.read_gray*", "u_read.u_fifo.write_binary*", "u_read.u_fifo.read_binary*"]
+reason = "Gray pointers of the read dual-clock FIFO, whose top bit synthesis shares with the binary count"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_read.u_fifo.write_reset_state*", "u_read.u_fifo.read_reset_state*"]
+reason = "reset of each FIFO side, seen by the other side so that pointers clear only when both are in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_read.u_recovery.flush_request*", "u_read.u_capture.flush_acknowledge*"]
+reason = "four-phase flush request and acknowledge of read recovery"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.commit_request*", "u_param_commit.commit_acknowledge*", "ring_reset_n*"]
+reason = "four-phase parameter commit and the ring reset that masks it"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_read.u_fifo.storage*"]
+reason = "FIFO words, read only after the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.registers*"]
+reason = "staged parameters, stable while the synchronized commit request is high"
