@@ -268,8 +268,11 @@ whose data is not complete. Rows with no WR frame waiting are dropped.
 Every accepted RD frame is answered by one burst on host{s}_rdata, in the
 order in which the subchannel accepted its RD frames: two rows in consecutive
 cycles with host{s}_rdata_valid high, beats 0 to 7 first. host{s}_rdata_error
-is high on both rows of an error burst, whose data is all zeros. The only RD
-frames that are never answered are those dropped by a core reset.
+is high on both rows of an error burst, whose data is not defined. The only RD
+frames that are never answered are those dropped by a core reset. A core
+reset takes effect two cycles after core_rst_n falls, so a burst whose first
+row left in the last cycle before that loses its second row. The host
+discards such a half burst.
 
 4.5 Loopback
 ------------
@@ -413,11 +416,21 @@ dropped, which later beats' positions expose.
 The core side pops one beat a cycle when the FIFO is not empty and forwards
 it on rdata one cycle later. It keeps the issue time of every outstanding RD
 (at most eight) in issue order. A burst is accepted when its four beats pop
-with positions 0, 1, 2, 3 in order and its first beat pops between RDWIN - 2
-and RDWIN cycles after its RD command. RDWIN must be programmed as the number
-of core cycles from the RD command to the first DFI beat, plus 6. Because the
-window is three cycles wide and reads are at least four cycles apart, the
-window of a read closes before the earliest beat of the next read can pop.
+with positions 0, 1, 2, 3 in order and its first beat is on rdata between
+RDWIN - 2 and RDWIN cycles after its RD command was on the DFI port. RDWIN
+must be programmed as the number of core cycles from the RD command to the
+first DFI beat, plus 6. Because the window is three cycles wide and reads are
+at least four cycles apart, the window of a read closes before the earliest
+beat of the next read can pop.
+
+No RD is issued while eight are outstanding. One read every four cycles is
+therefore sustained only while RDWIN is at most 29; a larger RDWIN throttles
+reads to one every (RDWIN + 3) / 8 cycles.
+
+Every read gives exactly four beats on rdata. When a fault cuts a burst, the
+beats already sent stay as they are and the rest of that read is sent as
+error beats. The top marks a slot as an error burst if any of its beats has
+rdata_error high. rdata is zero in every cycle with rdata_valid low.
 
 6.3 Faults
 ----------
@@ -425,6 +438,8 @@ window of a read closes before the earliest beat of the next read can pop.
 Each of the following starts read recovery:
 
 - the head read's window closes with no beat popped,
+- the head read's fourth beat has not popped RDWIN + 3 cycles after its RD
+  command,
 - a beat pops with no read outstanding, outside the head's window, or with a
   position other than the one expected,
 - the read clock's reset, seen on the core side.
@@ -515,11 +530,14 @@ least one cycle with valid low.
    ====  =========  =====================================================
 
 A node takes a packet whose opcode is not response and whose hop count is
-zero, and forwards it as a response: a write stores the data and returns it,
-a read returns the register's value (zero for an unused address), and a
-commit returns 1 if it started a commit and 0 if one was still pending.
-Every other packet is forwarded with its hop count less one, responses
-unchanged.
+zero, and forwards it as a response. A write stores the data and returns the
+register's value after the write. A write that arrives while a commit is
+pending is refused, because the ring-side registers must stay stable, so its
+response carries the old value. A read returns the register's value. Unused
+addresses, and every address of the top node, read as zero and ignore
+writes. A commit returns 1 if it started a commit and 0 if one was still
+pending. Every other packet is forwarded with its hop count less one, and
+responses pass unchanged.
 
 7.2 Registers
 -------------
