@@ -11,12 +11,16 @@ Design review
 ========
 
 The plan was read against the requirements before any design work by
-reviewers who had no part in it. Each worked concrete cases through the plan
-(area and pin counts against the floorplan, timing budgets across boundaries
-and corners, clock and power plans, and the design's own hazards) and reported
-only faults that a failing case shows. A second reading of the plan and the
-requirements added the cases S1 to S4. Every finding below is fixed in the
-specification, and each names the test or run that covers it.
+reviewers who had no part in it and saw only those two documents. They worked
+concrete cases through the plan (area and pin counts against the floorplan,
+timing budgets across boundaries and corners, clock and power plans, and the
+design's own hazards), recomputed its budgets, and reported only faults that a
+failing case shows. A second review of the fixed plan added the cases S1 to
+S4. Every finding is fixed in Lukmanier-MRS block specification or
+Lukmanier-MRS interface specification, or states why it is not, and names
+the run that covers it. Sections in the Fix column are those of the block
+specification unless the interface specification is named. Bench runs are
+named as in Top-level verification, section 5.
 
 2 Findings
 ==========
@@ -28,59 +32,82 @@ Table 1 lists the findings of the first review.
    ===  ========  ==================================================  ==================================================  ==================================================
    ID   Severity  Failing case                                        Fix                                                 Test or run
    ===  ========  ==================================================  ==================================================  ==================================================
-   R1   high      Twenty SRAMs of 28 um in one column need 280 um     Seven bands of three SRAMs (about 37 x 208 um),     Floorplan check in CI (macros inside the core,
-                  plus halos in a 290 um die, and paired macros left  each with a placeable pin channel of at least       legal, oriented, pin channels); crossing track
-                  no pin channel.                                     4 um; crossing track count checked at the first     count and global-route overflow in the first
-                                                                      floorplan.                                          floorplan record.
-   R2   high      A core reset in mid-traffic followed by a read to   After release every bank is taken as open and       Bench run core_reset with the DDR5 timing monitor
-                  a bank activated before the reset sends ACT to an   every timer at its maximum; PREab, then a quiet     and a read and a write in the first cycle after
-                  open bank inside tRC, or breaks tRFC; stale beats   period; stray beats discarded; the host sends no    release; merge model with resets.
-                  become the next read's data.                        write data for frames accepted before the reset.
-   R3   high      DFI read data has no tag, so a late burst or a      Read recovery returns every outstanding read as an  Bench run phy_faults (late, missing, dropped beat)
-                  read-clock reset in mid-burst shifts every later    error burst and discards beats until the window     and rd_reset, with scoreboard checks of every
-                  burst by some beats, all marked valid.              has passed and the flush is done.                   later read.
-   R4   high      A read-clock reset clears the Gray write pointer    Neither reset alone changes a Gray pointer; a       Bench runs rd_reset at several phases; sign-off
-                  in one edge, changing two bits at once; a 1 ns      one-sided flush freezes the writer with a request   crossings and sdc checks of the pointer bound.
-                  Gray bound plus skew exceeds one sample period.     and acknowledge; Gray bound at most 700 ps.
-   R5   high      Registered ready levels lag, so a third write to a  The top counts queue, write-buffer and read-slot    Bench run credits (back-to-back writes to one
-                  pseudo-rank with one buffer free, or a 33rd read,   credits per partition; host ready is high only      pseudo-rank, 32 reads held); mutants on the
-                  is accepted.                                        when every possible target has a credit.            credit counters.
-   R6   high      A refresh at the head precharges its banks, a       Third hazard rule: no ACT to a bank that an older   Picker model (refresh progress, deadlock); bench
-                  younger entry reopens one, and the refresh never    refresh covers.                                     run refresh with banks open.
-                  becomes legal.
-   R7   high      Same-group timings kept per rank either halve the   Same-group timings kept by a counter for each       DDR5 timing monitor on bank-group patterns;
-                  read rate or let WR BG0, WR BG1, WR BG0 pass two    bank group.                                         workload figure of at least 500.
-                  cycles early.
-   R8   medium    A ring reset after an odd number of commits flips   Four-phase commit acting on a rising request;       Bench run ring (ring reset and core reset alone in
-                  a commit toggle and commits default values in       ring reset clears the request.                      mid-traffic, timings checked by the monitor).
-                  mid-traffic.
-   R9   medium    Latency measured over all bursts counts host-order  Latency counted only for bursts at the head of      Every latency run prints read_latency_cycles and
-                  waits, so the 14-cycle limit fails on a correct     host order with the merge idle; waits reported      read_order_wait_cycles; a run sweeps read-clock
-                  design.                                             apart.                                              phases.
-   R10  medium    Two write buffers held from data arrival to the     Kept as required; the specification derives the     Workload run prints write_bursts_per_1000_cycles.
-                  last DFI beat bound the write rate well below one   write rate bound and the bench reports it.
-                  burst every two cycles.
-   R11  medium    A 4 um host strip cannot hold the host registers;   Strip of 6 um; the merge reads straight into the    Placed-design utilization by region; latency run.
-                  a separate merge register adds a cycle.             host read register; latency table recounted.
+   R1   high      Ten rows of two 28 um SRAMs in one column need      Seven bands of three SRAMs (about 37 x 208 um),     Floorplan check (make top-check) for macros inside
+                  280 um plus halos, 298 to 320 um, in a 290 um die,  each with a placeable pin channel of 4 um, bands    the core, legal placement, orientation and pin
+                  and the east macro of each pair faced the back of   2 um apart, and the crossing track count checked    channels. Run top-floorplan-1 for the crossing
+                  the west one with no channel for its pins.          at the first floorplan (sections 9.2 and 9.4).      track count, run top-place-1 for the global-route
+                                                                                                                          overflow.
+   R2   high      ACT to BG2 bank 1 at cycle -10, core reset from 0   On release every bank is taken as open and every    Bench run core_reset, with the DDR5 monitor and a
+                  to 3, and a read to that bank in the first cycle    timer as running from its maximum. PREab comes      read and a write from the first cycle after
+                  after release. The cleared scheduler sends ACT to   first, then a quiet period of max(tRFC, tRC,        release. Bench run cases, with ACT ten cycles and
+                  an open bank inside tRC, breaks tRFC after a REFab  RDWIN) + 4 cycles, and stray beats are              REFab just before a core reset and beats
+                  at -3, and takes the beats of a read issued before  discarded. The host sends no row of a frame         returning in the quiet period. Merge model with
+                  the reset as the next read's data.                  accepted before the reset (section 2.4).            resets (make model).
+   R3   high      DFI read data carries no tag. A burst five cycles   Read recovery returns every outstanding read as an  Bench run phy_faults (late, missing and stray
+                  late falls into the next read's window, and a       error burst, issues no read and discards beats      bursts) and bench run rd_reset (reset in
+                  read-clock reset that drops A0 and A1 makes A2,     until the longest window has passed and the flush   mid-burst), each checking every later read on the
+                  A3, B0 and B1 the data of A. Every later burst      is done, then takes only whole bursts (sections     scoreboard.
+                  shifts, all marked valid.                           5.3 and 5.4).
+   R4   high      With both pointers at 6 (Gray 0101), a read-clock   Neither reset alone changes a Gray pointer. A       Bench run rd_reset, at any pointer and at several
+                  reset clears the write pointer in one edge, so two  one-sided flush freezes the writer with a           read-clock phases. Sign-off crossing and
+                  bits change and the core side can see 0100 or       request and acknowledge, and the reader discards    constraint checks of the 700 ps bound.
+                  0001. A 1000 ps Gray bound plus skew exceeds one    up to the synchronized pointer. Gray pointers are
+                  sampling period.                                    bounded to 700 ps (sections 2.4, 5.4 and 11.5).
+   R5   high      Registered ready levels lag five cycles, so with    The top counts queue, write-buffer and read-slot    Bench run credits (back-to-back writes to one
+                  one write buffer free W1 to W3 to one pseudo-rank   credits for each partition, returned by one-cycle   pseudo-rank, 32 reads held behind a stalled
+                  are accepted and W3's data has no buffer. A         pulses, and host ready is high only when every      pseudo-rank, full queues). Mutants on the credit
+                  registered ready cannot see the next frame's        possible target has a credit after the frames       counters.
+                  target, so a write to a full pseudo-rank or a 33rd  accepted (interface specification, section 2.2).
+                  read is accepted.
+   R6   high      REF at the queue head precharges banks 0 and 1. At  Third hazard rule: a younger entry never activates  Picker model (make model) for deadlock and refresh
+                  tRP of bank 0 a younger entry reopens it, then      a bank that an older refresh covers (section 4.1).  progress, whose variant without the rule fails.
+                  bank 1, and the refresh never becomes legal, so                                                         Bench run refresh, with banks open and younger
+                  the subchannel stalls and refresh is missed.                                                            frames to the same banks.
+   R7   high      Same-group timings kept per rank either space       tCCD_L, tCCD_L_WR, tWTR_L and tRRD_L are kept by    Bench run cases (WR WR WR and WR WR RD across bank
+                  reads 5 cycles apart (400 bursts per 1000 cycles)   one counter for each bank group, loaded by the      groups) with the DDR5 monitor. Bench run workload,
+                  or let WR BG0, WR BG1, WR BG0 pass tCCD_S two       grant's bank-group vector (section 4.2).            at least 500 read bursts per 1000 cycles.
+                  cycles early and WR BG0, WR BG1, RD BG0 pass
+                  tWTR_S where tWTR_L applies.
+   R8   medium    A ring reset after an odd number of commits flips   Four-phase commit that acts on a rising request     Bench run ring (ring reset alone and core reset
+                  a commit toggle, which the core side takes as a     only. A ring reset clears the request and masks     alone in mid-traffic, timings checked unchanged by
+                  commit of default values in mid-traffic. A core     the copy, and a core reset takes a high request as  the DDR5 monitor).
+                  reset alone can commit half-staged values.          new (section 6).
+   R9   medium    A maximum over all bursts counts host-order waits.  Latency is counted only for a burst at the head of  Bench run latency, which sweeps read-clock phases.
+                  A burst of one pseudo-rank waits about 44 cycles    host order with the merge idle when its first beat  Every run prints read_latency_cycles and
+                  behind the other's precharge and activate, so the   arrives, and host-order waits are reported apart    read_order_wait_cycles.
+                  14-cycle limit fails on a correct design.           (section 11.4).
+   R10  medium    Two write buffers held from data arrival to the     None in the design, because the two buffers are     Bench run workload prints
+                  last DFI beat allow far fewer write bursts than     required. The bound 4 / (WL + 13) bursts a cycle    write_bursts_per_1000_cycles.
+                  one every two cycles.                               for a subchannel, 133 per 1000 cycles at WL 17, is
+                                                                      derived and kept as an open item (section 7.3).
+   R11  medium    A 4 um host strip holds 1,642 scan flops, port      Host strip of 6 um. The merge reads straight into   Floorplan check (make top-check) of utilization by
+                  buffers and taps at 67% or more before hold         the host read register, and the latency table is    region. Bench run latency.
+                  buffers. A separate merge register added a cycle    recounted to 13 cycles with 1 spare (sections 9.2
+                  that the latency table did not count.               and 11.4).
    ===  ========  ==================================================  ==================================================  ==================================================
 
-Table 2 lists the cases of the second reading.
+Table 2 lists the cases of the second review.
 
-.. table:: Table 2. Second reading
+.. table:: Table 2. Second review
 
    ===  ========  ==================================================  ==================================================  ==================================================
    ID   Severity  Failing case                                        Fix                                                 Test or run
    ===  ========  ==================================================  ==================================================  ==================================================
-   S1   high      A dropped fourth beat of read A, with B's first     Each beat carries its position in the burst         Bench run phy_faults, dropped-beat case.
-                  beat one cycle after it was due, makes A from       through the FIFO; the core side requires positions
-                  three beats of A and one of B, with no error.       0 to 3 in order; each window is three cycles wide
-                                                                      and closes before the next read's earliest beat.
-   S2   high      A reset asserted asynchronously into logic that     mrs_reset_sync samples the reset port with two      Sign-off crossings (reset scheme); bench reset
-                  samples it synchronously can freeze some pointer    plain flip-flops, so assertion is synchronous too   runs.
-                  bits and not others.                                and timed.
-   S3   medium    A commit pending during core reset is either never  After core reset, a high request counts as new and  Bench run ring, commit across a core reset.
-                  acknowledged or acknowledged without taking effect. is committed.
-   S4   medium    The plan both drops reads on a core reset and       A core reset drops every accepted read with no      Bench run core_reset; merge model with resets.
-                  returns them as error bursts.                       host response; only the flush steps of recovery
-                                                                      follow it.
+   S1   high      Reads A and B four cycles apart. The PHY drops A's  Each beat carries its position in the burst and     Bench run phy_faults, with the dropped fourth beat
+                  fourth beat and B's first beat arrives one cycle    the idle cycles before it through the FIFO. The     and a missing burst inside a sustained stream.
+                  after it was due, so A is taken as A0, A1, A2, B0   core side requires positions 0 to 3 in order, an
+                  with no error and every later burst shifts.         idle gap equal to the RD spacing less four before
+                                                                      each first beat, and a three-cycle window that
+                                                                      closes before the next read's earliest beat. RD
+                                                                      commands stay four cycles apart (sections 4.1,
+                                                                      5.2 and 5.3).
+   S2   high      A reset asserted asynchronously into logic that     mrs_reset_sync samples each reset port with two     Sign-off crossing check of the reset scheme. Bench
+                  takes it synchronously can reach some pointer or    plain flip-flops, so assertion is synchronous too   runs core_reset, rd_reset and ring.
+                  state bits a cycle before others.                   and every reset path is timed (section 2.3).
+   S3   medium    A commit pending during a core reset is either      After a core reset a request that is still high is  Bench run ring, with a commit pending across a
+                  never acknowledged or acknowledged without taking   taken as new and committed (section 6).             core reset.
+                  effect.
+   S4   medium    The plan both drops reads on a core reset and       A core reset drops every accepted read with no      Bench run core_reset. Merge model with resets
+                  returns them as error bursts, so the host cannot    response, and only the flush steps of read          (make model).
+                  tell how many bursts will come.                     recovery follow it (sections 2.4 and 5.4).
    ===  ========  ==================================================  ==================================================  ==================================================

@@ -36,12 +36,8 @@ u_rank2 and u_rank3 to subchannel 1.
                                      clock and reset roots
    ========  ======================  =====================================================
 
-A burst is 64 data bytes plus ECC, which is 16 beats of 40 bits (640 bits). It
-takes four cycles of 160 bits at a DFI port and two cycles of 320 bits at a
-host port. Within a host cycle, DRAM beat k of the cycle occupies bits
-40k+39:40k, so a host row holds two DFI beats, the earlier one in bits 159:0.
-
-The parameter QUEUE_DEPTH of mrs_rank is 16.
+The parameter QUEUE_DEPTH of mrs_rank is 16. The sizes and rates that follow
+from the burst and the DRAM timings are derived in section 7.
 
 2 Clocks, resets and modes
 ==========================
@@ -49,7 +45,8 @@ The parameter QUEUE_DEPTH of mrs_rank is 16.
 2.1 Clocks
 ----------
 
-The clocks are listed in Table 2.
+The clocks are listed in Table 2. Their distribution is described in
+section 10.
 
 .. table:: Table 2. Clocks
 
@@ -64,11 +61,6 @@ The clocks are listed in Table 2.
    ring_clk            10 ns   ring nodes                                        asynchronous
    scan_clk            10 ns   every register in shift mode                      shift mode only
    ==================  ======  ================================================  ==========================
-
-Each level muxes scan_clk onto every one of its own clock roots through
-mrs_clock_mux, selected by scan_mode. The top passes core_clk, each rd_clk
-and ring_clk to the partitions unmuxed, so every register sits behind exactly
-one mux.
 
 2.2 Modes
 ---------
@@ -91,36 +83,30 @@ The top synchronizes core_rst_n and ring_rst_n once and drives the partitions'
 core_rst_n and ring_rst_n from one further register, which each partition
 registers once more. A partition's core logic therefore enters and leaves
 reset two core cycles after the top's. rd_rst_n is synchronized inside the
-partition.
-
-At power-up all resets must be asserted together for at least 8 cycles of
-ring_clk, with every clock running.
+partition. The power-up sequence and the smallest reset pulse are given in
+Lukmanier-MRS interface specification, section 6.1.
 
 2.4 Reset of one domain alone
 -----------------------------
 
-Core reset. Every queue, credit, timer, merge, host-order FIFO and write
-buffer is cleared. Every accepted frame is dropped, and no read that was
-accepted before the reset is answered on the host port, neither with data
-nor with an error burst. host{s}_cmd_ready is low while the top's core logic
-is in reset and in the first cycle after release, so the earliest frame is
-accepted in the second cycle after release. The host must not send write
-data for frames accepted before the reset. The core-side parameter copies
-keep their values (section 7.3). The DRAM is not reset, so on release each
-partition:
+Core reset. Every queue, credit count, timer, merge, host-order FIFO and write
+buffer is cleared, and every accepted frame is dropped without a response on
+the host port. The core-side parameter copies keep their values (section 6).
+The DRAM is not reset, so on release each partition:
 
 1. treats every bank as open and every timer as running from its programmed
    maximum,
 2. issues a precharge-all (PREab) once every precharge timer has expired,
 3. then issues no command for a quiet period of
-   max(tRFC, tRC, RDWIN) + 4 cycles,
+   max(tRFC, tRC, RDWIN) + 4 cycles, which covers a refresh or an activate
+   issued before the reset and the return of its last read,
 4. and discards every DFI read beat until the read path has been flushed
-   (section 6.4).
+   (section 5.4).
 
 Commands that were queued after release leave once the quiet period ends.
 
 Read-clock reset of partition r. Capture stops and DFI read data is discarded
-while rd_rst_n is low. The partition enters read recovery (section 6.4), so
+while rd_rst_n is low. The partition enters read recovery (section 5.4), so
 every read outstanding at the PHY is returned to the host as an error burst.
 
 Ring reset. The ring nodes return to their default register values and drop
@@ -133,157 +119,37 @@ in reset. The core-side parameter copies return to their defaults only while
 both the core and the ring reset are asserted. Neither reset alone changes a
 Gray pointer or a parameter copy.
 
-3 Ports
-=======
+The cycles in which each reset acts at the ports, and its outcome against
+traffic, are given in Lukmanier-MRS interface specification, sections 6
+and 8.2.
 
-3.1 Top ports
--------------
+3 Interfaces
+============
 
-Every top port belongs to one interface in Table 3. The index s is the
-subchannel (0 or 1) and r is the partition (0 to 3). Every input, clocks
-included, is driven by BUFx4_ASAP7_75t_R and every output loads 5 fF. Budgets
-count from the mean clock arrival at the port registers, with a minimum delay
-of 0 ns on every port.
+Everything that is seen at the ports of mrs_top and mrs_rank is specified in
+Lukmanier-MRS interface specification, in the sections that Table 3 lists.
 
-.. table:: Table 3. Top ports
+.. table:: Table 3. Interface topics
 
-   ==================  ===================================================  =====  =========  ======
-   Interface           Ports (width)                                        Edge   Clock      Budget
-   ==================  ===================================================  =====  =========  ======
-   Host command        host{s}_cmd_valid, host{s}_cmd_ready,                west   core_clk   400 ps
-                       host{s}_cmd_frame (48)
-   Host write data     host{s}_wdata_valid, host{s}_wdata (320)             west   core_clk   400 ps
-   Host read data      host{s}_rdata_valid, host{s}_rdata_error,            west   core_clk   400 ps
-                       host{s}_rdata (320)
-   DFI command         dfi{r}_cs_n_p0, dfi{r}_cs_n_p1, dfi{r}_ca_p0 (14),   east   core_clk   450 ps
-                       dfi{r}_ca_p1 (14), dfi{r}_rddata_en
-   DFI write data      dfi{r}_wrdata_en, dfi{r}_wrdata (160)                east   core_clk   450 ps
-   DFI read data       dfi{r}_rddata_valid, dfi{r}_rddata (160)             east   rd_clk{r}  450 ps
-   Loopback            loopback_in (256), loopback_out (256)                west,  core_clk   400 ps
-                                                                            east
-   Ring                ring_in_valid, ring_in_data (8), ring_out_valid,     north  ring_clk   5 ns
-                       ring_out_data (8)
-   Scan                scan_mode, scan_en, scan_in (40), scan_out (40)      north  scan_clk   5 ns
-   Clocks and resets   core_clk, core_rst_n, rd_clk{r}, rd_rst{r}_n,        see
-                       ring_clk, ring_rst_n, scan_clk                       7.1
-   ==================  ===================================================  =====  =========  ======
+   ============================================  =======
+   Topic                                         Section
+   ============================================  =======
+   Ports of both levels, with reset values       1
+   Host command frame and partition frame        2.1
+   Ready and credits                             2.2
+   Host write data and read data                 2.3, 2.4
+   DFI command encoding, write and read data     3
+   Partition interface to the top                4
+   Ring packets, registers and commit            5
+   Resets at the ports                           6
+   Loopback and scan                             7
+   Collisions on one address or resource         8
+   ============================================  =======
 
-3.2 Partition ports
--------------------
-
-mrs_rank has the DFI, ring and scan ports of Table 3 without the index
-(dfi_*, rd_clk, rd_rst_n, scan_in and scan_out of 8 bits) and the interface
-to the top in Table 4, on its west face. Each partition port is registered
-inside the partition, and the top drives or samples it from a register with
-only wire and buffers between.
-
-.. table:: Table 4. Partition interface to the top
-
-   ===========  =========  =====  ==================================================
-   Port         Direction  Width  Meaning
-   ===========  =========  =====  ==================================================
-   cmd_valid    in         1      a frame is on cmd_frame this cycle
-   cmd_frame    in         40     partition frame (Table 6)
-   cmd_credit   out        1      one-cycle pulse: a queue entry was freed
-   wbuf_credit  out        1      one-cycle pulse: a write buffer was freed
-   wdata_valid  in         1      a host write row for this partition
-   wdata        in         320    host write row, shared by both partitions of a
-                                  subchannel
-   rdata_valid  out        1      a read beat is on rdata
-   rdata_error  out        1      the beat belongs to an error burst
-   rdata        out        160    read beat
-   ===========  =========  =====  ==================================================
-
-4 Host interface
-================
-
-4.1 Command frames
-------------------
-
-A frame is transferred in a cycle in which host{s}_cmd_valid and
-host{s}_cmd_ready are both high. Its fields are listed in Table 5.
-
-.. table:: Table 5. Host command frame
-
-   =======  ============  ==========================================================
-   Bits     Field         Meaning
-   =======  ============  ==========================================================
-   2:0      opcode        0 NOP, 1 RD, 2 WR, 3 REFab, 4 REFsb; 5 to 7 are dropped
-                          like NOP
-   3        pseudo_rank   partition 2s + pseudo_rank
-   5:4      bank          bank within the group; the bank refreshed by REFsb
-   8:6      bank_group    0 to 7
-   26:9     row           row address R17:R0
-   37:27    column        column address C10:C0; C3:C0 must be 0 (BL16)
-   47:38    reserved      ignored
-   =======  ============  ==========================================================
-
-The partition frame is the host frame without the pseudo-rank and the
-reserved bits, as Table 6 gives. NOP and dropped frames are not passed on.
-
-.. table:: Table 6. Partition frame
-
-   =====  ==========
-   Bits   Field
-   =====  ==========
-   2:0    opcode
-   4:3    bank
-   7:5    bank_group
-   25:8   row
-   36:26  column
-   39:37  zero
-   =====  ==========
-
-4.2 Ready and credits
----------------------
-
-host{s}_cmd_ready is a register output, so it cannot depend on the frame that
-it will accept. The top keeps for each partition a queue credit count
-(starting at QUEUE_DEPTH), a write-buffer credit count (starting at 2) and a
-read slot count (starting at 32). Every accepted RD, WR, REFab or REFsb frame
-takes one queue credit of its partition, a WR frame also takes a write-buffer
-credit and a RD frame also takes a read slot. A queue credit returns on a
-cmd_credit pulse, a write-buffer credit on a wbuf_credit pulse and a read slot
-when the burst's second row has been sent on host{s}_rdata.
-
-host{s}_cmd_ready is high in a cycle only if, for both partitions of the
-subchannel, every count is at least one after subtracting all frames accepted
-before that cycle. It is never high during core reset or in the first cycle
-after release. It may be low with credits available for at most three cycles
-after a credit returns.
-
-4.3 Write data
---------------
-
-The data of a WR frame is two host rows (beats 0 to 7, then 8 to 15), each on
-host{s}_wdata in a cycle with host{s}_wdata_valid high. The rows follow their
-frame, never in or before the cycle in which the frame is accepted, in frame
-order over all WR frames of the subchannel. Gaps are allowed between rows. The
-top steers each row to the partition of the oldest WR frame of the subchannel
-whose data is not complete. Rows with no WR frame waiting are dropped.
-
-4.4 Read data
--------------
-
-Every accepted RD frame is answered by one burst on host{s}_rdata, in the
-order in which the subchannel accepted its RD frames: two rows in consecutive
-cycles with host{s}_rdata_valid high, beats 0 to 7 first. host{s}_rdata_error
-is high on both rows of an error burst, whose data is not defined. The only RD
-frames that are never answered are those dropped by a core reset. A core
-reset takes effect two cycles after core_rst_n falls, so a burst whose first
-row left in the last cycle before that loses its second row. The host
-discards such a half burst.
-
-4.5 Loopback
-------------
-
-loopback_out equals loopback_in delayed by exactly two core_clk cycles. It is
-not reset.
-
-5 Scheduling in mrs_rank
+4 Scheduling in mrs_rank
 ========================
 
-5.1 Queue and order
+4.1 Queue and order
 -------------------
 
 The queue holds QUEUE_DEPTH entries in arrival order. Column commands (RD, WR)
@@ -301,20 +167,25 @@ A refresh entry whose banks are not all closed precharges them with PREab
 (REFab) or PREsb (REFsb), under rule 1. A RD or WR to a bank open on another
 row precharges it with a per-bank PRE. No command auto-precharges.
 
-Each cycle the picker issues at most one command: the head's column command or
-refresh if every timer allows it, otherwise the oldest entry's ACT or PRE that
-the timers and hazard rules allow. A WR at the head waits until its two rows
-have arrived in a write buffer. RD waits while read recovery is active.
+Each cycle the picker issues at most one command. It takes the head's column
+command or refresh if every timer allows it, and otherwise the oldest entry's
+ACT or PRE that the timers and hazard rules allow. A WR at the head waits
+until its two rows have arrived in a write buffer. RD waits while read
+recovery is active or eight reads are outstanding. RD commands are at least
+four cycles apart,
+whatever tCCD_S and tCCD_L hold, because a burst fills the DFI read data for
+four cycles and the read path closes one read window before the next burst
+can arrive.
 
-5.2 Timers
+4.2 Timers
 ----------
 
 Every DRAM timing is a down-counter in core cycles (one core cycle is two
 DRAM clocks at 4000 MT/s). A counter loaded with N allows its command again N
 cycles after the command that loaded it. When two commands load one counter,
-the longer remaining time wins. Table 7 lists the counters.
+the longer remaining time wins. Table 4 lists the counters.
 
-.. table:: Table 7. Timers
+.. table:: Table 4. Timers
 
    ===========  ======  =================================================
    Counter      Copies  Loaded by (parameter)
@@ -333,106 +204,71 @@ the longer remaining time wins. Table 7 lists the counters.
    ===========  ======  =================================================
 
 REFab needs every bank closed and its ACT counter expired. REFsb needs bank b
-of every group closed and those ACT counters expired. PREab and PREsb need the
-PRE counters of the banks they close expired. The parameters are command to
-command: tWR counts from the WR command, so it includes the write latency and
-the burst.
+of every group closed and those ACT counters expired. PREab and PREsb need
+the PRE counters of every bank they cover expired, closed banks included, so
+that no precharge reaches a bank inside tRFCsb. The parameters are command
+to command, so tWR counts from the WR command and includes the write latency
+and the burst.
 
-5.3 DFI command encoding
-------------------------
+The counters sit in the picker loop. Each one registers an "allowed next
+cycle" flag a cycle ahead, each entry keeps its bank and bank group as
+one-hot vectors, and the grant only steers the load select of the counters
+that it touches, so the loop closes in one cycle (section 11.6).
 
-Every command starts in phase 0. dfi_cs_n_p0 is low in the cycle of a command
-and high otherwise, and dfi_cs_n_p1 is always high. ACT, RD and WR are
-two-cycle DDR5 commands whose second half is dfi_ca_p1; PRE, PREsb, PREab,
-REFab and REFsb use phase 0 alone, with dfi_ca_p1 zero. In a cycle with no
-command both CA words are zero. Table 8 gives the CA bits (H = 1, L = 0),
-following the DDR5 command truth table with chip ID 0, burst length 16, no
-auto-precharge and no partial write.
+4.3 DFI commands and write buffers
+----------------------------------
 
-.. table:: Table 8. CA encoding
-
-   =======  =====================================================  =========================================
-   Command  dfi_ca_p0                                              dfi_ca_p1
-   =======  =====================================================  =========================================
-   ACT      CA1:0 = LL, CA5:2 = R3:R0, CA7:6 = BA, CA10:8 = BG,    CA12:0 = R16:R4, CA13 = R17
-            CA13:11 = L
-   WR       CA4:0 = L,H,H,L,H (CA4 first), CA5 = H, CA7:6 = BA,    CA8:1 = C10:C3, CA9 = H, CA10 = H,
-            CA10:8 = BG, CA13:11 = L                               CA11 = H, others L
-   RD       CA4:0 = H,H,H,L,H (CA4 first), CA5 = H, CA7:6 = BA,    CA8:1 = C10:C3, CA9 = H, CA10 = H,
-            CA10:8 = BG, CA13:11 = L                               others L
-   PRE      CA4:0 = H,H,L,H,H (CA4 first), CA7:6 = BA,             zero
-            CA10:8 = BG, others L
-   PREsb    CA4:0 = L,H,L,H,H (CA4 first), CA7:6 = BA, CA10 = H,   zero
-            others L
-   PREab    CA4:0 = L,H,L,H,H (CA4 first), CA10 = L, others L      zero
-   REFab    CA4:0 = H,L,L,H,H (CA4 first), CA10 = L, others L      zero
-   REFsb    CA4:0 = H,L,L,H,H (CA4 first), CA7:6 = BA, CA10 = H,   zero
-            others L
-   =======  =====================================================  =========================================
-
-Written as numbers, CA4:0 is 5'b01101 for WR, 5'b11101 for RD, 5'b11011 for
-PRE, 5'b01011 for PREsb and PREab, and 5'b10011 for REFab and REFsb.
-
-5.4 Write data
---------------
+A grant is registered in a command stage, which selects the entry's fields and
+encodes the command a cycle later, so a command is on the DFI port two cycles
+after its grant. The encoding and the data enables are given in
+Lukmanier-MRS interface specification, section 3.
 
 mrs_rank holds two write bursts. The rows of a WR arrive on wdata in order
 and fill the buffers in turn. A WR column command is issued only when its
-buffer is full. dfi_wrdata_en is high for the four cycles starting WL cycles
-after the WR command, with DFI beats 0 to 3 of the burst on dfi_wrdata (row 0
-bits 159:0, row 0 bits 319:160, row 1 bits 159:0, row 1 bits 319:160). The
-buffer is freed, and wbuf_credit pulses, in the cycle after the last beat. A
-buffer is therefore held from its first row to its last DFI beat, at least
-WL + 6 cycles, so the sustained write rate of one partition is at most
-2 / (WL + 6 + the queue wait) bursts a cycle; with the default WL of 17 this is
-below one burst every eleven cycles, and one subchannel writes at most about
-170 bursts per 1000 cycles.
+buffer is full, and the buffer is freed, with a wbuf_credit pulse, in the
+cycle after its last DFI beat. The write rate that this allows is derived in
+section 7.3.
 
-5.5 Read commands
------------------
-
-dfi_rddata_en is high for the four cycles starting RDEN cycles after the RD
-command. The PHY returns the burst as four consecutive beats with
-dfi_rddata_valid high, on rd_clk.
-
-6 Read path
+5 Read path
 ===========
 
-6.1 Capture and dual-clock FIFO
+5.1 Capture and dual-clock FIFO
 -------------------------------
 
 A rd_clk register captures dfi_rddata_valid and dfi_rddata. Each valid beat
-is written, with a two-bit beat position and an error bit, into an 8-entry
-dual-clock FIFO. The position counts consecutive valid cycles from 0 and
-returns to 0 after every cycle with dfi_rddata_valid low. Both FIFO pointers
+is written into an 8-entry dual-clock FIFO together with a two-bit beat
+position, a three-bit count of the idle cycles before it and an error bit.
+The position counts consecutive valid cycles from 0 and returns to 0 after
+every cycle with dfi_rddata_valid low. The idle count is the number of cycles
+with dfi_rddata_valid low just before the beat, held at 7 once it gets
+there. Both FIFO pointers
 are Gray-coded and cross through two-stage mrs_sync synchronizers, as in
 "GALS design flow with synchronous tools" (Carlsson) and the GALS course
 notes, section on dual-clock FIFOs. A beat that finds the FIFO full is
 dropped, which later beats' positions expose.
 
-6.2 Core side
+5.2 Core side
 -------------
 
 The core side pops one beat a cycle when the FIFO is not empty and forwards
 it on rdata one cycle later. It keeps the issue time of every outstanding RD
 (at most eight) in issue order. A burst is accepted when its four beats pop
 with positions 0, 1, 2, 3 in order and its first beat is on rdata between
-RDWIN - 2 and RDWIN cycles after its RD command was on the DFI port. RDWIN
-must be programmed as the number of core cycles from the RD command to the
-first DFI beat, plus 6. Because the window is three cycles wide and reads are
-at least four cycles apart, the window of a read closes before the earliest
-beat of the next read can pop.
+RDWIN - 2 and RDWIN cycles after its RD command was on the DFI port. Because
+the window is three cycles wide and reads are at least four cycles apart, the
+window of a read closes before the earliest beat of the next read can pop.
 
-No RD is issued while eight are outstanding. One read every four cycles is
-therefore sustained only while RDWIN is at most 29; a larger RDWIN throttles
-reads to one every (RDWIN + 3) / 8 cycles.
+The window alone cannot see a lost beat inside a stream of bursts, because
+the next burst's first beat then takes its place with the right timing. The
+core side therefore records, for a RD issued 4 to 10 cycles after the one
+before it, that spacing less four, and requires exactly that idle count on
+the read's first beat. A read that follows a longer gap, or the first read
+after a reset or recovery, is not checked this way.
 
-Every read gives exactly four beats on rdata. When a fault cuts a burst, the
-beats already sent stay as they are and the rest of that read is sent as
-error beats. The top marks a slot as an error burst if any of its beats has
-rdata_error high. rdata is zero in every cycle with rdata_valid low.
+The top marks a slot as an error burst if any of its beats has rdata_error
+high.
 
-6.3 Faults
+5.3 Faults
 ----------
 
 Each of the following starts read recovery:
@@ -442,9 +278,11 @@ Each of the following starts read recovery:
   command,
 - a beat pops with no read outstanding, outside the head's window, or with a
   position other than the one expected,
+- a first beat pops with an idle count other than the one recorded for its
+  read,
 - the read clock's reset, seen on the core side.
 
-6.4 Read recovery
+5.4 Read recovery
 -----------------
 
 In recovery the partition:
@@ -467,130 +305,448 @@ reset runs steps 3 to 6 with no outstanding read to return.
 Host order, read slots and burst alignment therefore survive a PHY fault or a
 reset.
 
-6.5 Top read FIFOs and merge
+5.5 Top read FIFOs and merge
 ----------------------------
 
 The top captures each partition's rdata in a register, packs two beats into a
-320-bit row and writes it into the read FIFO of that partition: five 64 x 64
-two-port SRAMs side by side, 64 rows, so 32 bursts. Burst slot k uses rows 2k
+320-bit row and writes it into the read FIFO of that partition. The FIFO is
+five 64 x 64 two-port SRAMs side by side, 64 rows deep, so it holds 32
+bursts. Burst slot k uses rows 2k
 and 2k + 1. An error flag is kept for each slot.
 
 The top keeps a host-order FIFO of partition numbers for each subchannel,
 pushed by every accepted RD. The merge of subchannel s takes the head of that
 FIFO, waits until both rows of the burst are written, and reads them on two
 consecutive cycles straight into the host read register. It never reads a row
-in the cycle in which it is written.
+in the cycle in which it is written. The latency of this path is budgeted in
+section 11.4.
 
-6.6 Read latency
-----------------
+6 Ring and parameter copies
+===========================
 
-The budget from the first beat at a DFI port to the first beat at the host
-port, for a burst at the head of host order with the merge idle, is given in
-Table 9. It must stay within 14 cycles.
+Each partition has a ring node on ring_clk that holds the ring-side
+registers, and a set of core-side parameter copies that the scheduler uses.
+A ring write changes only the ring-side register. A commit raises the node's
+commit request, a level on ring_clk that crosses to core_clk through
+mrs_sync. The core side copies every ring-side register into its parameter
+copy on a rising request, raises its acknowledge, and lowers it after the
+request has fallen. The ring side lowers the request when the acknowledge
+arrives, and refuses writes while the request is high, so the ring-side
+registers are stable while they are copied.
 
-.. table:: Table 9. Read latency
-
-   ====================================================  ========  ==========================
-   Stage                                                 Level     Cycles, worst case
-   ====================================================  ========  ==========================
-   Capture, FIFO write, Gray pointer register            mrs_rank  2
-   Two synchronizer stages and one cycle of unknown       mrs_rank  3
-   phase
-   FIFO read to rdata register                           mrs_rank  1
-   Last beat arrives three cycles after the first        both      3
-   Top capture register, then pack and SRAM write of     mrs_top   2
-   row 1
-   Row 0 read after row 1 is written, into the host      mrs_top   2
-   read register
-   Total, with 1 cycle spare                                       13
-   ====================================================  ========  ==========================
-
-7 Ring
-======
-
-7.1 Packets
------------
-
-The ring runs from ring_in through the top node (position 0), u_rank0 (1),
-u_rank1 (2), u_rank2 (3) and u_rank3 (4), back through one top register to
-ring_out. Each node delays the ring by one ring_clk cycle. A packet is three
-consecutive bytes with ring_in_valid high, and packets are separated by at
-least one cycle with valid low.
-
-.. table:: Table 10. Ring packet
-
-   ====  =========  =====================================================
-   Byte  Bits       Field
-   ====  =========  =====================================================
-   0     7:6        opcode: 0 write, 1 read, 2 commit, 3 response
-   0     5:3        zero
-   0     2:0        hop count
-   1     7:0        register address
-   2     7:0        data
-   ====  =========  =====================================================
-
-A node takes a packet whose opcode is not response and whose hop count is
-zero, and forwards it as a response. A write stores the data and returns the
-register's value after the write. A write that arrives while a commit is
-pending is refused, because the ring-side registers must stay stable, so its
-response carries the old value. A read returns the register's value. Unused
-addresses, and every address of the top node, read as zero and ignore
-writes. A commit returns 1 if it started a commit and 0 if one was still
-pending. Every other packet is forwarded with its hop count less one, and
-responses pass unchanged.
-
-7.2 Registers
--------------
-
-The partition's registers are listed in Table 11, with their defaults, which
-suit DDR5-4000. All are in core cycles. The top node has no registers and
-reads as zero.
-
-.. table:: Table 11. Partition registers
-
-   =======  ==========  =======  ===============================================
-   Address  Name        Default  Meaning
-   =======  ==========  =======  ===============================================
-   0x00     tRCD        16       ACT to RD or WR, same bank
-   0x01     tRP         16       PRE to ACT, same bank
-   0x02     tRAS        32       ACT to PRE, same bank
-   0x03     tRC         48       ACT to ACT, same bank
-   0x04     tRTP        8        RD to PRE, same bank
-   0x05     tWR         53       WR to PRE, same bank
-   0x06     tCCD_S      4        column to column of one kind, any bank
-   0x07     tCCD_L      5        RD to RD, same group
-   0x08     tCCD_L_WR   10       WR to WR, same group
-   0x09     tWTR_S      26       WR to RD, any group
-   0x0A     tWTR_L      33       WR to RD, same group
-   0x0B     tRRD_S      4        ACT to ACT, any group
-   0x0C     tRRD_L      5        ACT to ACT, same group
-   0x0D     tFAW        20       window of four ACTs
-   0x0E     tRTW        6        RD to WR, any group
-   0x0F     tRFC_LO     39       REFab to any command, bits 7:0 (295 cycles)
-   0x10     tRFC_HI     1        bits 9:8
-   0x11     tRFCSB_LO   130      REFsb to the refreshed banks, bits 7:0
-   0x12     tRFCSB_HI   0        bits 9:8
-   0x13     WL          17       WR command to dfi_wrdata_en
-   0x14     RDEN        18       RD command to dfi_rddata_en
-   0x15     RDWIN       28       RD command to the latest first beat popped
-   0x16     STATUS      0        read only: bit 0 commit pending
-   =======  ==========  =======  ===============================================
-
-A value of 0 is taken as 1.
-
-7.3 Commit
-----------
-
-A write changes only the ring-side register. A commit raises the node's
-commit request, a level on ring_clk that crosses to core_clk through mrs_sync.
-The core side copies every ring-side register into its parameter copy on a
-rising request, raises its acknowledge, and lowers it after the request has
-fallen; the ring side lowers the request when the acknowledge arrives. The
-ring-side registers are stable while the request is high. After a core reset
-the core side takes a request that is high as a new one, so a commit that was
-pending during the reset takes effect. A ring reset clears the request, and no
-commit can start while it is asserted or in the cycle after it.
+After a core reset the core side takes a request that is high as a new one,
+so a commit that was pending during the reset takes effect. A ring reset
+clears the request. The ring reset also crosses to the core side, where it
+masks the copy a ring cycle before it changes the ring-side registers, so the
+copies never take default values from a ring reset alone.
 
 The parameter copies are loaded only by a commit, at the boundary of a core
 cycle, so a commit in mid-traffic changes every timer at once. A counter that
 is already running keeps its remaining time.
+
+7 Rates and sizes
+=================
+
+7.1 Burst
+---------
+
+A burst is 64 data bytes plus ECC on a 40-bit subchannel, which is 16 beats
+of 40 bits (640 bits). At 4000 MT/s a DFI port carries four beats in each
+1.0 ns core cycle, 160 bits, so a burst takes four cycles there. At 8000 MT/s
+a host port carries eight beats a cycle, 320 bits, so a burst takes two
+cycles there and two pseudo-ranks fill one host port.
+
+7.2 Read rate
+-------------
+
+A partition's DFI data path carries at most one burst every four cycles. RD to
+RD in another bank group needs tCCD_S = 4 cycles, and in the same bank group
+tCCD_L = 5 cycles, so only a stream that alternates bank groups reaches one
+burst every four cycles, 250 per 1000 cycles. Two pseudo-ranks give 500 bursts
+per 1000 cycles on a subchannel, which is one burst every two cycles at the
+host port. This is the exact peak, with no margin, so the picker must grant a
+RD in every cycle that the timers allow one.
+
+A read is outstanding from its RD until its fourth beat pops, at most
+RDWIN + 3 cycles, and eight may be outstanding, so one read every four cycles
+is sustained only while RDWIN + 3 is at most 32, that is RDWIN at most 29.
+A larger RDWIN throttles reads to one every (RDWIN + 3) / 8 cycles. With
+every read a row miss, each needs an ACT, and tFAW = 20 cycles allows four
+ACTs in 20 cycles, so an all-miss stream reaches 80% of the peak.
+
+7.3 Write rate
+--------------
+
+A write buffer is held from its data's arrival to its last DFI beat, and its
+credit returns to the host port only after that. With the bank open and no
+queue wait, one credit goes around the loop of Table 5.
+
+.. table:: Table 5. Write-buffer credit loop
+
+   ===========================================  =======  ==================================================
+   Step                                         Cycles   Registers passed
+   ===========================================  =======  ==================================================
+   Frame accepted to WR on the DFI port         5        top frame, partition command, partition frame,
+                                                         queue entry (granted), command stage
+   WR command to last write beat                WL + 3
+   Last beat to wbuf_credit                     1
+   wbuf_credit to host{s}_cmd_ready high        3        credit sample, credit count, ready
+   Next frame accepted                          1
+   Total                                        WL + 13
+   ===========================================  =======  ==================================================
+
+Both rows arrive while the frame travels to the queue, so they add nothing.
+Each partition has two buffers and each subchannel two partitions, so the
+sustained write rate of a subchannel is at most 4 / (WL + 13) bursts a cycle.
+At the default WL of 17 this is 133 bursts per 1000 cycles, and a stream to
+one pseudo-rank alone gets half of it. Row misses, tWTR and tRTW turnarounds
+and queue waits lengthen the loop. The two write buffers are required, so the
+write rate stays below one burst every two cycles. This is an open item, and
+the workload run reports write_bursts_per_1000_cycles against it. The
+throughput target applies to reads.
+
+7.4 Depths
+----------
+
+The depths of the queues and buffers are listed in Table 6.
+
+.. table:: Table 6. Depths
+
+   ========================  =================  ====================================================
+   Store                     Depth              Reason
+   ========================  =================  ====================================================
+   Command queue             QUEUE_DEPTH = 16   planned 16, allowed 8 to 24, set after the first
+                                                synthesis to bring mrs_rank nearest 25,000 cells
+   Write buffers             2 bursts           required
+   Outstanding reads         8                  one read every four cycles while RDWIN is at most
+                                                29 (section 7.2)
+   Dual-clock FIFO           8 beats            a beat is popped at most three core cycles after
+                                                its write and seen free by the writer two rd_clk
+                                                cycles later, so a writer at one beat a cycle sees
+                                                at most six entries in use
+   Read FIFO                 32 bursts          64 rows of 320 bits in five 64 x 64 SRAMs, of which
+                                                about 10 slots are in flight at full rate, and the
+                                                rest hold one pseudo-rank's bursts for about 80
+                                                cycles while the other's head is late
+   Host-order FIFO           64 entries         every read slot of both pseudo-ranks
+   Write order (top)         4 entries          every WR that can wait for data, two write buffers
+                                                in each of two partitions
+   ========================  =================  ====================================================
+
+8 Memories
+==========
+
+The read FIFOs use 20 copies of fakeregfile_64x64 from the ASAP7 platform,
+behind the wrapper mrs_sram_64x64, five in each read FIFO. It is a two-port
+64 x 64 memory of 8.36 x 28 um, with every pin on its west edge on M4. The
+write and read clocks are both core_clk, and the write mask is tied high, so
+rows are always written whole. The merge never reads a row in the cycle in
+which it is written (section 5.5), so the memory's behaviour for a read and a
+write of one row in one cycle is never used.
+
+The Liberty of fakeregfile_64x64 has only a typical view, with a clock to
+output of 218 ps and a setup and hold of 50 ps. It is timed at every corner
+with a derate of 10% on its cell delays (late 1.10, early 0.90), and every
+figure that rests on it, timing and power, is an estimate. The platform's
+simulation model has the wrong ports, so the testbench uses a model of its
+own with the Liberty's pins. Each macro is counted at 3 mW in the power grid
+analysis (section 12).
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The die is planned at about 180 x 290 um, 1.6:1 and taller than wide. The
+outline follows from the partitions and the west regions:
+
+- The plan's partition of 128 x 68 um at 58% utilization holds about
+  5,050 um2 of cells, 0.2 um2 for each of the 25,000 planned cells. The
+  flow scales the partition's outline to its synthesized cell area at the
+  same 68:128 shape, so a larger partition grows the die.
+- The height is four partitions and five plain channels of 4 um,
+  4 x 68 + 5 x 4 = 292 um.
+- The width is the host strip, the SRAM block, two channels, a partition and
+  the east strip, 6 + 37.1 + 8 + 128 + 3 = 182.1 um, or the width that puts
+  the top at 52%, whichever is larger.
+
+The top's utilization is its own cells and SRAMs over the core less the
+partitions' footprints. At the same 0.2 um2 a cell, 16,000 cells and 20 SRAMs
+of 234 um2 use about 7,900 um2 of the 18,350 um2 left by the partitions,
+about 43%, so the regions set the width and the top stays below 52%. Where
+the synthesized areas move the outline away from 180 x 290 um, Table 8 gives
+the figures and the reason.
+
+9.2 Regions
+-----------
+
+The regions are listed in Table 7, from west to east.
+
+.. table:: Table 7. Regions
+
+   ==================  ============================  ====================================================
+   Region              Size                          Contents
+   ==================  ============================  ====================================================
+   Host strip          6 um wide, full height        host input and read registers and the loopback
+                                                     first stage, with subchannel 0 in the north half
+                                                     and 1 in the south half
+   SRAM block          3 x 12.36 = 37.1 um wide,     seven bands of three SRAMs (the last of two) with
+                       6 x 30 + 28 = 208 um tall,    subchannel 0 in the northern bands, each macro
+                       centred in height             with a placeable pin channel of 4 um on its west
+                                                     side, and bands 2 um apart
+   Top logic           the rest of the west region,  frame decode, credits, write steering, read
+                       42 um north and south of the  packing, loopback second stage, core_clk trunk
+                       SRAM block
+   Partitions          about 128 x 68 um each        u_rank0 (north) to u_rank3 (south), stacked along
+                                                     the east edge with plain channels of 4 um
+   East port strip     3 um wide                     a buffer at each DFI, read clock and loopback port
+   ==================  ============================  ====================================================
+
+The SRAM column pitch is the macro's 8.36 um plus its 4 um pin channel, and
+the band pitch is its 28 um plus a 2 um gap. The two macros of one 64-bit
+slice (one for each pseudo-rank) sit in the same or adjacent bands, beside
+the 2:1 read select of that slice. No plain channel is wider than 12 um.
+
+9.3 Pins and routing
+--------------------
+
+Host pins sit on the west edge on M4 and M6, DFI pins on the east edge beside
+their own partition, and ring, scan and their clocks on the north edge on M5.
+Each partition has its top interface on its west face, its DFI pins on its
+east face, and its ring ports on its north and south faces, on M4 and M5.
+Signals route to M5 in the partitions and to M7 in the top.
+
+About 1,600 nets run between the west region and the partitions: the write
+rows (2 x 320), the partition frames (2 x 40), the read beats (4 x 160), the
+loopback bus (256) and a few valid and credit bits. They cross the SRAM block
+on M6 and through the band gaps on M2 and M4, and pass it on every layer
+north and south of it. The loopback bus crosses the partitions on M6, which
+the partitions leave free, unbuffered over about 130 um (about 20 ps).
+
+9.4 Measured figures
+--------------------
+
+The figures measured on the floorplan and placement runs are listed in
+Table 8.
+
+.. table:: Table 8. Floorplan figures
+
+   =======================================  ==============  =============================================
+   Figure                                   Plan            Measured
+   =======================================  ==============  =============================================
+   mrs_rank cells                           25,000          to be filled from run rank-synth-1
+   mrs_rank outline                         128 x 68 um     to be filled from run rank-floorplan-1
+   mrs_rank utilization                     58%             to be filled from run rank-floorplan-1
+   mrs_top own cells                        16,000          to be filled from run top-synth-1
+   Die outline                              180 x 290 um    to be filled from run top-floorplan-1
+   mrs_top utilization                      at most 52%     to be filled from run top-floorplan-1
+   Free tracks across the SRAM block        1,600 nets      to be filled from run top-floorplan-1
+   Global route overflow                    0               to be filled from run top-place-1
+   =======================================  ==============  =============================================
+
+10 Clocking
+===========
+
+10.1 Clock structure
+--------------------
+
+Every clock enters at its own port, and none is divided inside the block, so
+every port is timed on the clock with which it enters. Each level muxes
+scan_clk onto every one of its own clock roots through mrs_clock_mux,
+selected by scan_mode. The top passes core_clk, each rd_clk and ring_clk to
+the partitions unmuxed, so every register sits behind exactly one mux and
+both levels can be timed alone in both modes. The roots are listed in
+Table 9.
+
+.. table:: Table 9. Clock roots
+
+   ==================  ======================  =====  ==================================================
+   Clock               Port                    Muxes  Clock gates
+   ==================  ======================  =====  ==================================================
+   core_clk            west edge               5      one for the pack register of each top read FIFO
+                                                      (4), one for each write-buffer row of each
+                                                      partition (16)
+   rd_clk0 to rd_clk3  east edge, beside its   4      none
+                       partition
+   ring_clk            north edge              5      none
+   scan_clk            north edge              none   none
+   ==================  ======================  =====  ==================================================
+
+Clock gates are used only through mrs_clock_gate, the ASAP7 integrated clock
+gate with its test enable on scan_en, so every gate is open in shift mode.
+The core_clk trunk brings equal arrival to the four partitions' clock pins,
+and the top's own registers are balanced to the partitions' registers.
+
+10.2 Clock tree targets
+-----------------------
+
+The clock tree targets are listed in Table 10. Skew excludes scheduled
+offsets.
+
+.. table:: Table 10. Clock tree targets
+
+   ======================  =========  =========================  ===========================================
+   Target                  Partition  Through the hierarchy      Derived share
+   ======================  =========  =========================  ===========================================
+   Skew                    80 ps      100 ps                     20 ps between the partitions' clock pins and
+                                                                 the top's own registers
+   Insertion delay         350 ps     600 ps from the top port   250 ps for the top's trunk to each partition
+                                                                 clock pin
+   Each scheduled offset   120 ps     120 ps                     listed with its path and reason
+   ======================  =========  =========================  ===========================================
+
+Scheduled offsets may be used on SRAM clocks and picker flops. Each offset
+moves hold onto the fast corner on the write and scan paths around its
+register, which hold buffers repair within their budgets of 8% of
+standard-cell area in a partition and 10% in the top.
+
+11 Timing budgets
+=================
+
+11.1 Conditions
+---------------
+
+Every mode is timed at SS with 5% OCV for setup, and at SS and FF for hold,
+with 25 ps of setup and 8 ps of hold uncertainty. Every input, clocks
+included, is driven by BUFx4_ASAP7_75t_R, and every output loads 5 fF.
+Budgets count from the mean clock arrival at the port registers, with a
+minimum delay of 0 ns on every port. SLVT cells stay under 25% of cells.
+
+11.2 Ports
+----------
+
+The port budgets are listed in Table 11. The time left inside is the period
+less the external delay and the setup uncertainty, and covers the wire, the
+buffers and the register's own clock to output or setup.
+
+.. table:: Table 11. Port budgets
+
+   ======================================  ==========  ========  ===========
+   Interface                               Clock       External  Left inside
+   ======================================  ==========  ========  ===========
+   Host command, write and read data       core_clk    400 ps    575 ps
+   DFI command and write data at the top   core_clk    450 ps    525 ps
+   DFI read data at the top                rd_clk{r}   450 ps    525 ps
+   DFI ports at the partition              both        500 ps    475 ps
+   Loopback                                core_clk    400 ps    575 ps
+   Partition interface to the top          core_clk    500 ps    475 ps
+   Ring                                    ring_clk    5 ns      4.975 ns
+   Scan, shift mode                        scan_clk    5 ns      4.975 ns
+   Reset ports to their synchronizer       async       none      1000 ps
+   ======================================  ==========  ========  ===========
+
+The DFI budget at the partition is the 450 ps at the top port plus 50 ps for
+the east strip buffer and its wire. The loopback output crosses the
+partitions from its second stage at their west face, unbuffered on M6.
+
+11.3 Partition boundary
+-----------------------
+
+Every path across a partition boundary is register to register, because each
+partition port is registered inside the partition and the top drives or
+samples it from a register with only wire and buffers between. The period is
+split at half between the two levels. The partition is constrained with
+500 ps of external delay on each port of its top interface, and the top's
+side of each path must fit in the other 500 ps. Flat timing across the
+hierarchy checks the sum.
+
+11.4 Read latency
+-----------------
+
+The budget from the first beat at a DFI port to the first row at the host
+port, for a burst at the head of host order with the merge idle, is given in
+Table 12. It must stay within 14 cycles, which the host programs as a fixed
+read latency.
+
+.. table:: Table 12. Read latency
+
+   ==========================================================  ========  ==================
+   Stage                                                       Level     Cycles, worst case
+   ==========================================================  ========  ==================
+   Capture, FIFO write, Gray pointer register                  mrs_rank  2
+   Two synchronizer stages and one cycle of unknown phase      mrs_rank  3
+   FIFO read to rdata register                                 mrs_rank  1
+   Last beat arrives three cycles after the first              both      3
+   Top capture register, then pack and SRAM write of row 1     mrs_top   2
+   Row 0 read after row 1 is written, into host read register  mrs_top   2
+   Total, with 1 cycle spare                                             13
+   ==========================================================  ========  ==================
+
+11.5 Clock domain crossings
+---------------------------
+
+Crossings between asynchronous clocks are bounded by set_max_delay
+-ignore_clock_latency with set_false_path -hold, never by clock groups. Each
+is bounded to 1000 ps, one core_clk period, including the commit request,
+acknowledge and ring reset between ring_clk and core_clk. The reset ports are
+bounded to 1000 ps at their first synchronizer stage.
+
+A Gray pointer is bounded to 700 ps. Its bits are launched together, and the
+synchronizer samples them every 1000 ps, so the spread of their arrival plus
+the launch and capture skew must stay inside one sampling period, or two
+bits could change between samples. With 700 ps of path, up to 80 ps of skew
+in the partition, 25 ps of uncertainty and the flop's setup, about 150 ps of
+the period remains.
+
+11.6 Critical paths
+-------------------
+
+Two paths are single cycle by design and set the pace of both levels.
+
+The picker loop runs from the registered "allowed next cycle" flags of the
+bank, bank-group and rank counters, through each entry's readiness and the
+oldest-first select over QUEUE_DEPTH entries, to the load select and the
+inputs of the counters and flags that the grant touches. No compare and no
+subtraction sits in the loop. If it needed two cycles, every other command
+slot would be lost, and the read rate of section 7.2 would halve.
+
+The SRAM read runs from the SRAM clock through the 2:1 read select of each
+64-bit slice and across the top to the host read register in the host strip.
+Its estimate is given in Table 13, against the 975 ps left after setup
+uncertainty.
+
+.. table:: Table 13. SRAM read path, estimate
+
+   ====================================================  =========
+   Stage                                                 Delay
+   ====================================================  =========
+   Clock to output, 218 ps with the 10% derate           240 ps
+   2:1 read select of the slice                          about 40 ps
+   Wire and buffers to the host strip                    about 100 ps
+   Setup of the host read register                       about 20 ps
+   Total                                                 about 400 ps
+   ====================================================  =========
+
+The estimate leaves about 575 ps for a longer route than assumed. If the
+placed path needs more, a scheduled offset on the SRAM clocks moves time from
+the SRAM write path, which runs from the top's pack and capture registers to
+the SRAM inputs, whose setup and hold are 50 ps each (55 ps with the
+derate).
+
+12 Power grid and IR drop
+=========================
+
+The power grid layers are listed in Table 14.
+
+.. table:: Table 14. Power grid
+
+   ========  ======  =========  =========  ====================================================
+   Level     Layer   Width      Pitch      Use
+   ========  ======  =========  =========  ====================================================
+   mrs_rank  M1, M2  0.018 um   0.54 um    rails along the cell rows
+   mrs_rank  M5      0.12 um    2.976 um   straps, which are the partition's supply pins
+   mrs_top   M1, M2  0.018 um   0.54 um    rails along the cell rows of the top's own region
+   mrs_top   M5      0.12 um    5.4 um     straps over the top's own region, joined to the
+                                           SRAMs' M4 rails
+   mrs_top   M6      0.288 um   5.4 um     mesh over the whole die, joined to the partitions'
+                                           M5 straps
+   mrs_top   M7      0.544 um   10.8 um    mesh over the whole die, the top's supply pins
+   ========  ======  =========  =========  ====================================================
+
+Static IR drop is limited to 3% of the supply on each rail. A partition's drop
+is measured from its M5 pins and the top's from its M7 pins to its own cells,
+its SRAMs and the partitions' pins, so the two add on the way to a partition's
+cell. The limit is therefore shared as 1.0% inside a partition and 2.0% in
+the top, 6.3 mV and 12.6 mV at 0.63 V. The analysis counts 3 mW for each
+SRAM, 60 mW for the 20.

@@ -1,0 +1,621 @@
+..
+   ============================================================================
+   interface.rst : ports, frames and registers of Lukmanier-MRS
+   ============================================================================
+
+=====================================
+Lukmanier-MRS interface specification
+=====================================
+
+1 Ports
+=======
+
+1.1 Conventions
+---------------
+
+mrs_top connects to two host subchannels, four DFI ports (one for each
+pseudo-rank partition), the PHY training engine's loopback bus, the register
+ring and the scan chains. The index s in a port name is the subchannel (0 or
+1) and r is the partition (0 to 3), so host{s}_cmd_valid stands for
+host0_cmd_valid and host1_cmd_valid. Partition r serves subchannel r/2 and
+pseudo-rank r mod 2.
+
+Cycles are counted in rising edges of the port's clock. A port that changes
+in cycle 0 is sampled at the end of that cycle, and cycle n begins at the nth
+rising edge after the change. A transfer in cycle n is therefore taken at the
+edge that ends cycle n. For an asynchronous reset port these counts hold when
+its synchronizer takes the change at the first edge, and every count can be
+one cycle later otherwise.
+
+The Reset column gives the value that an output takes from the first edge at
+which the logic behind it is in reset until that logic leaves reset. "Not
+defined" marks a data output that is only meaningful while its valid bit is
+high. An input marked "ignored" has no effect while the logic behind it is in
+reset. Drivers, loads and timing budgets of every port are given in
+Lukmanier-MRS block specification, section 11.
+
+1.2 Top ports
+-------------
+
+The ports of mrs_top are listed in Table 1.
+
+.. table:: Table 1. Ports of mrs_top
+
+   ===================  ===  =====  =========  ===========  =====================================================
+   Port                 Dir  Width  Clock      Reset        Meaning
+   ===================  ===  =====  =========  ===========  =====================================================
+   core_clk             in   1                              main clock, 1.0 GHz
+   core_rst_n           in   1      async                   core reset, active low
+   rd_clk{r}            in   1                              read clock of partition r, 1.0 GHz, any phase
+   rd_rst{r}_n          in   1      async                   read-clock reset of partition r, active low
+   ring_clk             in   1                              ring clock, 100 MHz
+   ring_rst_n           in   1      async                   ring reset, active low
+   scan_clk             in   1                              scan shift clock, 100 MHz
+   scan_mode            in   1      static                  1 selects scan_clk at every clock root
+   scan_en              in   1      static                  1 shifts every chain and opens every clock gate
+   scan_in              in   40     scan_clk                chain inputs, bits 7:0 for the top's chains and bits
+                                                            8r+15:8r+8 for the chains of partition r
+   scan_out             out  40     scan_clk   as chain     chain outputs, mapped as scan_in
+   host{s}_cmd_valid    in   1      core_clk   ignored      a frame is on host{s}_cmd_frame
+   host{s}_cmd_ready    out  1      core_clk   0            a valid frame is taken in this cycle
+   host{s}_cmd_frame    in   48     core_clk   ignored      command frame (Table 3)
+   host{s}_wdata_valid  in   1      core_clk   ignored      a write row is on host{s}_wdata
+   host{s}_wdata        in   320    core_clk   ignored      write row of eight DRAM beats
+   host{s}_rdata_valid  out  1      core_clk   0            a read row is on host{s}_rdata
+   host{s}_rdata_error  out  1      core_clk   0            the row belongs to an error burst
+   host{s}_rdata        out  320    core_clk   not defined  read row of eight DRAM beats
+   dfi{r}_cs_n_p0       out  1      core_clk   1            chip select of phase 0, low in a command cycle
+   dfi{r}_cs_n_p1       out  1      core_clk   1            chip select of phase 1, always high
+   dfi{r}_ca_p0         out  14     core_clk   0            command address of phase 0
+   dfi{r}_ca_p1         out  14     core_clk   0            command address of phase 1
+   dfi{r}_rddata_en     out  1      core_clk   0            read data is expected from the PHY
+   dfi{r}_wrdata_en     out  1      core_clk   0            a write beat is on dfi{r}_wrdata
+   dfi{r}_wrdata        out  160    core_clk   held         four DRAM beats of write data
+   dfi{r}_rddata_valid  in   1      rd_clk{r}  ignored      a read beat is on dfi{r}_rddata
+   dfi{r}_rddata        in   160    rd_clk{r}  ignored      four DRAM beats of read data
+   loopback_in          in   256    core_clk                training data from the PHY training engine
+   loopback_out         out  256    core_clk   not reset    loopback_in, two cycles later
+   ring_in_valid        in   1      ring_clk   ignored      a ring byte is on ring_in_data
+   ring_in_data         in   8      ring_clk   ignored      ring byte (Table 8)
+   ring_out_valid       out  1      ring_clk   0            a ring byte is on ring_out_data
+   ring_out_data        out  8      ring_clk   not defined  ring byte
+   ===================  ===  =====  =========  ===========  =====================================================
+
+An asynchronous reset port meets only a two-stage synchronizer of its own
+domain, and the reset acts two cycles after the port changes. scan_mode and
+scan_en are 0 in functional mode and 1 in shift mode. Outside shift mode each
+scan chain runs on the functional clock of its registers, so scan_out shows
+the last register of each chain.
+
+1.3 Partition ports
+-------------------
+
+mrs_rank has one parameter, QUEUE_DEPTH (default 16), which mrs_top leaves at
+its default. Its ports are listed in Table 2. Every port of the top interface
+is registered inside the partition, and the top drives or samples it from a
+register with only wire and buffers between.
+
+.. table:: Table 2. Ports of mrs_rank
+
+   ================  ===  =====  ========  ===========  =====================================================
+   Port              Dir  Width  Clock     Reset        Meaning
+   ================  ===  =====  ========  ===========  =====================================================
+   core_clk          in   1                             main clock
+   core_rst_n        in   1      core_clk               core reset, active low, registered once inside
+   rd_clk            in   1                             read clock from the PHY
+   rd_rst_n          in   1      async                  read-clock reset, active low, synchronized inside
+   ring_clk          in   1                             ring clock
+   ring_rst_n        in   1      ring_clk               ring reset, active low, registered once inside
+   scan_clk          in   1                             scan shift clock
+   scan_mode         in   1      static                 1 selects scan_clk at every clock root
+   scan_en           in   1      static                 1 shifts every chain and opens every clock gate
+   scan_in           in   8      scan_clk               chain inputs (chains 0 to 4 on core_clk, 5 and 6 on
+                                                        rd_clk, 7 on ring_clk outside shift mode)
+   scan_out          out  8      scan_clk  as chain     chain outputs
+   cmd_valid         in   1      core_clk  ignored      a frame is on cmd_frame
+   cmd_frame         in   40     core_clk  ignored      partition frame (Table 4)
+   cmd_credit        out  1      core_clk  0            one-cycle pulse, a queue entry has left
+   wbuf_credit       out  1      core_clk  0            one-cycle pulse, a write buffer was freed
+   wdata_valid       in   1      core_clk  ignored      a write row for this partition is on wdata
+   wdata             in   320    core_clk  ignored      write row, shared by both partitions of a subchannel
+   rdata_valid       out  1      core_clk  0            a read beat is on rdata
+   rdata_error       out  1      core_clk  0            the beat belongs to an error burst
+   rdata             out  160    core_clk  0            read beat of four DRAM beats
+   dfi_cs_n_p0       out  1      core_clk  1            as dfi{r}_cs_n_p0
+   dfi_cs_n_p1       out  1      core_clk  1            as dfi{r}_cs_n_p1
+   dfi_ca_p0         out  14     core_clk  0            as dfi{r}_ca_p0
+   dfi_ca_p1         out  14     core_clk  0            as dfi{r}_ca_p1
+   dfi_rddata_en     out  1      core_clk  0            as dfi{r}_rddata_en
+   dfi_wrdata_en     out  1      core_clk  0            as dfi{r}_wrdata_en
+   dfi_wrdata        out  160    core_clk  held         as dfi{r}_wrdata
+   dfi_rddata_valid  in   1      rd_clk    ignored      as dfi{r}_rddata_valid
+   dfi_rddata        in   160    rd_clk    ignored      as dfi{r}_rddata
+   ring_in_valid     in   1      ring_clk  ignored      a ring byte is on ring_in_data
+   ring_in_data      in   8      ring_clk  ignored      ring byte
+   ring_out_valid    out  1      ring_clk  0            a ring byte is on ring_out_data
+   ring_out_data     out  8      ring_clk  not defined  ring byte
+   ================  ===  =====  ========  ===========  =====================================================
+
+mrs_top drives partition r's rd_clk and rd_rst_n straight from rd_clk{r} and
+rd_rst{r}_n, its core_clk, ring_clk and scan_clk straight from the top ports,
+and its core_rst_n and ring_rst_n from registers behind the top's own reset
+synchronizers. A partition's core and ring logic therefore enter and leave
+reset two cycles after the top's.
+
+2 Host interface
+================
+
+2.1 Command frames
+------------------
+
+A frame is transferred in a cycle in which host{s}_cmd_valid and
+host{s}_cmd_ready are both high. Its fields are listed in Table 3.
+
+.. table:: Table 3. Host command frame
+
+   =======  ============  ==========================================================
+   Bits     Field         Meaning
+   =======  ============  ==========================================================
+   2:0      opcode        0 NOP, 1 RD, 2 WR, 3 REFab, 4 REFsb, 5 to 7 as NOP
+   3        pseudo_rank   selects partition 2s + pseudo_rank
+   5:4      bank          bank within the group, and the bank refreshed by REFsb
+   8:6      bank_group    0 to 7
+   26:9     row           row address R17:R0
+   37:27    column        column address C10:C0, with C3:C0 zero for BL16
+   47:38    reserved      ignored
+   =======  ============  ==========================================================
+
+NOP frames and opcodes 5 to 7 are accepted like any frame, take no credit and
+are dropped. C2:C0 are ignored, and C3 is passed to the DRAM. Every RD, WR,
+REFab and REFsb frame is passed to its partition in the partition frame of
+Table 4, which is the host frame without the pseudo-rank and reserved bits.
+
+.. table:: Table 4. Partition frame on cmd_frame
+
+   =====  ==========  ==========================
+   Bits   Field       Host frame bits
+   =====  ==========  ==========================
+   2:0    opcode      2:0
+   4:3    bank        5:4
+   7:5    bank_group  8:6
+   25:8   row         26:9
+   36:26  column      37:27
+   39:37  zero
+   =====  ==========  ==========================
+
+2.2 Ready and credits
+---------------------
+
+host{s}_cmd_ready is a register output, so it never depends on the frame
+that it will accept. The top keeps three counts for each partition, which a
+core reset sets to the values in Table 5.
+
+.. table:: Table 5. Credit counts of each partition
+
+   ============  =============  ================================  =========================================
+   Count         After reset    Taken at acceptance of            Returned by
+   ============  =============  ================================  =========================================
+   queue         QUEUE_DEPTH    RD, WR, REFab, REFsb              a cmd_credit pulse
+   write buffer  2              WR                                a wbuf_credit pulse
+   read slot     32             RD                                the burst's second row on host{s}_rdata
+   ============  =============  ================================  =========================================
+
+host{s}_cmd_ready is high in a cycle exactly when every count of both
+partitions of the subchannel is at least one, after all frames accepted
+before that cycle and all returns that have reached it. A frame for one
+pseudo-rank therefore waits while a count of the other is at zero. A return
+reaches host{s}_cmd_ready in the third cycle after its cmd_credit or
+wbuf_credit pulse, and in the cycle after the second row of a burst. A cmd_credit pulse is one cycle before the command that
+frees the entry (RD, WR, REFab or REFsb) is on the DFI port, and a
+wbuf_credit pulse is one cycle after the last write beat.
+
+2.3 Write data
+--------------
+
+The data of a WR frame is two host rows, beats 0 to 7 and then 8 to 15, each
+on host{s}_wdata in a cycle with host{s}_wdata_valid high. Within a row, DRAM
+beat k occupies bits 40k+39:40k. Rows have no ready. They must follow their
+frame, never in or before the cycle in which the frame is accepted, and come
+in frame order over all WR frames of the subchannel. Gaps between rows are
+allowed. The top sends each row to the partition of the oldest WR frame of
+the subchannel whose data is not complete, and drops a row when no WR frame
+waits for data.
+
+2.4 Read data
+-------------
+
+Every accepted RD frame is answered by one burst on host{s}_rdata, in the
+order in which the subchannel accepted its RD frames. A burst is two rows in
+consecutive cycles with host{s}_rdata_valid high, beats 0 to 7 first, laid
+out as write rows are. The next burst may follow in the next cycle, so the
+port carries one burst every two cycles.
+
+host{s}_rdata_error is high on both rows of an error burst. The data of an
+error burst is not defined, because beats that arrived before a fault are
+kept. The only RD frames that are never answered are those dropped by a core
+reset (section 6.2). The bound on read latency is given in Lukmanier-MRS
+block specification, section 11.4.
+
+3 DFI ports
+===========
+
+3.1 Commands
+------------
+
+A partition issues at most one command a cycle, and every command starts in
+phase 0. dfi_cs_n_p0 is low in the cycle of a command and high otherwise, and
+dfi_cs_n_p1 is always high. ACT, RD and WR are two-cycle DDR5 commands whose
+second half is on dfi_ca_p1. PRE, PREsb, PREab, REFab and REFsb use phase 0
+alone, with dfi_ca_p1 zero. Both CA words are zero in a cycle with no
+command. Table 6 gives the CA bits (H = 1, L = 0), following the DDR5 command
+truth table with chip ID 0, burst length 16, no auto-precharge and no
+partial write.
+
+.. table:: Table 6. CA encoding
+
+   =======  =====================================================  =========================================
+   Command  dfi_ca_p0                                              dfi_ca_p1
+   =======  =====================================================  =========================================
+   ACT      CA1:0 = LL, CA5:2 = R3:R0, CA7:6 = BA, CA10:8 = BG,    CA12:0 = R16:R4, CA13 = R17
+            CA13:11 = L
+   WR       CA4:0 = L,H,H,L,H (CA4 first), CA5 = H, CA7:6 = BA,    CA8:1 = C10:C3, CA9 = H, CA10 = H,
+            CA10:8 = BG, CA13:11 = L                               CA11 = H, others L
+   RD       CA4:0 = H,H,H,L,H (CA4 first), CA5 = H, CA7:6 = BA,    CA8:1 = C10:C3, CA9 = H, CA10 = H,
+            CA10:8 = BG, CA13:11 = L                               others L
+   PRE      CA4:0 = H,H,L,H,H (CA4 first), CA7:6 = BA,             zero
+            CA10:8 = BG, others L
+   PREsb    CA4:0 = L,H,L,H,H (CA4 first), CA7:6 = BA, CA10 = H,   zero
+            others L
+   PREab    CA4:0 = L,H,L,H,H (CA4 first), CA10 = L, others L      zero
+   REFab    CA4:0 = H,L,L,H,H (CA4 first), CA10 = L, others L      zero
+   REFsb    CA4:0 = H,L,L,H,H (CA4 first), CA7:6 = BA, CA10 = H,   zero
+            others L
+   =======  =====================================================  =========================================
+
+Written as numbers, CA4:0 is 5'b01101 for WR, 5'b11101 for RD, 5'b11011 for
+PRE, 5'b01011 for PREsb and PREab, and 5'b10011 for REFab and REFsb. The
+order of the commands and their spacing follow the scheduling rules and
+timers of Lukmanier-MRS block specification, section 4.
+
+3.2 Write and read data
+-----------------------
+
+dfi_wrdata_en is high for the four cycles starting WL cycles after the WR
+command. dfi_wrdata carries row 0 bits 159:0, row 0 bits 319:160, row 1 bits
+159:0 and row 1 bits 319:160 of the burst, in that order, and holds its last
+value in other cycles.
+
+dfi_rddata_en is high for the four cycles starting RDEN cycles after the RD
+command. RD commands are at least four cycles apart. The PHY must return the
+burst as four beats in consecutive rd_clk cycles with dfi_rddata_valid high,
+in the order of the RD commands, and must keep the spacing of the commands.
+When a RD follows the one before it by 4 to 10 cycles, its burst must follow
+the previous burst after exactly that many cycles less four with
+dfi_rddata_valid low, so bursts of RDs four cycles apart are back to
+back. RDWIN must be programmed as the number
+of core cycles from the RD command to the first beat on dfi_rddata, plus 6.
+A burst outside that window, a missing or extra burst, a burst with fewer
+than four beats, or a burst whose spacing differs from that of its RD is a
+fault, which the partition answers by read recovery
+(Lukmanier-MRS block specification, section 5.4).
+
+4 Partition interface
+=====================
+
+A partition takes one frame a cycle on cmd_valid and cmd_frame. The sender
+must hold a queue credit for it, because a frame that finds the queue full is
+dropped. cmd_credit pulses once for every entry that leaves the queue, that
+is for every RD, WR, REFab or REFsb granted.
+
+Write rows arrive on wdata with wdata_valid high, two for each WR, in the
+order of the WR frames. Rows and WR frames are matched by order only, so a
+row may arrive before its frame at this port. The sender must hold a
+write-buffer credit for each WR. wbuf_credit pulses once for each write, in
+the cycle after its last beat on dfi_wrdata.
+
+Every RD gives exactly four beats on rdata with rdata_valid high, in RD
+order. The beats of one read are in order but need not be in consecutive
+cycles. When a fault cuts a burst, the beats already sent stay as they are
+and the rest of that read is sent as error beats, with rdata_error high and
+rdata zero. rdata is not defined while rdata_valid is low.
+
+5 Ring
+======
+
+5.1 Packets
+-----------
+
+The ring runs from ring_in through the top node (position 0), u_rank0 (1),
+u_rank1 (2), u_rank2 (3) and u_rank3 (4), and back through one top register
+to ring_out. Each node delays the ring by one ring_clk cycle, so every byte
+leaves on ring_out six cycles after it entered on ring_in. A packet is three
+consecutive bytes with ring_in_valid high, and packets must be separated by
+at least one cycle with ring_in_valid low. The bytes are given in Table 7.
+
+.. table:: Table 7. Ring packet
+
+   ====  =========  =====================================================
+   Byte  Bits       Field
+   ====  =========  =====================================================
+   0     7:6        opcode, 0 write, 1 read, 2 commit, 3 response
+   0     5:3        zero
+   0     2:0        hop count
+   1     7:0        register address
+   2     7:0        data
+   ====  =========  =====================================================
+
+A node takes a packet whose opcode is not response and whose hop count is
+zero, and forwards it as a response with the same address and a new data
+byte. Every other packet is forwarded with its hop count less one, and
+responses pass unchanged. A packet with a hop count above 4 passes every node
+and leaves on ring_out as a request with its hop count less five.
+
+The data byte of a response is given by the opcode:
+
+- A write stores the data and returns the register's value after the write.
+- A read returns the register's value.
+- A commit returns 1 if it started a commit and 0 if one was still pending.
+
+A write that arrives while the node's commit request is high is refused, so
+its response carries the unchanged value. Unused addresses and STATUS ignore
+writes. Every address of the top node reads as zero and ignores writes.
+
+5.2 Registers
+-------------
+
+Each partition's node holds the registers of Table 8. The values are in core
+cycles, and a value of 0 acts as 1. The reset values suit DDR5-4000 and are
+loaded by a ring reset. The partition's core logic uses copies of these
+registers, which a commit loads (section 5.3) and which return to the reset
+values only while the core and ring resets are both asserted.
+
+.. table:: Table 8. Partition registers
+
+   =======  ==========  =====  =====  ===================================================
+   Address  Name        Reset  Width  Meaning
+   =======  ==========  =====  =====  ===================================================
+   0x00     tRCD        16     8      ACT to RD or WR, same bank
+   0x01     tRP         16     8      PRE to ACT, same bank
+   0x02     tRAS        32     8      ACT to PRE, same bank
+   0x03     tRC         48     8      ACT to ACT, same bank
+   0x04     tRTP        8      8      RD to PRE, same bank
+   0x05     tWR         53     8      WR command to PRE, same bank, including WL and
+                                      the burst
+   0x06     tCCD_S      4      8      column to column of one kind, any bank group
+   0x07     tCCD_L      5      8      RD to RD, same bank group
+   0x08     tCCD_L_WR   10     8      WR to WR, same bank group
+   0x09     tWTR_S      26     8      WR to RD, any bank group
+   0x0A     tWTR_L      33     8      WR to RD, same bank group
+   0x0B     tRRD_S      4      8      ACT to ACT, any bank group
+   0x0C     tRRD_L      5      8      ACT to ACT, same bank group
+   0x0D     tFAW        20     8      window of four ACTs
+   0x0E     tRTW        6      8      RD to WR, any bank group
+   0x0F     tRFC_LO     39     8      REFab to any command, bits 7:0 (295 cycles)
+   0x10     tRFC_HI     1      2      tRFC bits 9:8
+   0x11     tRFCSB_LO   130    8      REFsb to the refreshed banks, bits 7:0
+   0x12     tRFCSB_HI   0      2      tRFCsb bits 9:8
+   0x13     WL          17     8      WR command to the first cycle of dfi_wrdata_en
+   0x14     RDEN        18     8      RD command to the first cycle of dfi_rddata_en
+   0x15     RDWIN       28     8      RD command to the latest cycle for its first beat
+                                      on rdata (section 3.2)
+   0x16     STATUS      0      1      read only, bit 0 set while a commit is pending
+   =======  ==========  =====  =====  ===================================================
+
+tRFC_HI and tRFCSB_HI store and return all eight bits, of which only bits 1:0
+are used. Addresses 0x17 to 0xFF read as zero.
+
+5.3 Commit
+----------
+
+Ring writes change only the node's registers. A commit packet, whose address
+and data are ignored, raises the node's commit request. The partition's core
+logic then copies every register into its parameter copies at one core_clk
+edge, at most four core cycles after the ring_clk edge that took the commit.
+STATUS bit 0 is set from that edge until the request and acknowledge have
+both fallen, at most eight ring_clk cycles, and a new commit can start only
+after it clears. Each partition commits only on its own commit packet, so a
+change to all four partitions takes four commits and lands at four different
+times.
+
+A timer that is already running keeps its remaining time, and each command
+granted after the copy edge loads the new values. WL, RDEN and RDWIN must be
+changed only while the partition has no RD or WR outstanding on the DFI
+port, because reads and writes in flight keep the old delays while their
+read window and write beats follow the new ones.
+
+6 Resets
+========
+
+6.1 Power-up and pulse width
+----------------------------
+
+At power-up every reset must be asserted together for at least 8 cycles of
+ring_clk, with every clock running, and the resets may then be released in
+any order. This clears the Gray pointers of every dual-clock FIFO and returns
+the parameter copies to the reset values of Table 8. Every reset asserted
+alone must stay low for at least four cycles of its own clock. The same
+power-up sequence is needed after shift mode.
+
+6.2 Core reset
+--------------
+
+A core reset clears every queue, credit count, timer, merge, host-order FIFO
+and write buffer. Every frame accepted before it is dropped, and no read that
+was accepted before it is answered, neither with data nor with an error
+burst. A core reset alone leaves the parameter copies and the ring as they
+are. The cycles of Table 9 are counted in core_clk.
+
+.. table:: Table 9. Core reset at the ports
+
+   ============  ===========================================================================
+   Cycle         Effect
+   ============  ===========================================================================
+   0             core_rst_n falls
+   0 to 2        frames and rows transferred here are dropped with the traffic before the
+                 reset, and host{s}_cmd_ready can still be high
+   0 to 4        the partitions go on issuing commands and write beats, so a write burst
+                 can be cut
+   3             host{s}_cmd_ready and host{s}_rdata_valid are low from here, so a burst
+                 whose first row was in cycle 2 loses its second row
+   5             every DFI output is idle from here (dfi{r}_cs_n_p0 high, CA zero,
+                 dfi{r}_rddata_en and dfi{r}_wrdata_en low)
+   0             core_rst_n rises
+   1 and 2       host{s}_cmd_ready is low
+   3             host{s}_cmd_ready is high, and a frame here is the first accepted
+   4             the first write row for that frame may be sent
+   after 4       each partition issues PREab once every precharge timer has run from its
+                 programmed maximum, max(tRAS, tRTP, tWR, tRFC, tRFCsb), then no command
+                 for at least max(tRFC, tRC, RDWIN) + 4 cycles, and then its queue
+   ============  ===========================================================================
+
+At the reset values the first command after PREab reaches the DFI port about
+600 cycles after core_rst_n rises. DFI read beats that arrive after the
+reset are discarded until the partition's read path has been flushed. The
+host must not send, after core_rst_n rises, a row of a frame accepted before
+it fell.
+
+6.3 Read-clock reset
+--------------------
+
+A reset on rd_rst{r}_n acts on partition r alone. A beat on dfi{r}_rddata
+from cycle 1 after the fall (in rd_clk{r} cycles) is not written into the
+partition's dual-clock FIFO. A few core cycles later the partition enters
+read recovery. Every read outstanding at its DFI port is returned to the host
+as an error burst in host order, no RD is issued, and every beat is
+discarded. Other commands of the partition, and the other partitions, go on.
+After
+rd_rst{r}_n rises, recovery ends once the flush handshake with the rd_clk
+side has completed and RDWIN + 4 core cycles have passed since the last RD.
+rd_clk{r} must run for the handshake to complete. Reads then resume, and
+their beats are taken only as whole bursts that follow a cycle with
+dfi{r}_rddata_valid low.
+
+6.4 Ring reset
+--------------
+
+The cycles of Table 10 are counted in ring_clk.
+
+.. table:: Table 10. Ring reset at the ports
+
+   ============  ===========================================================================
+   Cycle         Effect
+   ============  ===========================================================================
+   0             ring_rst_n falls
+   3             ring_out_valid is low from here, and packets on the ring are lost
+   5             every partition's registers hold their reset values, and any commit
+                 request is cleared
+   0             ring_rst_n rises
+   0 to 2        a packet that starts here is lost whole, never taken in part
+   3             a packet that starts here is the first one answered
+   ============  ===========================================================================
+
+The core-side parameter copies keep their values through a ring reset, and
+the core logic goes on with them.
+
+7 Loopback and scan
+===================
+
+loopback_out equals loopback_in delayed by exactly two core_clk cycles. The
+two stages have no reset, so every reset leaves the bus running as long as
+core_clk runs. In shift mode both stages shift as scan registers.
+
+In shift mode scan_mode and scan_en are both 1, and every register shifts on
+scan_clk. Functional state is lost, so the power-up reset sequence must
+follow before functional traffic.
+
+8 Collisions
+============
+
+8.1 One address or resource
+---------------------------
+
+Requests that meet on one address or resource have the outcomes of
+Table 11. One address means the same bank group, bank, row and column. Where
+the order is free, the outcome holds for either order.
+
+.. table:: Table 11. Requests on one address or resource
+
+   ===================================  ===============================================================
+   Case                                 Outcome
+   ===================================  ===============================================================
+   RD after WR, same pseudo-rank        The RD returns the WR's data. Column commands leave the queue
+                                        in arrival order, so the WR reaches the DRAM first, and the RD
+                                        waits tWTR_L or tWTR_S after it.
+   RD after WR, other pseudo-rank       The two frames address different DRAM devices, so neither
+                                        affects the other's data. The order of the two partitions' DFI
+                                        commands is free, and read bursts still leave in host order.
+   WR after RD, same pseudo-rank        The RD returns the data from before the WR.
+   Two WRs, same pseudo-rank            The later WR's data remains.
+   One bank, two rows                   The accesses are issued in arrival order. The younger one's PRE
+                                        and ACT wait until the older column command has been issued.
+   Both pseudo-ranks return at once     Each burst is written into its own read FIFO. The merge sends
+                                        them in host order, and the later one waits in its read FIFO,
+                                        whose slot was reserved at acceptance.
+   Younger burst before an older one    The younger burst waits for the older one of the other
+                                        pseudo-rank. If the older read fails, an error burst takes its
+                                        place in host order, and the younger burst follows.
+   Refresh behind queued commands       Older column commands are issued first. The refresh leaves from
+                                        the head, and its PREab or PREsb can be issued ahead once no
+                                        older entry needs an open row in a covered bank. Younger
+                                        entries never activate a covered bank before the refresh has
+                                        left, and then wait tRFC or tRFCsb. They can open and close
+                                        other banks ahead, and their column commands follow the
+                                        refresh.
+   Ring commit in mid-traffic           The copies change at one core_clk edge (section 5.3). Timers
+                                        keep their remaining time, and every later command loads the
+                                        new values.
+   Ring write during a commit           Refused, and its response carries the unchanged value.
+   Commit during a commit               Its response is 0, and it has no other effect.
+   Two packets without a gap            The second packet is taken for trailing bytes of the first. It
+                                        is forwarded unchanged by every node and leaves on ring_out as
+                                        sent.
+   Credits at zero                      host{s}_cmd_ready is low and every frame of the subchannel
+                                        waits, including frames for the other pseudo-rank. No frame,
+                                        row or burst is lost.
+   Credit taken and returned at once    Both are counted.
+   Host frame while ready is low        It is not transferred and has no effect. The host may hold,
+                                        change or withdraw it.
+   Write row in or before its frame     It is taken as a row of an older WR that still waits for data,
+                                        or dropped if none waits. Every later row of the subchannel is
+                                        then assigned to the wrong WR, so the host must never do this.
+   Write row after its frame            Taken, with any gap. The WR waits at the head of its queue
+                                        until both rows have arrived, and younger column commands of
+                                        that partition wait behind it. If the rows never arrive, only a
+                                        core reset clears the WR.
+   Write row with no WR waiting         Dropped.
+   ===================================  ===============================================================
+
+8.2 Resets
+----------
+
+The outcome of each reset alone, and of resets that overlap, is given in
+Table 12.
+
+.. table:: Table 12. Resets
+
+   ===================================  ===============================================================
+   Case                                 Outcome
+   ===================================  ===============================================================
+   Core reset in mid-traffic            As Table 9. Accepted frames and reads are dropped without
+                                        response, and a burst on the host port can lose its second row.
+   First cycle after a core reset       A frame is not taken in cycles 1 and 2 after core_rst_n rises,
+                                        and is taken in cycle 3. Its RD or WR waits in the queue for
+                                        PREab and the quiet period, and its write rows may follow from
+                                        cycle 4.
+   Read-clock reset of partition r      As section 6.3. Only partition r is affected, and its
+                                        outstanding reads return as error bursts in host order.
+   First cycle after read-clock reset   Beats in that cycle are discarded, because recovery is still
+                                        active. Queued reads of partition r wait for recovery to end.
+   Ring reset in mid-traffic            As Table 10. Core traffic goes on with the current copies.
+   First cycle after a ring reset       A packet that starts in cycle 0, 1 or 2 after ring_rst_n rises
+                                        is lost whole. A packet that starts in cycle 3 is answered.
+   Core reset, commit pending           The commit takes effect after the core reset, with the staged
+                                        values.
+   Ring reset, commit pending           The commit either completes with the staged values or has no
+                                        effect. The copies never take the reset values.
+   Core and ring reset together         The parameter copies return to the reset values of Table 8.
+   Core and read-clock reset together   The Gray pointers of that partition's dual-clock FIFO are
+                                        cleared. Neither reset alone changes them.
+   Loopback in every reset              loopback_out is loopback_in two cycles earlier through every
+                                        reset, as long as core_clk runs.
+   ===================================  ===============================================================
