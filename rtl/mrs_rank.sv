@@ -3,7 +3,7 @@
 // =============================================================================
 
 module mrs_rank #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -71,6 +71,9 @@ module mrs_rank_picker #(
   localparam int DEPTH = QUEUE_DEPTH;
 
   // Refresh precharge and refresh readiness
+  // PREab and PREsb address closed banks too, so every bank that they cover
+  // needs its PRE counter expired. A closed bank's counter still runs after
+  // a same-bank refresh (tRFCsb).
   logic       preab_ok;
   logic [3:0] presb_ok;
   logic       refresh_ok;
@@ -83,12 +86,12 @@ module mrs_rank_picker #(
       subbank_pre_ok[subbank] = 1'b1;
       for (int group = 0; group < 8; group++) begin
         subbank_open[subbank]   = subbank_open[subbank] | bank_open[4*group + subbank];
-        subbank_pre_ok[subbank] = subbank_pre_ok[subbank] & (~bank_open[4*group + subbank] | pre_allowed[4*group + subbank]);
+        subbank_pre_ok[subbank] = subbank_pre_ok[subbank] & pre_allowed[4*group + subbank];
       end
     end
   end
 
-  assign preab_ok   = (|bank_open) & (&(~bank_open | pre_allowed));
+  assign preab_ok   = (|bank_open) & (&pre_allowed);
   assign presb_ok   = subbank_open & subbank_pre_ok;
   assign refresh_ok = (&(~entry_banks[0] | act_allowed)) & ~(|(entry_banks[0] & bank_open));
 
@@ -124,19 +127,23 @@ module mrs_rank_picker #(
   logic ready_rd;
   logic ready_wr;
   logic ready_refresh;
-  logic rd_granted;
+  logic [2:0] rd_history;
+  logic rd_spaced;
 
   assign head_column_ok = entry_valid[0] & entry_hit[0] & (|(entry_banks[0] & column_allowed));
 
-  // The read path counts a read one cycle after its grant, so a read is
-  // never granted in the cycle right after another.
+  // RD commands stay four cycles apart whatever tCCD_S and tCCD_L hold. A
+  // burst fills the DFI for four cycles, and the read path relies on it to
+  // close one read window before the next burst can arrive.
+  assign rd_spaced = ~(|rd_history);
+
   assign ready_rd = enable
                   & head_column_ok
                   & entry_rd[0]
                   & (|(entry_groups[0] & group_rd_allowed))
                   & rank_rd_allowed
                   & ~read_blocked
-                  & ~rd_granted;
+                  & rd_spaced;
 
   assign ready_wr = enable
                   & head_column_ok
@@ -193,10 +200,10 @@ module mrs_rank_picker #(
   always_ff @(posedge clock) begin
     if (reset) begin
       bank_open  <= '1;
-      rd_granted <= 1'b0;
+      rd_history <= 3'b000;
     end else begin
       bank_open  <= (bank_open | act_bank) & ~pre_bank;
-      rd_granted <= ready_rd;
+      rd_history <= {rd_history[1:0], ready_rd};
     end
   end
 

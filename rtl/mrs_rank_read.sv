@@ -21,9 +21,9 @@ module mrs_rank_read (
   logic         flush_acknowledge;
   logic         full;
   logic         write_enable;
-  logic [162:0] write_word;
+  logic [165:0] write_word;
   logic         beat_valid;
-  logic [162:0] beat_word;
+  logic [165:0] beat_word;
   logic         fifo_empty;
   logic         write_reset_seen;
   logic         read_issued;
@@ -46,7 +46,7 @@ module mrs_rank_read (
   );
 
   // Clock crossing
-  mrs_rank_read_fifo #(.WIDTH(163)) u_fifo (
+  mrs_rank_read_fifo #(.WIDTH(166)) u_fifo (
     .write_clock      (rd_clk),
     .write_reset      (rd_reset),
     .write_enable     (write_enable),

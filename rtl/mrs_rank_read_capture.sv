@@ -11,12 +11,13 @@ module mrs_rank_read_capture (
   output logic         flush_acknowledge,
   input  logic         full,
   output logic         write_enable,
-  output logic [162:0] write_word
+  output logic [165:0] write_word
 );
 
   logic         capture_valid;
   logic [159:0] capture_data;
   logic [1:0]   position;
+  logic [2:0]   idle_count;
   logic         request_seen;
   logic         frozen;
   logic         wait_gap;
@@ -34,6 +35,19 @@ module mrs_rank_read_capture (
       position <= 2'd0;
     end else begin
       position <= position + 2'd1;
+    end
+  end
+
+  // Idle cycles before the beat, saturating at 7
+  // The core side compares this with the spacing of the RD commands, which
+  // exposes a lost first beat inside a stream of bursts.
+  always_ff @(posedge rd_clk) begin
+    if (rd_reset) begin
+      idle_count <= 3'd7;
+    end else if (capture_valid) begin
+      idle_count <= 3'd0;
+    end else if (idle_count != 3'd7) begin
+      idle_count <= idle_count + 3'd1;
     end
   end
 
@@ -68,6 +82,6 @@ module mrs_rank_read_capture (
 
   // FIFO write
   assign write_enable = capture_valid && !wait_gap && !request_seen;
-  assign write_word   = {dropped, position, capture_data};
+  assign write_word   = {dropped, idle_count, position, capture_data};
 
 endmodule

@@ -8,7 +8,7 @@ module mrs_rank_read_check (
   input  logic         read_grant,
   input  logic [7:0]   rdwin,
   input  logic         beat_valid,
-  input  logic [162:0] beat_word,
+  input  logic [165:0] beat_word,
   input  logic         recovering,
   input  logic         recovering_next,
   output logic         read_issued,
@@ -50,6 +50,11 @@ module mrs_rank_read_check (
   logic [8:0]   second_age_next;
   logic         beat_error;
   logic [1:0]   beat_position;
+  logic [2:0]   beat_gap;
+  logic [3:0]   read_spacing;
+  logic [2:0]   gap_expected [SLOTS];
+  logic         gap_checked  [SLOTS];
+  logic         gap_ok;
   logic [159:0] beat_data;
   logic         expect_first;
   logic         beat_ok;
@@ -81,14 +86,16 @@ module mrs_rank_read_check (
   end
 
   // Beat fields
-  assign beat_error    = beat_word[162];
+  assign beat_error    = beat_word[165];
+  assign beat_gap      = beat_word[164:162];
   assign beat_position = beat_word[161:160];
   assign beat_data     = beat_word[159:0];
 
   // Beat checks
   assign reads_outstanding = count != 4'd0;
   assign expect_first      = beats_done == 2'd0;
-  assign beat_ok           = reads_outstanding && !beat_error && (beat_position == beats_done) && (!expect_first || head_open);
+  assign gap_ok            = !gap_checked[head] || (beat_gap == gap_expected[head]);
+  assign beat_ok           = reads_outstanding && !beat_error && (beat_position == beats_done) && (!expect_first || (head_open && gap_ok));
   assign forward           = beat_valid && beat_ok && !recovering;
   assign first_missed      = reads_outstanding && expect_first && head_last && !beat_valid;
   assign burst_late        = reads_outstanding && !expect_first && head_deadline && !(forward && beats_done == 2'd3);
@@ -128,6 +135,28 @@ module mrs_rank_read_check (
   always_ff @(posedge core_clk) begin
     if (read_issued) begin
       issue_time[tail] <= now;
+    end
+  end
+
+  // Idle gap expected before each first beat
+  // A RD issued 4 to 10 cycles after the previous one must find exactly
+  // spacing - 4 idle DFI cycles in front of its first beat. A lost first
+  // beat lengthens that gap, and would otherwise shift every later burst
+  // of the stream by one beat.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || recovering) begin
+      read_spacing <= 4'd15;
+    end else if (read_issued) begin
+      read_spacing <= 4'd1;
+    end else if (read_spacing != 4'd15) begin
+      read_spacing <= read_spacing + 4'd1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (read_issued) begin
+      gap_checked[tail]  <= (read_spacing >= 4'd4) && (read_spacing <= 4'd10);
+      gap_expected[tail] <= 3'(read_spacing - 4'd4);
     end
   end
 

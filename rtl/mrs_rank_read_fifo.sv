@@ -3,7 +3,7 @@
 // =============================================================================
 
 module mrs_rank_read_fifo #(
-  parameter int WIDTH = 163
+  parameter int WIDTH = 166
 ) (
   input  logic             write_clock,
   input  logic             write_reset,

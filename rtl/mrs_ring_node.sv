@@ -137,6 +137,9 @@ module mrs_ring_node
   end
 
   logic [7:0] read_value;
+  logic       address_used;
+
+  assign address_used = (address < 8'(REGISTER_COUNT));
 
   always_comb begin
     read_value = 8'd0;
@@ -159,7 +162,7 @@ module mrs_ring_node
 
   always_comb begin
     case (opcode)
-      RING_WRITE:  response_data = write_enable ? in_data : read_value;
+      RING_WRITE:  response_data = (write_enable && address_used) ? in_data : read_value;
       RING_COMMIT: response_data = {7'd0, commit_start};
       default:     response_data = read_value;
     endcase

@@ -100,7 +100,7 @@ module mrs_top (
 );
 
   // Must match the default of mrs_rank, which is instantiated without override
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 8;
 
   // ---------------------------------------------------------------------------
   // Clock roots

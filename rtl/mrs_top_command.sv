@@ -164,6 +164,7 @@ module mrs_top_command
   logic [1:0] wbuf_need;
   logic [1:0] slot_need;
   logic       ready_next;
+  logic       ready_register;
 
   assign port_accept  = host_cmd_valid && host_cmd_ready;
   assign port_opcode  = host_cmd_frame[2:0];
@@ -181,10 +182,14 @@ module mrs_top_command
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      host_cmd_ready <= 1'b0;
+      ready_register <= 1'b0;
     end else begin
-      host_cmd_ready <= ready_next;
+      ready_register <= ready_next;
     end
   end
+
+  // The register clears one cycle after the reset acts, so the reset itself
+  // closes the port in that first cycle.
+  assign host_cmd_ready = ready_register && !core_reset;
 
 endmodule
