@@ -54,8 +54,9 @@ The model keeps, for each partition, the frames that have not reached the
 DFI. Every RD, WR, REFab and REFsb on a DFI port must be the oldest of them,
 with the frame's bank group, bank and column, and a RD or WR must find the
 frame's row open. Write data is compared beat by beat on dfi_wrdata. Read
-bursts are compared on the host port in host order, row by row, and an error
-burst must carry zero data on both rows.
+bursts are compared on the host port in host order, row by row. Both rows of
+an error burst must have host{s}_rdata_error high, and their data is not
+compared, because the specification leaves it undefined.
 
 After a core reset the frames that had not reached the DFI are dropped, and
 their addresses hold either the old or the new data until written again. A
