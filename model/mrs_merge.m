@@ -3,134 +3,159 @@
 -- =============================================================================
 
 const
-  RANKS   : 2;
-  SLOTS   : 2;
-  QUEUE   : 2;
-  HOST    : 4;
+  SLOTS  : 2;
+  QUEUE  : 2;
+  HOST   : 4;
+  FLIGHT : 3;
 
-  -- 0 as specified, 1 core reset answers dropped reads,
-  -- 2 a missed window starts no recovery, 3 recovery ends with bursts in flight
-  MUTANT  : 0;
+  -- 0 as specified, 1 core reset shorter than the partition reset delay,
+  -- 2 read recovery ends while a burst can still arrive
+  MUTANT : 0;
 
 type
-  rank_id     : 0..RANKS-1;
-  slot_count  : 0..SLOTS;
-  queue_count : 0..QUEUE;
-  host_count  : 0..HOST;
-  mode_type   : enum { NORMAL, RECOVER };
+  rank_id    : scalarset(2);
+  slot_count : 0..SLOTS;
+  slot_index : 0..SLOTS-1;
+  queue_count: 0..QUEUE;
+  queue_index: 0..QUEUE-1;
+  host_count : 0..HOST;
+  host_index : 0..HOST-1;
+  flight_count : 0..FLIGHT;
+  flight_index : 0..FLIGHT-1;
+
+  -- data of a read as the host sees it, DROPPED once a core reset has dropped it
+  value      : enum { PLAIN, MARKED, DROPPED };
+  mode_type  : enum { RUNNING, RECOVERING };
+
+  -- core reset: top and partitions enter and leave two cycles apart
+  reset_step : enum { IDLE, TOP_ONLY, BOTH, PARTITIONS_ONLY, TOP_RELEASED_EARLY };
 
   burst : record
-    mark  : boolean;
+    data  : value;
     failed : boolean;
   end;
 
-  flight : record
-    mark : boolean;
-    late : boolean;
-  end;
-
-  order_entry : record
-    rank : rank_id;
-    mark : boolean;
-  end;
-
   partition : record
-    mode        : mode_type;
-    queue       : array [0..QUEUE-1] of boolean;
+    queue       : array [queue_index] of value;
     queued      : queue_count;
-    issued      : array [0..SLOTS-1] of boolean;
+    issued      : array [slot_index] of value;
     outstanding : slot_count;
-    phy         : array [0..SLOTS-1] of flight;
-    in_flight   : slot_count;
-    read_reset  : boolean;
+    mode        : mode_type;
   end;
 
-  top_fifo : record
-    slot  : array [0..SLOTS-1] of burst;
-    held  : slot_count;
+  phy : record
+    flight     : array [flight_index] of value;
+    count      : flight_count;
+    read_reset : boolean;
+  end;
+
+  read_fifo : record
+    slot : array [slot_index] of burst;
+    held : slot_count;
   end;
 
 var
-  parts         : array [rank_id] of partition;
-  fifos         : array [rank_id] of top_fifo;
-  slot_credit   : array [rank_id] of slot_count;
-  queue_credit  : array [rank_id] of queue_count;
-  order         : array [0..HOST-1] of order_entry;
-  ordered       : host_count;
-  expected      : array [0..HOST-1] of boolean;
-  pending       : host_count;
-  core_reset    : boolean;
-  core_budget   : 0..1;
-  read_budget   : 0..1;
+  -- host
+  expected     : array [host_index] of value;
+  pending      : host_count;
+
+  -- top
+  order        : array [host_index] of rank_id;
+  ordered      : host_count;
+  fifos        : array [rank_id] of read_fifo;
+  slot_credit  : array [rank_id] of slot_count;
+  queue_credit : array [rank_id] of queue_count;
+
+  -- partitions and their PHYs
+  parts        : array [rank_id] of partition;
+  phys         : array [rank_id] of phy;
+
+  step         : reset_step;
+  core_resets  : 0..1;
+  read_resets  : 0..1;
 
 -- =============================================================================
--- Utility functions
+-- State queries
 -- =============================================================================
 
--- One read at a time carries the mark, so a burst matched to the wrong read
--- shows up as a mark that differs from the host's record.
+function top_in_reset() : boolean;
+begin
+  return step = TOP_ONLY | step = BOTH;
+end;
+
+function partitions_in_reset() : boolean;
+begin
+  return step = BOTH | step = PARTITIONS_ONLY;
+end;
+
+-- One read at a time carries the mark, so a burst handed to the wrong read
+-- shows as a mark that differs from the host's record.
 function mark_live() : boolean;
 begin
-  for i : 0..HOST-1 do
+  for i : host_index do
     if i < pending then
-      if expected[i] then return true; end;
-    end;
-    if i < ordered then
-      if order[i].mark then return true; end;
+      if expected[i] = MARKED then return true; end;
     end;
   end;
   for r : rank_id do
-    for i : 0..QUEUE-1 do
+    for i : queue_index do
       if i < parts[r].queued then
-        if parts[r].queue[i] then return true; end;
+        if parts[r].queue[i] = MARKED then return true; end;
       end;
     end;
-    for i : 0..SLOTS-1 do
+    for i : slot_index do
       if i < parts[r].outstanding then
-        if parts[r].issued[i] then return true; end;
-      end;
-      if i < parts[r].in_flight then
-        if parts[r].phy[i].mark then return true; end;
+        if parts[r].issued[i] = MARKED then return true; end;
       end;
       if i < fifos[r].held then
-        if fifos[r].slot[i].mark then return true; end;
+        if fifos[r].slot[i].data = MARKED then return true; end;
+      end;
+    end;
+    for i : flight_index do
+      if i < phys[r].count then
+        if phys[r].flight[i] = MARKED then return true; end;
       end;
     end;
   end;
   return false;
 end;
 
-procedure fifo_push(r : rank_id; mark : boolean; failed : boolean);
+function in_order(r : rank_id) : host_count;
+var
+  n : host_count;
 begin
-  assert fifos[r].held < SLOTS "read slot overflow";
-  fifos[r].slot[fifos[r].held].mark := mark;
-  fifos[r].slot[fifos[r].held].failed := failed;
-  fifos[r].held := fifos[r].held + 1;
-end;
-
-procedure outstanding_pop(r : rank_id);
-begin
-  for i : 0..SLOTS-2 do
-    parts[r].issued[i] := parts[r].issued[i + 1];
+  n := 0;
+  for i : host_index do
+    if i < ordered then
+      if order[i] = r then
+        n := n + 1;
+      end;
+    end;
   end;
-  undefine parts[r].issued[SLOTS - 1];
-  parts[r].outstanding := parts[r].outstanding - 1;
+  return n;
 end;
 
-procedure flight_pop(r : rank_id);
+-- =============================================================================
+-- Messages into the top
+-- =============================================================================
+
+-- cmd_credit pulse
+procedure top_takes_credit(r : rank_id);
 begin
-  for i : 0..SLOTS-2 do
-    parts[r].phy[i] := parts[r].phy[i + 1];
+  if !top_in_reset() then
+    assert queue_credit[r] < QUEUE "queue credit with no frame outstanding";
+    queue_credit[r] := queue_credit[r] + 1;
   end;
-  undefine parts[r].phy[SLOTS - 1];
-  parts[r].in_flight := parts[r].in_flight - 1;
 end;
 
--- a window closed with no beat
-procedure window_miss(r : rank_id);
+-- four beats on rdata, packed into one slot
+procedure top_takes_burst(r : rank_id; data : value; failed : boolean);
 begin
-  if MUTANT != 2 & !core_reset & parts[r].mode = NORMAL & parts[r].outstanding > 0 then
-    parts[r].mode := RECOVER;
+  if !top_in_reset() then
+    assert fifos[r].held < in_order(r) "burst with no read waiting for it";
+    fifos[r].slot[fifos[r].held].data  := data;
+    fifos[r].slot[fifos[r].held].failed := failed;
+    fifos[r].held := fifos[r].held + 1;
   end;
 end;
 
@@ -138,151 +163,207 @@ end;
 -- Host and top
 -- =============================================================================
 
+-- Ready is low during a core reset and in the first cycle after, and a
+-- frame needs four more cycles to reach a partition, which leaves reset two
+-- cycles after the top. Frames are therefore sent only with no reset active.
 ruleset r : rank_id; mark : boolean do
 rule "host sends RD"
-  !core_reset &
-  slot_credit[0] > 0 & slot_credit[1] > 0 &
-  queue_credit[0] > 0 & queue_credit[1] > 0 &
-  !(mark & mark_live())
+  step = IDLE &
+  (forall q : rank_id do slot_credit[q] > 0 & queue_credit[q] > 0 end) &
+  (mark -> !mark_live())
 ==>
 begin
-  order[ordered].rank := r;
-  order[ordered].mark := mark;
-  ordered := ordered + 1;
-  expected[pending] := mark;
+  expected[pending] := (mark ? MARKED : PLAIN);
   pending := pending + 1;
-  slot_credit[r] := slot_credit[r] - 1;
+  order[ordered] := r;
+  ordered := ordered + 1;
+  slot_credit[r]  := slot_credit[r] - 1;
   queue_credit[r] := queue_credit[r] - 1;
-  parts[r].queue[parts[r].queued] := mark;
+
+  -- partition frame
+  assert parts[r].queued < QUEUE "frame to a full queue";
+  parts[r].queue[parts[r].queued] := expected[pending - 1];
   parts[r].queued := parts[r].queued + 1;
 end;
 end;
 
-rule "merge answers host"
-  !core_reset & ordered > 0 & fifos[order[0].rank].held > 0
+rule "merge sends burst"
+  !top_in_reset() & ordered > 0 & fifos[order[0]].held > 0
 ==>
 var
   r      : rank_id;
   answer : burst;
 begin
-  r := order[0].rank;
+  r := order[0];
   answer := fifos[r].slot[0];
+  for i : slot_index do
+    if i + 1 < fifos[r].held then
+      fifos[r].slot[i] := fifos[r].slot[i + 1];
+    else
+      undefine fifos[r].slot[i];
+    end;
+  end;
+  fifos[r].held := fifos[r].held - 1;
+  for i : host_index do
+    if i + 1 < ordered then
+      order[i] := order[i + 1];
+    else
+      undefine order[i];
+    end;
+  end;
+  ordered := ordered - 1;
+  assert slot_credit[r] < SLOTS "read slot returned twice";
+  slot_credit[r] := slot_credit[r] + 1;
 
   -- host check
-  assert pending > 0 "answer with no read outstanding";
-  assert answer.mark = expected[0] "answer matched to the wrong read";
-  for i : 0..HOST-2 do
-    expected[i] := expected[i + 1];
-    order[i] := order[i + 1];
+  assert pending > 0 "burst with no read outstanding at the host";
+  assert answer.data != DROPPED "burst for a read dropped by core reset";
+  assert answer.data = expected[0] "burst carries another read's data";
+  for i : host_index do
+    if i + 1 < pending then
+      expected[i] := expected[i + 1];
+    else
+      undefine expected[i];
+    end;
   end;
-  undefine expected[HOST - 1];
-  undefine order[HOST - 1];
   pending := pending - 1;
-  ordered := ordered - 1;
-
-  -- slot freed after the second row
-  for i : 0..SLOTS-2 do
-    fifos[r].slot[i] := fifos[r].slot[i + 1];
-  end;
-  undefine fifos[r].slot[SLOTS - 1];
-  fifos[r].held := fifos[r].held - 1;
-  slot_credit[r] := slot_credit[r] + 1;
 end;
 
 -- =============================================================================
--- Partition
+-- Partition and PHY
 -- =============================================================================
 
 ruleset r : rank_id do
 
-rule "issue RD"
-  !core_reset & parts[r].mode = NORMAL & parts[r].queued > 0
+rule "partition issues RD"
+  !partitions_in_reset() & parts[r].mode = RUNNING & parts[r].queued > 0
 ==>
-var mark : boolean;
+var
+  data : value;
 begin
-  mark := parts[r].queue[0];
-  for i : 0..QUEUE-2 do
-    parts[r].queue[i] := parts[r].queue[i + 1];
+  data := parts[r].queue[0];
+  for i : queue_index do
+    if i + 1 < parts[r].queued then
+      parts[r].queue[i] := parts[r].queue[i + 1];
+    else
+      undefine parts[r].queue[i];
+    end;
   end;
-  undefine parts[r].queue[QUEUE - 1];
   parts[r].queued := parts[r].queued - 1;
-  queue_credit[r] := queue_credit[r] + 1;
 
-  assert parts[r].outstanding < SLOTS & parts[r].in_flight < SLOTS "too many reads at the PHY";
-  parts[r].issued[parts[r].outstanding] := mark;
+  assert parts[r].outstanding < SLOTS "more reads outstanding than read slots";
+  assert phys[r].count < FLIGHT "more bursts at the PHY than it holds";
+  parts[r].issued[parts[r].outstanding] := data;
   parts[r].outstanding := parts[r].outstanding + 1;
-  parts[r].phy[parts[r].in_flight].mark := mark;
-  parts[r].phy[parts[r].in_flight].late := false;
-  parts[r].in_flight := parts[r].in_flight + 1;
+  phys[r].flight[phys[r].count] := data;
+  phys[r].count := phys[r].count + 1;
+
+  top_takes_credit(r);
 end;
 
 rule "PHY returns burst"
-  parts[r].in_flight > 0
+  phys[r].count > 0
 ==>
-var beat : flight;
+var
+  data : value;
 begin
-  beat := parts[r].phy[0];
-  flight_pop(r);
-  if core_reset | parts[r].read_reset | parts[r].mode = RECOVER then
-    -- discarded
+  data := phys[r].flight[0];
+  for i : flight_index do
+    if i + 1 < phys[r].count then
+      phys[r].flight[i] := phys[r].flight[i + 1];
+    else
+      undefine phys[r].flight[i];
+    end;
+  end;
+  phys[r].count := phys[r].count - 1;
+
+  -- beats taken, discarded or a fault
+  if phys[r].read_reset | partitions_in_reset() | parts[r].mode = RECOVERING then
   elsif parts[r].outstanding = 0 then
-    parts[r].mode := RECOVER;
+    parts[r].mode := RECOVERING;
   else
-    fifo_push(r, beat.mark, false);
-    outstanding_pop(r);
+    for i : slot_index do
+      if i + 1 < parts[r].outstanding then
+        parts[r].issued[i] := parts[r].issued[i + 1];
+      else
+        undefine parts[r].issued[i];
+      end;
+    end;
+    parts[r].outstanding := parts[r].outstanding - 1;
+    top_takes_burst(r, data, false);
   end;
 end;
 
-rule "PHY burst late"
-  parts[r].in_flight > 0 & !parts[r].phy[0].late
+-- The window of the read closes before the next burst can arrive, so the
+-- loss is seen at once.
+rule "PHY loses burst"
+  phys[r].count > 0
 ==>
 begin
-  parts[r].phy[0].late := true;
-  window_miss(r);
+  if !partitions_in_reset() & parts[r].outstanding > 0 then
+    parts[r].mode := RECOVERING;
+  end;
+  for i : flight_index do
+    if i + 1 < phys[r].count then
+      phys[r].flight[i] := phys[r].flight[i + 1];
+    else
+      undefine phys[r].flight[i];
+    end;
+  end;
+  phys[r].count := phys[r].count - 1;
 end;
 
-rule "PHY drops burst"
-  parts[r].in_flight > 0
+-- The head read's window closes before its burst, late or lost, arrives.
+rule "read window missed"
+  !partitions_in_reset() & parts[r].mode = RUNNING & parts[r].outstanding > 0
 ==>
 begin
-  flight_pop(r);
-  window_miss(r);
+  parts[r].mode := RECOVERING;
 end;
 
 rule "error burst"
-  !core_reset & parts[r].mode = RECOVER & parts[r].outstanding > 0
+  !partitions_in_reset() & parts[r].mode = RECOVERING & parts[r].outstanding > 0
 ==>
+var
+  data : value;
 begin
-  fifo_push(r, parts[r].issued[0], true);
-  outstanding_pop(r);
+  data := parts[r].issued[0];
+  for i : slot_index do
+    if i + 1 < parts[r].outstanding then
+      parts[r].issued[i] := parts[r].issued[i + 1];
+    else
+      undefine parts[r].issued[i];
+    end;
+  end;
+  parts[r].outstanding := parts[r].outstanding - 1;
+  top_takes_burst(r, data, true);
 end;
 
--- The return window has passed after the last RD, so no burst of an issued
--- read can still arrive. The flush handshake needs the read clock out of reset.
+-- RDWIN + 4 cycles after the last RD no burst of an issued read can still
+-- arrive, and the flush needs the read clock out of reset.
 rule "recovery ends"
-  !core_reset & parts[r].mode = RECOVER & parts[r].outstanding = 0 &
-  (parts[r].in_flight = 0 | MUTANT = 3) & !parts[r].read_reset
+  !partitions_in_reset() & parts[r].mode = RECOVERING &
+  parts[r].outstanding = 0 & !phys[r].read_reset &
+  (phys[r].count = 0 | MUTANT = 2)
 ==>
 begin
-  parts[r].mode := NORMAL;
+  parts[r].mode := RUNNING;
 end;
 
 rule "read-clock reset asserted"
-  read_budget > 0 & !parts[r].read_reset
+  read_resets > 0
 ==>
 begin
-  read_budget := read_budget - 1;
-  parts[r].read_reset := true;
-  if !core_reset then
-    parts[r].mode := RECOVER;
-  end;
+  read_resets := 0;
+  phys[r].read_reset := true;
+  parts[r].mode := RECOVERING;
 end;
 
 rule "read-clock reset released"
-  parts[r].read_reset
+  phys[r].read_reset
 ==>
 begin
-  parts[r].read_reset := false;
+  phys[r].read_reset := false;
 end;
 
 end;
@@ -291,59 +372,76 @@ end;
 -- Core reset
 -- =============================================================================
 
-rule "core reset asserted"
-  core_budget > 0 & !core_reset
+rule "core reset reaches the top"
+  core_resets > 0
 ==>
 begin
-  core_budget := 0;
-  core_reset := true;
+  core_resets := 0;
+  step := TOP_ONLY;
 
-  -- the host drops every read it has not been answered
+  -- every read not yet answered is dropped
   undefine expected;
   pending := 0;
-
-  if MUTANT = 1 then
-    -- partitions answer their reads with error bursts and the merge carries on
-    for r : rank_id do
-      for i : 0..QUEUE-1 do
-        if i < parts[r].queued & fifos[r].held < SLOTS then
-          fifo_push(r, parts[r].queue[i], true);
-        end;
+  undefine order;
+  ordered := 0;
+  for r : rank_id do
+    undefine fifos[r].slot;
+    fifos[r].held   := 0;
+    slot_credit[r]  := SLOTS;
+    queue_credit[r] := QUEUE;
+    for i : queue_index do
+      if i < parts[r].queued then
+        parts[r].queue[i] := DROPPED;
       end;
-      for i : 0..SLOTS-1 do
-        if i < parts[r].outstanding & fifos[r].held < SLOTS then
-          fifo_push(r, parts[r].issued[i], true);
-        end;
-      end;
-      undefine parts[r].queue;
-      parts[r].queued := 0;
-      queue_credit[r] := QUEUE;
-      undefine parts[r].issued;
-      parts[r].outstanding := 0;
-      parts[r].mode := RECOVER;
     end;
-  else
-    undefine order;
-    ordered := 0;
-    for r : rank_id do
-      undefine parts[r].queue;
-      parts[r].queued := 0;
-      undefine parts[r].issued;
-      parts[r].outstanding := 0;
-      parts[r].mode := RECOVER;
-      undefine fifos[r].slot;
-      fifos[r].held := 0;
-      slot_credit[r] := SLOTS;
-      queue_credit[r] := QUEUE;
+    for i : slot_index do
+      if i < parts[r].outstanding then
+        parts[r].issued[i] := DROPPED;
+      end;
+    end;
+    for i : flight_index do
+      if i < phys[r].count then
+        phys[r].flight[i] := DROPPED;
+      end;
     end;
   end;
 end;
 
-rule "core reset released"
-  core_reset
+-- Released two cycles before the partitions enter reset, the top still
+-- takes their last credits and beats.
+rule "top leaves reset early"
+  MUTANT = 1 & step = TOP_ONLY
 ==>
 begin
-  core_reset := false;
+  step := TOP_RELEASED_EARLY;
+end;
+
+rule "core reset reaches the partitions"
+  step = TOP_ONLY | step = TOP_RELEASED_EARLY
+==>
+begin
+  step := (step = TOP_ONLY ? BOTH : PARTITIONS_ONLY);
+  for r : rank_id do
+    undefine parts[r].queue;
+    parts[r].queued := 0;
+    undefine parts[r].issued;
+    parts[r].outstanding := 0;
+    parts[r].mode := RECOVERING;
+  end;
+end;
+
+rule "top leaves reset"
+  step = BOTH
+==>
+begin
+  step := PARTITIONS_ONLY;
+end;
+
+rule "partitions leave reset"
+  step = PARTITIONS_ONLY
+==>
+begin
+  step := IDLE;
 end;
 
 -- =============================================================================
@@ -352,38 +450,43 @@ end;
 
 startstate "power-up"
 begin
+  undefine expected;
+  pending := 0;
+  undefine order;
+  ordered := 0;
   for r : rank_id do
-    parts[r].mode := NORMAL;
+    undefine fifos[r].slot;
+    fifos[r].held   := 0;
+    slot_credit[r]  := SLOTS;
+    queue_credit[r] := QUEUE;
     undefine parts[r].queue;
     parts[r].queued := 0;
     undefine parts[r].issued;
     parts[r].outstanding := 0;
-    undefine parts[r].phy;
-    parts[r].in_flight := 0;
-    parts[r].read_reset := false;
-    undefine fifos[r].slot;
-    fifos[r].held := 0;
-    slot_credit[r] := SLOTS;
-    queue_credit[r] := QUEUE;
+    parts[r].mode := RUNNING;
+    undefine phys[r].flight;
+    phys[r].count := 0;
+    phys[r].read_reset := false;
   end;
-  undefine order;
-  ordered := 0;
-  undefine expected;
-  pending := 0;
-  core_reset := false;
-  core_budget := 1;
-  read_budget := 1;
+  step := IDLE;
+  core_resets := 1;
+  read_resets := 1;
 end;
 
 -- =============================================================================
 -- Properties
 -- =============================================================================
 
-invariant "read slots balance"
+invariant "every read held in exactly one place"
+  step != IDLE |
   forall r : rank_id do
-    core_reset |
-    fifos[r].held + parts[r].queued + parts[r].outstanding = SLOTS - slot_credit[r]
+    parts[r].queued + parts[r].outstanding + fifos[r].held = SLOTS - slot_credit[r] &
+    in_order(r) = SLOTS - slot_credit[r] &
+    parts[r].queued = QUEUE - queue_credit[r]
   end;
+
+invariant "host and top agree on outstanding reads"
+  top_in_reset() | pending = ordered;
 
 liveness "every read answered"
   pending = 0;

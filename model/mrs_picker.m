@@ -3,75 +3,67 @@
 -- =============================================================================
 
 const
-  DEPTH      : 3;
-  GROUPS     : 2;
-  BANKS      : 2;
-  ROWS       : 2;
-  NBANKS     : 4;
-  TAGS       : 2;
+  DEPTH         : 3;
+  GROUPS        : 2;
+  BANKS         : 2;
+  ROWS          : 2;
+  BANK_COUNT    : 4;
+  TAGS          : 4;
 
-  -- 0 as specified, 1 hazard rule 3 removed, 2 arriving entry misses the grant
-  MUTANT     : 0;
+  -- commands that may issue while the head entry stays
+  COMMAND_LIMIT : 8;
 
-  -- timer parameters in core cycles, tRC is tRAS + tRP + extra
-  T_RP       : 2;
-  T_RAS      : 2;
-  T_RTP      : 1;
-  T_WR       : 2;
-  T_RRD_S    : 1;
-  T_RRD_L    : 2;
-  T_RFC      : 3;
-  T_RFCSB    : 2;
-  RC_EXTRA   : 1;
-  COUNT_MAX  : 4;
-
-  -- cycles the head may wait with no hold before progress fails
-  WAIT_LIMIT : 12;
+  -- 0 as specified, 1 without hazard rule 3, 2 arriving entry misses the grant
+  MUTANT        : 0;
 
 type
-  group_id   : 0..GROUPS-1;
-  bank_index : 0..BANKS-1;
-  bank_id    : 0..NBANKS-1;
-  row_id     : 0..ROWS-1;
-  slot_id    : 0..DEPTH-1;
-  fill_count : 0..DEPTH;
-  tag_id     : 0..TAGS-1;
-  counter    : 0..COUNT_MAX;
-  parameter  : 1..COUNT_MAX + 1;
+  slot_id     : 0..DEPTH-1;
+  fill_count  : 0..DEPTH;
+  group_id    : 0..GROUPS-1;
+  bank_index  : 0..BANKS-1;
+  bank_id     : 0..BANK_COUNT-1;
+  row_id      : 0..ROWS-1;
+  tag_id      : 0..TAGS-1;
 
-  opcode     : enum { ACCESS, REFAB, REFSB };
-  step       : enum { PRECHARGE, ACTIVATE, COLUMN, PRECHARGE_ALL, REFRESH };
-  command    : enum { NONE, CMD_ACT, CMD_PRE, CMD_PREALL, CMD_RD, CMD_WR, CMD_REF };
+  opcode      : enum { ACCESS, REFAB, REFSB };
+  phase_type  : enum { PRECHARGE, QUIET, RUN };
+  command     : enum { NONE, ACT, PRE, PRE_REFRESH, COLUMN, REF, RESTART_PREAB };
 
+  -- open and hit are the entry's state bits and are kept for RD and WR only
   entry : record
     op    : opcode;
     group : group_id;
     bank  : bank_index;
     row   : row_id;
-    next  : step;
+    open  : boolean;
+    hit   : boolean;
     tag   : tag_id;
   end;
 
-  bank_state : record
-    open   : boolean;
-    row    : row_id;
-    act    : counter;
-    pre    : counter;
+  grant : record
+    cmd  : command;
+    slot : slot_id;
   end;
 
-
 var
-  queue     : array [slot_id] of entry;
-  fill      : fill_count;
-  banks     : array [bank_id] of bank_state;
-  group_act : array [group_id] of counter;
-  rank_act  : counter;
-  t_rc      : parameter;
-  head_tag  : tag_id;
-  head_wait : 0..WAIT_LIMIT;
+  queue       : array [slot_id] of entry;
+  fill        : fill_count;
+  head_tag    : tag_id;
+
+  -- picker tables
+  bank_open   : array [bank_id] of boolean;
+  open_row    : array [bank_id] of row_id;
+  phase       : phase_type;
+
+  -- DRAM as commanded
+  dram_open   : array [bank_id] of boolean;
+  dram_row    : array [bank_id] of row_id;
+
+  spent       : 0..COMMAND_LIMIT;
+  resets      : 0..1;
 
 -- =============================================================================
--- Bank table
+-- Entry relations
 -- =============================================================================
 
 function bank_of(e : entry) : bank_id;
@@ -79,68 +71,57 @@ begin
   return e.group * BANKS + e.bank;
 end;
 
-function is_column(e : entry) : boolean;
-begin
-  return e.op = ACCESS;
-end;
-
 function covers(e : entry; k : bank_id) : boolean;
 begin
   if e.op = REFAB then
     return true;
-  end;
-  if e.op = REFSB then
+  elsif e.op = REFSB then
     return k % BANKS = e.bank;
+  else
+    return bank_of(e) = k;
   end;
-  return false;
 end;
 
-function step_of(e : entry) : step;
-var k : bank_id;
+function overlap(older : entry; younger : entry) : boolean;
 begin
-  if is_column(e) then
-    k := bank_of(e);
-    if !banks[k].open then
-      return ACTIVATE;
-    end;
-    if banks[k].row = e.row then
-      return COLUMN;
-    end;
-    return PRECHARGE;
+  if older.op = REFAB | younger.op = REFAB then
+    return true;
   end;
-  for b : bank_id do
-    if covers(e, b) & banks[b].open then
-      return PRECHARGE_ALL;
-    end;
+  if older.bank != younger.bank then
+    return false;
   end;
-  return REFRESH;
+  if older.op = REFSB | younger.op = REFSB then
+    return true;
+  end;
+  return older.group = younger.group;
+end;
+
+function same_row(older : entry; younger : entry) : boolean;
+begin
+  if older.op != ACCESS | younger.op != ACCESS then
+    return false;
+  end;
+  return bank_of(older) = bank_of(younger) & older.row = younger.row;
+end;
+
+function table_hit(k : bank_id; r : row_id) : boolean;
+begin
+  if phase = PRECHARGE | !bank_open[k] then
+    return false;
+  end;
+  return open_row[k] = r;
 end;
 
 -- =============================================================================
 -- Hazard rules
 -- =============================================================================
 
--- rule 1: an older entry needs the open row of bank k
-function open_row_needed(i : slot_id; k : bank_id) : boolean;
+-- rule 1: an older entry hits the bank
+function block_pre(i : slot_id) : boolean;
 begin
   for j : slot_id do
-    if j < i & is_column(queue[j]) then
-      if bank_of(queue[j]) = k & banks[k].open then
-        if banks[k].row = queue[j].row then
-          return true;
-        end;
-      end;
-    end;
-  end;
-  return false;
-end;
-
--- rule 2: an older entry targets bank k with another row
-function other_row_pending(i : slot_id; k : bank_id) : boolean;
-begin
-  for j : slot_id do
-    if j < i & is_column(queue[j]) then
-      if bank_of(queue[j]) = k & queue[j].row != queue[i].row then
+    if j < i & queue[j].op = ACCESS then
+      if overlap(queue[j], queue[i]) & queue[j].hit then
         return true;
       end;
     end;
@@ -148,15 +129,15 @@ begin
   return false;
 end;
 
--- rule 3: an older refresh covers bank k
-function refresh_pending(i : slot_id; k : bank_id) : boolean;
+-- rule 2: an older entry needs the bank on another row
+-- rule 3: an older refresh covers the bank
+function block_act(i : slot_id) : boolean;
 begin
-  if MUTANT = 1 then
-    return false;
-  end;
   for j : slot_id do
-    if j < i & covers(queue[j], k) then
-      return true;
+    if j < i & overlap(queue[j], queue[i]) & !same_row(queue[j], queue[i]) then
+      if queue[j].op = ACCESS | MUTANT != 1 then
+        return true;
+      end;
     end;
   end;
   return false;
@@ -166,254 +147,201 @@ end;
 -- Picker
 -- =============================================================================
 
-function column_allowed() : boolean;
+function precharge_needed(e : entry) : boolean;
 begin
-  return queue[0].next = COLUMN;
-end;
-
-function refresh_allowed() : boolean;
-begin
-  if queue[0].next != REFRESH then
-    return false;
-  end;
   for b : bank_id do
-    if covers(queue[0], b) & banks[b].act != 0 then
-      return false;
+    if covers(e, b) & bank_open[b] then
+      return true;
     end;
-  end;
-  return true;
-end;
-
-function early_allowed(i : slot_id) : boolean;
-var k : bank_id;
-begin
-  if queue[i].next = PRECHARGE then
-    k := bank_of(queue[i]);
-    return banks[k].pre = 0 & !open_row_needed(i, k);
-  end;
-  if queue[i].next = ACTIVATE then
-    k := bank_of(queue[i]);
-    if banks[k].act != 0 | group_act[queue[i].group] != 0 | rank_act != 0 then
-      return false;
-    end;
-    return !other_row_pending(i, k) & !refresh_pending(i, k);
-  end;
-  if queue[i].next = PRECHARGE_ALL then
-    for b : bank_id do
-      if covers(queue[i], b) & banks[b].open then
-        if banks[b].pre != 0 | open_row_needed(i, b) then
-          return false;
-        end;
-      end;
-    end;
-    return true;
   end;
   return false;
 end;
 
--- =============================================================================
--- Timers
--- =============================================================================
-
-procedure load(var c : counter; n : parameter);
+-- the command that slot i could be granted if every timer allowed it
+function candidate(i : slot_id) : command;
+var
+  e : entry;
 begin
-  if n - 1 > c then
-    c := n - 1;
+  if phase = PRECHARGE then
+    return (i = 0 ? RESTART_PREAB : NONE);
   end;
+  if phase != RUN | i >= fill then
+    return NONE;
+  end;
+  e := queue[i];
+  if e.op = ACCESS then
+    if e.hit then
+      return (i = 0 ? COLUMN : NONE);
+    elsif !e.open then
+      return (block_act(i) ? NONE : ACT);
+    else
+      return (block_pre(i) ? NONE : PRE);
+    end;
+  end;
+  if precharge_needed(e) then
+    return (block_pre(i) ? NONE : PRE_REFRESH);
+  end;
+  return (i = 0 ? REF : NONE);
 end;
 
-procedure count_down();
+function can_issue() : boolean;
 begin
-  for b : bank_id do
-    if banks[b].act > 0 then banks[b].act := banks[b].act - 1; end;
-    if banks[b].pre > 0 then banks[b].pre := banks[b].pre - 1; end;
+  for i : slot_id do
+    if candidate(i) != NONE then
+      return true;
+    end;
   end;
-  for g : group_id do
-    if group_act[g] > 0 then group_act[g] := group_act[g] - 1; end;
-  end;
-  if rank_act > 0 then rank_act := rank_act - 1; end;
+  return false;
 end;
 
 -- =============================================================================
 -- One core cycle
 -- =============================================================================
 
--- kind: 0 no frame, 1 RD or WR, 2 REFab, 3 REFsb
--- RD and WR differ in the picker only by the PRE timer they load, so the
--- column command is taken as either when it is issued. The head's column
--- command may be held in any cycle. This stands for its column timers (tRCD,
--- tCCD, tWTR, tRTW), missing write data and read recovery.
+-- kind: 0 no frame, 1 RD or WR, 2 REFab, 3 REFsb. The group and row of a
+-- refresh frame are not kept.
+-- choice: the slot granted, DEPTH for none. Every older slot's command is
+-- then taken as held by a timer flag, or for the head by a column timer, a
+-- WR waiting for its data or read recovery.
 ruleset kind : 0..3; group : group_id; bank : bank_index; row : row_id;
-        hold : boolean; write : boolean do
+        choice : 0..DEPTH do
 rule "cycle"
   (kind = 0 | kind = 2 -> group = 0 & bank = 0 & row = 0) &
   (kind = 3 -> group = 0 & row = 0) &
-  (write -> fill > 0 & is_column(queue[0]) & queue[0].next = COLUMN & !hold) &
   (kind != 0 -> fill < DEPTH) &
-  (hold -> fill > 0 & is_column(queue[0]) & queue[0].next = COLUMN)
+  (choice < DEPTH -> candidate(choice) != NONE)
 ==>
 var
-  issued   : command;
-  slot     : slot_id;
-  k        : bank_id;
-  g        : group_id;
-  touched  : array [bank_id] of boolean;
+  granted  : grant;
+  source   : entry;
   arriving : entry;
-  stale    : step;
+  k        : bank_id;
+  act_hit  : boolean;
+  pre_hit  : boolean;
 begin
+  if choice < DEPTH then
+    granted.cmd  := candidate(choice);
+    granted.slot := choice;
+  else
+    granted.cmd := NONE;
+    undefine granted.slot;
+  end;
+  if granted.cmd != NONE & granted.cmd != RESTART_PREAB then
+    source := queue[granted.slot];
+  else
+    undefine source;
+  end;
 
-  -- frame as decoded
+  -- frame as decoded, state bits with this cycle's grant applied
   undefine arriving;
   if kind != 0 then
     arriving.tag := (head_tag + fill) % TAGS;
     if kind = 1 then
-      arriving.op := ACCESS;
+      arriving.op    := ACCESS;
       arriving.group := group;
-      arriving.bank := bank;
-      arriving.row := row;
+      arriving.bank  := bank;
+      arriving.row   := row;
+      k := bank_of(arriving);
+      act_hit := granted.cmd = ACT & MUTANT != 2;
+      if act_hit then
+        act_hit := overlap(source, arriving);
+      end;
+      pre_hit := granted.cmd = RESTART_PREAB;
+      if (granted.cmd = PRE | granted.cmd = PRE_REFRESH) & MUTANT != 2 then
+        pre_hit := overlap(source, arriving);
+      end;
+      if act_hit then
+        arriving.open := true;
+        arriving.hit  := same_row(source, arriving);
+      else
+        arriving.open := !pre_hit & bank_open[k];
+        arriving.hit  := !pre_hit & table_hit(k, row);
+      end;
     elsif kind = 2 then
       arriving.op := REFAB;
     else
-      arriving.op := REFSB;
+      arriving.op   := REFSB;
       arriving.bank := bank;
     end;
-    stale := step_of(arriving);
   end;
 
-  -- select
-  issued := NONE;
-  for b : bank_id do
-    touched[b] := false;
+  -- DRAM checks
+  if granted.cmd = ACT then
+    k := bank_of(source);
+    assert !dram_open[k] "ACT to a bank that is open";
+  elsif granted.cmd = COLUMN then
+    k := bank_of(source);
+    assert dram_open[k] "column command to a closed bank";
+    assert dram_row[k] = source.row "column command to another row";
+    assert source.tag = head_tag "column command out of queue order";
+  elsif granted.cmd = REF then
+    for b : bank_id do
+      if covers(source, b) then
+        assert !dram_open[b] "refresh with a covered bank open";
+      end;
+    end;
+    assert source.tag = head_tag "refresh out of queue order";
   end;
-  if fill > 0 then
-    if is_column(queue[0]) & column_allowed() & !hold then
-      issued := (write ? CMD_WR : CMD_RD);
-      slot := 0;
-    elsif !is_column(queue[0]) & refresh_allowed() then
-      issued := CMD_REF;
-      slot := 0;
-    else
-      for i : slot_id do
-        if issued = NONE & i < fill then
-          if early_allowed(i) then
-            slot := i;
-            if queue[i].next = PRECHARGE then
-              issued := CMD_PRE;
-            elsif queue[i].next = ACTIVATE then
-              issued := CMD_ACT;
-            else
-              issued := CMD_PREALL;
-            end;
-          end;
+
+  -- tables, timer flags and entry state bits
+  switch granted.cmd
+  case ACT:
+    k := bank_of(source);
+    bank_open[k]   := true;
+    open_row[k]    := source.row;
+    dram_open[k]   := true;
+    dram_row[k]    := source.row;
+    for i : slot_id do
+      if i < fill & queue[i].op = ACCESS then
+        if bank_of(queue[i]) = k then
+          queue[i].open := true;
+          queue[i].hit  := queue[i].row = source.row;
         end;
       end;
     end;
-  end;
-
-  -- properties of the issued command
-  if issued = CMD_RD | issued = CMD_WR then
-    k := bank_of(queue[0]);
-    assert banks[k].open & banks[k].row = queue[0].row "column command to a bank not open on its row";
-    assert queue[0].tag = head_tag "column command out of queue order";
-  end;
-  if issued = CMD_ACT then
-    assert !banks[bank_of(queue[slot])].open "ACT to an open bank";
-  end;
-  if issued = CMD_PRE then
-    assert banks[bank_of(queue[slot])].open "PRE to a closed bank";
-  end;
-  if issued = CMD_REF then
+  case PRE, PRE_REFRESH, RESTART_PREAB:
     for b : bank_id do
-      if covers(queue[0], b) then
-        assert !banks[b].open "refresh with a covered bank open";
+      if granted.cmd = RESTART_PREAB | covers(source, b) then
+        bank_open[b]   := false;
+        undefine open_row[b];
+        dram_open[b]   := false;
+        undefine dram_row[b];
       end;
     end;
-    assert queue[0].tag = head_tag "refresh out of queue order";
-  end;
-
-  -- timers and bank table
-  count_down();
-  if issued = CMD_ACT then
-    k := bank_of(queue[slot]);
-    g := queue[slot].group;
-    banks[k].open := true;
-    banks[k].row := queue[slot].row;
-    load(banks[k].act, t_rc);
-    load(banks[k].pre, T_RAS);
-    load(group_act[g], T_RRD_L);
-    load(rank_act, T_RRD_S);
-    touched[k] := true;
-  elsif issued = CMD_PRE then
-    k := bank_of(queue[slot]);
-    banks[k].open := false;
-    undefine banks[k].row;
-    load(banks[k].act, T_RP);
-    touched[k] := true;
-  elsif issued = CMD_PREALL then
-    for b : bank_id do
-      if covers(queue[slot], b) then
-        if banks[b].open then
-          touched[b] := true;
-        end;
-        banks[b].open := false;
-        undefine banks[b].row;
-        load(banks[b].act, T_RP);
-      end;
-    end;
-  elsif issued = CMD_RD then
-    load(banks[bank_of(queue[0])].pre, T_RTP);
-  elsif issued = CMD_WR then
-    load(banks[bank_of(queue[0])].pre, T_WR);
-  elsif issued = CMD_REF then
-    for b : bank_id do
-      if covers(queue[0], b) then
-        if queue[0].op = REFAB then
-          load(banks[b].act, T_RFC);
-          load(banks[b].pre, T_RFC);
-        else
-          load(banks[b].act, T_RFCSB);
-          load(banks[b].pre, T_RFCSB);
+    for i : slot_id do
+      if i < fill & queue[i].op = ACCESS then
+        if granted.cmd = RESTART_PREAB | overlap(source, queue[i]) then
+          queue[i].open := false;
+          queue[i].hit  := false;
         end;
       end;
     end;
-  end;
+    if granted.cmd = RESTART_PREAB then
+      phase := QUIET;
+    end;
+  else
+  endswitch;
 
   -- head leaves
-  if issued = CMD_RD | issued = CMD_WR | issued = CMD_REF then
+  if granted.cmd = COLUMN | granted.cmd = REF then
     for i : slot_id do
       if i < DEPTH - 1 then
         queue[i] := queue[i + 1];
       end;
     end;
     undefine queue[DEPTH - 1];
-    fill := fill - 1;
+    fill     := fill - 1;
     head_tag := (head_tag + 1) % TAGS;
-    head_wait := 0;
-  elsif fill > 0 & !hold then
-    assert head_wait < WAIT_LIMIT "head makes no progress";
-    head_wait := head_wait + 1;
+    spent    := 0;
+  elsif fill > 0 & queue[0].op = ACCESS & queue[0].hit then
+    spent := 0;
+  elsif granted.cmd != NONE & fill > 0 then
+    assert spent < COMMAND_LIMIT "head entry waits while commands issue without end";
+    spent := spent + 1;
   end;
 
-  -- state bits of the entries on the touched banks
-  for i : slot_id do
-    if i < fill then
-      for b : bank_id do
-        if touched[b] then
-          if (is_column(queue[i]) & bank_of(queue[i]) = b) | covers(queue[i], b) then
-            queue[i].next := step_of(queue[i]);
-          end;
-        end;
-      end;
-    end;
-  end;
-
-  -- frame arrival, its state bits taken after this cycle's grant
+  -- frame arrival
   if kind != 0 then
-    if MUTANT = 2 then
-      arriving.next := stale;
-    else
-      arriving.next := step_of(arriving);
-    end;
     queue[fill] := arriving;
     fill := fill + 1;
   end;
@@ -421,30 +349,69 @@ end;
 end;
 
 -- =============================================================================
--- Start
+-- Reset and restart
 -- =============================================================================
 
-ruleset extra : 0..RC_EXTRA do
-startstate "reset"
+rule "quiet period ends"
+  phase = QUIET
+==>
+begin
+  phase := RUN;
+end;
+
+-- The DRAM keeps its open rows through a core reset.
+rule "core reset"
+  resets > 0
+==>
+begin
+  resets := 0;
+  undefine queue;
+  fill     := 0;
+  head_tag := 0;
+  spent    := 0;
+  phase    := PRECHARGE;
+  for b : bank_id do
+    bank_open[b]   := true;
+    undefine open_row[b];
+  end;
+end;
+
+startstate "power-up"
 begin
   undefine queue;
-  fill := 0;
-  for b : bank_id do
-    banks[b].open := false;
-    undefine banks[b].row;
-    banks[b].act := 0;
-    banks[b].pre := 0;
-  end;
-  for g : group_id do
-    group_act[g] := 0;
-  end;
-  rank_act := 0;
-  t_rc := T_RAS + T_RP + extra;
+  fill     := 0;
   head_tag := 0;
-  head_wait := 0;
-end;
+  spent    := 0;
+  phase    := PRECHARGE;
+  resets   := 1;
+  for b : bank_id do
+    bank_open[b]   := true;
+    undefine open_row[b];
+    dram_open[b]   := false;
+    undefine dram_row[b];
+  end;
 end;
 
 -- =============================================================================
 -- Properties
 -- =============================================================================
+
+invariant "bank table matches the DRAM"
+  phase = PRECHARGE |
+  forall b : bank_id do
+    bank_open[b] = dram_open[b] &
+    (bank_open[b] -> open_row[b] = dram_row[b])
+  end;
+
+invariant "entry state bits match the bank table"
+  phase = PRECHARGE |
+  forall i : slot_id do
+    (i < fill & queue[i].op = ACCESS) ->
+      (queue[i].open = bank_open[bank_of(queue[i])] &
+       queue[i].hit = table_hit(bank_of(queue[i]), queue[i].row))
+  end;
+
+-- Together with the command limit this gives progress: once no command
+-- issues, every counter expires and the picker must then find one.
+invariant "picker never stuck"
+  (phase = RUN & fill > 0) -> can_issue();
