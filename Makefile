@@ -20,9 +20,19 @@ model:
 bench:
 	$(SIGNOFF) run signoff/mrs_top.toml --only lock,design,bench
 
-.PHONY: xcheck
+.PHONY: xcheck xcheck-fault
 xcheck:
 	scripts/reset_xcheck.sh build/xcheck
+
+# The same check on a copy whose write-buffer credit count has lost its reset
+# value: it must fail.
+xcheck-fault:
+	rm -rf build/xcheck_fault
+	mkdir -p build/xcheck_fault
+	cp -r rtl build/xcheck_fault/rtl
+	sed -i '/wbuf_count  <= 2.d2;/d' build/xcheck_fault/rtl/mrs_top_command.sv
+	! cmp -s rtl/mrs_top_command.sv build/xcheck_fault/rtl/mrs_top_command.sv
+	! scripts/reset_xcheck.sh build/xcheck_fault/run build/xcheck_fault/rtl
 
 # Continuous integration
 .PHONY: ci

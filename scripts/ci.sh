@@ -1,53 +1,71 @@
 #!/usr/bin/env bash
 # =============================================================================
-# ci.sh : continuous-integration checks, one line of verdict each
+# ci.sh : continuous-integration checks, one verdict line each
 # =============================================================================
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
 
-# Run one named step; its log goes to build/ci/NAME.log
+# Run one named step; its log goes to build/ci/NAME.log, its verdict to NAME.rc
 step() {
   local name=$1
   shift
   local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "=== $name: PASS ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "=== $name: FAIL ($((SECONDS - start)) s), last lines of build/ci/$name.log:"
-    tail -n 40 "build/ci/$name.log"
-  fi
+  "$@" > "$log_dir/$name.log" 2>&1
+  local rc=$?
+  echo "$rc $((SECONDS - start))" > "$log_dir/$name.rc"
+  return $rc
 }
 
-# Function at both levels
-step top_function   signoff run signoff/mrs_top.toml  --only lock,design,bench,mutants --out build/ci/top_function
-step rank_function  signoff run signoff/mrs_rank.toml --only lock,design,bench,mutants --out build/ci/rank_function
+# Function and the reset simulation run beside the flow
+function_steps() {
+  step top_function  signoff run signoff/mrs_top.toml  --only lock,design,bench,mutants --out build/ci/top_function
+  step rank_function signoff run signoff/mrs_rank.toml --only lock,design,bench,mutants --out build/ci/rank_function
+}
 
-# Four-state reset simulation
-step reset_xcheck   scripts/reset_xcheck.sh build/ci/xcheck
+reset_steps() {
+  step reset_xcheck  make xcheck
+  step xcheck_fault  make xcheck-fault
+}
 
 # Partition through global placement, top through synthesis
-step rank_place     make rank-place
-step top_synth      make top-synth
+flow_steps() {
+  step rank_place    make rank-place
+  step rank_early    signoff run signoff/mrs_rank.toml --early build/mrs_rank/place.odb --out build/ci/rank_early
+  step rank_check    make rank-check
+  step top_synth     make top-synth
+  step top_early     signoff run signoff/mrs_top.toml --early build/mrs_top/synth.v --out build/ci/top_early
+}
 
-# Constraints before routing
-step rank_early     signoff run signoff/mrs_rank.toml --early build/mrs_rank/3_place.odb --out build/ci/rank_early
-step top_early      signoff run signoff/mrs_top.toml  --early build/mrs_top/1_synth.v   --out build/ci/top_early
+function_steps &
+reset_steps &
+flow_steps &
+wait
 
-# Floorplan and scan targets
-step floorplan      make check-floorplan
+# Verdicts, in a fixed order
+steps="top_function rank_function reset_xcheck xcheck_fault rank_place rank_early rank_check top_synth top_early"
+passed=0
+failed=0
+for name in $steps; do
+  if [ ! -f "$log_dir/$name.rc" ]; then
+    echo "FAIL  $name: did not run"
+    failed=$((failed + 1))
+    continue
+  fi
+  read -r rc seconds < "$log_dir/$name.rc"
+  if [ "$rc" -eq 0 ]; then
+    echo "PASS  $name ($seconds s)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name ($seconds s), last lines of $log_dir/$name.log:"
+    tail -n 30 "$log_dir/$name.log" | sed 's/^/      /'
+    failed=$((failed + 1))
+  fi
+done
 
 echo "$passed passed, $failed failed"
-if [ "$failed" -ne 0 ]; then
-  echo "failed steps: ${failures[*]}"
-  exit 1
-fi
+[ "$failed" -eq 0 ]
