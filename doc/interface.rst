@@ -433,8 +433,12 @@ At power-up every reset must be asserted together for at least 8 cycles of
 ring_clk, with every clock running, and the resets may then be released in
 any order. This clears the Gray pointers of every dual-clock FIFO and returns
 the parameter copies to the reset values of Table 8. Every reset asserted
-alone must stay low for at least four cycles of its own clock. The same
-power-up sequence is needed after shift mode.
+alone must stay low for at least four cycles of its own clock. A partition
+enters and leaves core reset two cycles after the top, so a core reset of
+fewer than three cycles lets the top leave reset while the partition still
+sends the credit pulses and read beats of the traffic that it is dropping.
+The top would then count a queue credit that the partition does not hold.
+The same power-up sequence is needed after shift mode.
 
 6.2 Core reset
 --------------
