@@ -3,15 +3,18 @@
 # =============================================================================
 
 # Times in ps, capacitance in fF. SIGNOFF_MODE selects func or shift. Without
-# it, as in the flow, both modes are constrained together, with scan_mode and
-# scan_en left free so that repair sees shift paths too.
+# it, as in the flow, the functional clocks reach every register and scan_en
+# is left free, so that repair also sees the shift paths on those clocks.
+# The timing views for the top (MRS_VIEWS) carry the arcs of both modes.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(MRS_VIEWS)]} {
+  set mode view
 } else {
-  set mode all
+  set mode flow
 }
 set func  [expr {$mode ne "shift"}]
-set shift [expr {$mode ne "func"}]
+set shift [expr {$mode in {shift view}}]
 
 # Chains by functional clock
 set core_chains {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}
@@ -36,28 +39,22 @@ if {$shift} {
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-if {$mode eq "all"} {
-  # Every clock mux passes either scan_clk or its functional clock, never
-  # both at once, so the two sides are never timed against each other.
-  set_clock_groups -logically_exclusive \
-    -group [get_clocks scan_clk] \
-    -group [get_clocks {core_clk rd_clk ring_clk}]
-}
-
 # =============================================================================
 # Modes
 # =============================================================================
 
-if {$mode eq "func"} {
-  # Functional mode: functional clocks at every mux, scan enables low
+if {$mode in {func flow}} {
+  # Functional clocks at every clock mux
   set_case_analysis 0 [get_ports scan_mode]
-  # Functional mode: scan multiplexers pass D
+}
+if {$mode eq "func"} {
+  # Scan multiplexers pass D
   set_case_analysis 0 [get_ports scan_en]
 }
 if {$mode eq "shift"} {
-  # Shift mode: scan_clk at every mux
+  # scan_clk at every clock mux
   set_case_analysis 1 [get_ports scan_mode]
-  # Shift mode: scan multiplexers pass SI and clock gates are open
+  # Scan multiplexers pass SI and clock gates are open
   set_case_analysis 1 [get_ports scan_en]
 }
 
@@ -100,6 +97,15 @@ if {$func} {
   set dfi_outputs [get_ports {dfi_cs_n_p0 dfi_cs_n_p1 dfi_ca_p0 dfi_ca_p1 dfi_rddata_en dfi_wrdata_en dfi_wrdata}]
   set_output_delay {*}$core -max 500 $dfi_outputs
   set_output_delay {*}$core -min 0   $dfi_outputs
+
+  # scan_en is held in both sign-off modes. The flow leaves it free, so
+  # that shift paths are timed too, and bounds its own tree by the scan
+  # period instead of the core period.
+  if {$mode eq "flow"} {
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+    set_max_delay 5000 -from [get_ports scan_en]
+  }
 
   # Core chains outside shift
   set_input_delay  {*}$core -max 500 [get_ports $core_chains]
@@ -151,22 +157,19 @@ if {$func} {
 # scan_clk interfaces
 # =============================================================================
 
-if {$shift} {
+if {$mode eq "shift"} {
+  # Every register shifts on scan_clk, so every port is timed on it
   set scan [at_mean_arrival scan_clk]
-  set scan_inputs  [get_ports {scan_in}]
-  set scan_outputs [get_ports {scan_out}]
-  if {$mode eq "all"} {
-    set scan_inputs [get_ports {scan_in scan_en}]
+  set scan_inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni {core_clk rd_clk ring_clk scan_clk scan_mode scan_en}} {
+      lappend scan_inputs $port
+    }
   }
-  if {$mode eq "shift"} {
-    # Every register shifts on scan_clk, so functional ports are timed on it too
-    set scan_inputs  [remove_from_collection [all_inputs] [get_ports {core_clk rd_clk ring_clk scan_clk scan_mode scan_en}]]
-    set scan_outputs [all_outputs]
-  }
-  set_input_delay  {*}$scan -max 5000 -add_delay $scan_inputs
-  set_input_delay  {*}$scan -min 0    -add_delay $scan_inputs
-  set_output_delay {*}$scan -max 5000 -add_delay $scan_outputs
-  set_output_delay {*}$scan -min 0    -add_delay $scan_outputs
+  set_input_delay  {*}$scan -max 5000 $scan_inputs
+  set_input_delay  {*}$scan -min 0    $scan_inputs
+  set_output_delay {*}$scan -max 5000 [all_outputs]
+  set_output_delay {*}$scan -min 0    [all_outputs]
 }
 
 # =============================================================================
@@ -174,7 +177,9 @@ if {$shift} {
 # =============================================================================
 
 if {$func} {
-  # rd_rst_n is asynchronous and meets only its two-stage synchronizer
+  # rd_rst_n is asynchronous and meets only its two-stage synchronizer. The
+  # input delay names the capturing clock, and the bound replaces its period.
+  set_input_delay 0 -clock rd_clk [get_ports rd_rst_n]
   set_max_delay 1000 -ignore_clock_latency -from [get_ports rd_rst_n]
   # Hold on a synchronizer input has no meaning
   set_false_path -hold -from [get_ports rd_rst_n]

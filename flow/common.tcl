@@ -55,10 +55,21 @@ proc read_physical {} {
   }
 }
 
-# Constraints of the flow: both modes at once
+# The flow's own hard stops end the stage with an error and write nothing
+proc stop_stage {message} {
+  utl::error FLW 1 $message
+}
+
+# Constraints of the flow. A constraint that matches nothing stops the stage.
 proc read_constraints {} {
   global root level platform
+  utl::teeStringBegin
   read_sdc $root/constraints/$level.sdc
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^\[WARNING STA-\d+\].*$} $messages]
+  if {[llength $warnings]} {
+    stop_stage "constraints: [join $warnings {; }]"
+  }
   source $platform/setRC.tcl
   # Clock wires go on M5, whose resistance is a third of the platform's
   # default clock estimate

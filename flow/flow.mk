@@ -7,6 +7,7 @@
 # is rewritten only then, and the stage depends on the digest.
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 MRS_ROOT     := $(abspath .)
 BUILD_ROOT   ?= build
 RTL_DIR      ?= rtl
@@ -25,6 +26,9 @@ ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 COMMON_TCL   = flow/common.tcl
 FLOORPLAN_TCL = flow/floorplan.tcl flow/scan_swap.tcl
 PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
+
+# A stage that fails leaves no result behind, or its digest would pass it
+.DELETE_ON_ERROR:
 
 .PHONY: FORCE rank-synth rank-floorplan rank-place rank-views \
         top-synth top-floorplan top-place flow-clean
@@ -46,14 +50,17 @@ openroad_stage = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(2) MRS_THREADS=
 # mrs_rank
 # =============================================================================
 
-# Synthesis takes only the period from the SDC, and that is set in the config
+# Synthesis takes only the period from the SDC, and that is set in the
+# config. The flow stops at ORFS's netlist: its own database step would need
+# the partition's abstract at the top.
 $(eval $(call digest,$(RANK_BUILD)/synth.digest,$(RTL_FILES) flow/orfs_mrs_rank.mk))
 $(RANK_BUILD)/synth.v: $(RANK_BUILD)/synth.digest
 	rm -rf $(RANK_BUILD)/orfs
 	mkdir -p $(RANK_BUILD)/logs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MRS_ROOT)/flow/orfs_mrs_rank.mk \
 	  WORK_HOME=$(abspath $(RANK_BUILD))/orfs MRS_ROOT=$(MRS_ROOT) MRS_RTL_FILES="$(abspath $(RTL_FILES))" \
-	  NUM_CORES=$(RANK_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(RANK_BUILD)/logs/synth.log 2>&1
+	  NUM_CORES=$(RANK_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	  $(abspath $(RANK_BUILD))/orfs/results/asap7/mrs_rank/base/1_2_yosys.v > $(RANK_BUILD)/logs/synth.log 2>&1
 	cp $(RANK_BUILD)/orfs/results/asap7/mrs_rank/base/1_2_yosys.v $@
 	cp $(RANK_BUILD)/orfs/reports/asap7/mrs_rank/base/synth_stat.txt $(RANK_BUILD)/synth_stat.txt
 
@@ -86,14 +93,15 @@ rank-views:     $(RANK_VIEWS)/mrs_rank.lef
 # mrs_top
 # =============================================================================
 
-$(eval $(call digest,$(TOP_BUILD)/synth.digest,$(RTL_FILES) flow/orfs_mrs_top.mk flow/synth_blackbox.tcl $(RANK_VIEWS)/mrs_rank.lef))
+# The partition is a black box from its RTL, so its views are not needed yet
+$(eval $(call digest,$(TOP_BUILD)/synth.digest,$(RTL_FILES) flow/orfs_mrs_top.mk flow/synth_blackbox.tcl))
 $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.digest
 	rm -rf $(TOP_BUILD)/orfs
 	mkdir -p $(TOP_BUILD)/logs
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(MRS_ROOT)/flow/orfs_mrs_top.mk \
 	  WORK_HOME=$(abspath $(TOP_BUILD))/orfs MRS_ROOT=$(MRS_ROOT) MRS_RTL_FILES="$(abspath $(RTL_FILES))" \
-	  MRS_RANK_LEF=$(abspath $(RANK_VIEWS))/mrs_rank.lef \
-	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" synth > $(TOP_BUILD)/logs/synth.log 2>&1
+	  NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	  $(abspath $(TOP_BUILD))/orfs/results/asap7/mrs_top/base/1_2_yosys.v > $(TOP_BUILD)/logs/synth.log 2>&1
 	cp $(TOP_BUILD)/orfs/results/asap7/mrs_top/base/1_2_yosys.v $@
 	cp $(TOP_BUILD)/orfs/reports/asap7/mrs_top/base/synth_stat.txt $(TOP_BUILD)/synth_stat.txt
 
@@ -121,8 +129,17 @@ flow-clean:
 # =============================================================================
 
 .PHONY: rank-check top-check
+check_floorplan = MRS_LEVEL=$(1) MRS_ODB=$(2) openroad -no_init -threads $(3) -exit scripts/check_floorplan.tcl
+
+# The check runs on the placed partition, then on a copy with a DFI pin on
+# the wrong edge and a scan cell off its chain, where exactly those rules
+# must fail
 rank-check: $(RANK_BUILD)/place.odb
-	MRS_LEVEL=mrs_rank MRS_ODB=$< openroad -no_init -threads $(RANK_THREADS) -exit scripts/check_floorplan.tcl
+	$(call check_floorplan,mrs_rank,$<,$(RANK_THREADS))
+	MRS_ODB=$< MRS_FAULTY=$(RANK_BUILD)/faulty.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl
+	! $(call check_floorplan,mrs_rank,$(RANK_BUILD)/faulty.odb,$(RANK_THREADS)) > $(RANK_BUILD)/logs/check_faulty.log 2>&1
+	grep -q '^FAIL pin_sides' $(RANK_BUILD)/logs/check_faulty.log
+	grep -q '^FAIL scan_chains' $(RANK_BUILD)/logs/check_faulty.log
 
 top-check: $(TOP_BUILD)/place.odb
-	MRS_LEVEL=mrs_top MRS_ODB=$< openroad -no_init -threads $(TOP_THREADS) -exit scripts/check_floorplan.tcl
+	$(call check_floorplan,mrs_top,$<,$(TOP_THREADS))

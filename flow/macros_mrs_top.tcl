@@ -23,6 +23,28 @@ if {[dict size $rank_boxes] != 4} {
   error "macros: found [dict size $rank_boxes] partitions, expected 4"
 }
 
+# Loopback second stage: in a column at the partitions' west face, from
+# where its outputs cross the partitions on M6. Left to the placer, these
+# registers are drawn into the 3 um east strip, which cannot hold them.
+set stage_x1 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 0 }]]
+set stage_y0 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 1 }]]
+set stage_y1 [tcl::mathfunc::max {*}[lmap {rank box} $rank_boxes { lindex $box 3 }]]
+set region [odb::dbRegion_create $block loopback_stage2]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round(($stage_x1 - 4) * $dbu)}] [expr {round($stage_y0 * $dbu)}] \
+  [expr {round($stage_x1 * $dbu)}] [expr {round($stage_y1 * $dbu)}]
+set group [odb::dbGroup_create $region loopback_stage2]
+set stage_count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_loopback.loopback_out*} [$inst getName]]} {
+    $group addInst $inst
+    incr stage_count
+  }
+}
+if {$stage_count != 256} {
+  error "macros: found $stage_count loopback output registers, expected 256"
+}
+
 # SRAMs: slot n of 20 runs row by row through seven bands of three, from
 # the north. Subchannel 0 fills the first ten slots. Within a subchannel the
 # two pseudo-ranks' macros of one slice take consecutive slots, so they
@@ -42,12 +64,12 @@ foreach inst [$block getInsts] {
   set band [expr {$slot / 3}]
   set column [expr {$slot % 3}]
 
-  # Pins face west into the macro's own channel
-  set x [expr {$block_x0 + $column * $sram_pitch + ($sram_pitch - $sram_width)}]
-  set x [expr {ceil($x / $x_grid) * $x_grid}]
+  # Mirrored, so the pins face east into the macro's own channel and on
+  # towards the top logic
+  set x [expr {ceil(($block_x0 + $column * $sram_pitch) / $x_grid) * $x_grid}]
   set y [expr {$block_y1 - $band * $band_pitch - $sram_height}]
   set y [expr {floor($y / $y_grid) * $y_grid}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   incr placed
 }
 if {$placed != 20} {

@@ -23,7 +23,7 @@ export SYNTH_MEMORY_MAX_BITS  = 16384
 # stays out: a black box from Liberty has no parameters, and the RTL's
 # instance names QUEUE_DEPTH.
 export SYNTH_BLACKBOXES    = mrs_rank
-export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(MRS_RANK_LEF)
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY     = fake.*
 export SYNTH_CANONICALIZE_TCL = $(MRS_ROOT)/flow/synth_blackbox.tcl

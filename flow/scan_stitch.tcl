@@ -2,16 +2,6 @@
 # scan_stitch.tcl : chains by clock domain and location
 # =============================================================================
 
-# The driver pin of a net, or empty
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -162,36 +152,25 @@ dict for {index cells} $stitched {
     }
   }
 
-  # Chain output: the port buffer that held the output low now takes the
-  # last QN, and the tie cell goes
+  # Chain output: the port leaves the tie cell, and any buffers after it,
+  # that held it low
   set port [$block findBTerm "scan_out\[$index\]"]
-  set port_net [$port getNet]
-  set buffer ""
-  set tie_net $port_net
-  while 1 {
-    set driver [net_driver $tie_net]
-    if {$driver eq ""} {
-      error "scan: scan_out\[$index\] has no driver"
-    }
-    set driver_inst [$driver getInst]
+  set tie_net [$port getNet]
+  $port disconnect
+  $port connect $net
+  while {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set driver_inst [[lindex [$tie_net getITerms] 0] getInst]
     set master_name [[$driver_inst getMaster] getName]
-    if {[string match TIE* $master_name]} {
-      break
+    if {![regexp {^(TIE|BUF)} $master_name]} {
+      error "scan: scan_out\[$index\] was driven by $master_name"
     }
-    if {![string match BUF* $master_name]} {
-      error "scan: scan_out\[$index\] is driven by $master_name"
+    set input_net "NULL"
+    if {[string match BUF* $master_name]} {
+      set input_net [[$driver_inst findITerm A] getNet]
     }
-    set buffer $driver_inst
-    set tie_net [[$buffer findITerm A] getNet]
-  }
-  if {$buffer eq ""} {
-    error "scan: scan_out\[$index\] has no buffer to take the chain"
-  }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $net
-  if {[llength [$tie_net getITerms]] == 1} {
     odb::dbInst_destroy $driver_inst
     odb::dbNet_destroy $tie_net
+    set tie_net $input_net
   }
   puts "scan: chain $index of [llength $cells] cells, [dict get $domain_of [lindex $cells 0]]"
 }

@@ -162,11 +162,11 @@ if {$level eq "mrs_top"} {
   verdict plain_channels [expr {[tcl::mathfunc::min {*}$widths] >= 3.99 && [tcl::mathfunc::max {*}$widths] <= 12.0}] \
     "channels $widths um"
 
-  # SRAMs: 20, unrotated so their pins face west, seven bands of three and
+  # SRAMs: 20, mirrored so their pins face east, seven bands of three and
   # a last of two, bands at least 2 um apart
   verdict sram_count [expr {[llength $srams] == 20}] "[llength $srams] SRAMs"
   set orient [lsort -unique [lmap inst $srams { $inst getOrient }]]
-  verdict sram_orientation [expr {$orient eq "R0"}] "orientations $orient (pins west)"
+  verdict sram_orientation [expr {$orient eq "MY"}] "orientations $orient (pins east)"
   set rows {}
   foreach inst $srams {
     dict lappend rows [[$inst getBBox] yMin] $inst
@@ -181,21 +181,21 @@ if {$level eq "mrs_top"} {
   }
   verdict sram_band_gaps [expr {[llength $band_gaps] && [tcl::mathfunc::min {*}$band_gaps] >= 2.0}] "gaps $band_gaps um"
 
-  # Each macro's west channel: at least 4 um of rows and nothing else
+  # Each macro's east channel: at least 4 um of rows and nothing else
   set narrow {}
   foreach inst $srams {
     set box [$inst getBBox]
-    set channel_x0 [expr {[$box xMin] - 4 * $dbu}]
+    set channel_x1 [expr {[$box xMax] + 4 * $dbu}]
     foreach other $macros {
       set keep [$other getBBox]
-      if {$other ne $inst && [$keep xMax] > $channel_x0 && [$keep xMin] < [$box xMin] && [$keep yMax] > [$box yMin] && [$keep yMin] < [$box yMax]} {
+      if {$other ne $inst && [$keep xMin] < $channel_x1 && [$keep xMax] > [$box xMax] && [$keep yMax] > [$box yMin] && [$keep yMin] < [$box yMax]} {
         lappend narrow [$inst getName]
       }
     }
     set rows_in_channel 0
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      if {[$row_box xMin] <= $channel_x0 && [$row_box xMax] >= [$box xMin] - 0.3 * $dbu && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+      if {[$row_box xMin] <= [$box xMax] + 0.3 * $dbu && [$row_box xMax] >= $channel_x1 && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
         incr rows_in_channel
       }
     }
@@ -405,6 +405,7 @@ verdict scan_enable [expr {$off_enable == 0}] "$off_enable scan cells whose SE i
 
 set problems {}
 set lengths {}
+set domain_lengths {}
 dict for {clock indices} $chains {
   foreach index $indices {
     set port [$block findBTerm "scan_in\[$index\]"]
@@ -460,10 +461,23 @@ dict for {clock indices} $chains {
       lappend problems "chain $index does not reach scan_out\[$index\]"
     }
     lappend lengths $length
+    dict lappend domain_lengths $clock $length
   }
 }
 set missing [llength [lsearch -all [dict values $scan_cells] 0]]
 verdict scan_chains [expr {[llength $problems] == 0}] "lengths $lengths; [lrange $problems 0 3]"
 verdict scan_coverage [expr {$missing == 0}] "$missing scan cells on no chain"
+
+# Eight chains, balanced within each clock domain to 5%
+set spread {}
+dict for {clock domain} $domain_lengths {
+  set shortest [tcl::mathfunc::min {*}$domain]
+  set longest  [tcl::mathfunc::max {*}$domain]
+  if {$shortest == 0 || $longest > 1.05 * $shortest} {
+    lappend spread "$clock $shortest to $longest"
+  }
+}
+verdict scan_chain_count [expr {[llength $lengths] == 8}] "[llength $lengths] chains"
+verdict scan_balance [expr {[llength $spread] == 0}] "unbalanced: $spread"
 
 finish

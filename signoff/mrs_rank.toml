@@ -19,6 +19,44 @@ sdc  = ["constraints/mrs_rank.sdc"]
 name = "shift"
 sdc  = ["constraints/mrs_rank.sdc"]
 
+# Port budgets: half the period on each side of the top interface, the
+# top's DFI budget plus 50 ps for its east strip, and the ring's half period
+[[timing.port]]
+name      = ["cmd_*", "wdata*", "core_rst_n", "wbuf_credit", "rdata*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["dfi_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["ring_*", "scan_in[7]", "scan_out[7]"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name    = ["*"]
+modes   = ["func", "shift"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
 # Scan cells and chains are added after synthesis
 [[inserted]]
 hold   = { scan_en = 0 }

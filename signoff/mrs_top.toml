@@ -30,6 +30,28 @@ lef  = "build/mrs_rank/views/mrs_rank.lef"
 gds  = "build/mrs_rank/final.gds"
 lib  = { slow = "build/mrs_rank/views/mrs_rank_slow.lib", fast = "build/mrs_rank/views/mrs_rank_fast.lib" }
 
+# Chain ports outside shift: ring chains at the ring's half period, the
+# others at half the core or read clock period. In shift every port is
+# timed on scan_clk.
+[[timing.port]]
+name      = ["scan_in[7]", "scan_out[7]", "scan_in[15]", "scan_out[15]", "scan_in[23]", "scan_out[23]",
+             "scan_in[31]", "scan_out[31]", "scan_in[39]", "scan_out[39]"]
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # Scan cells and the top's own chains are added after synthesis
 [[inserted]]
 hold   = { scan_en = 0 }
