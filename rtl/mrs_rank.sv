@@ -227,14 +227,29 @@ module mrs_rank #(
 
   // Timer flags
   logic [31:0] act_allowed;
-  logic [31:0] column_allowed;
   logic [31:0] pre_allowed;
-  logic [7:0]  group_rd_allowed;
-  logic [7:0]  group_wr_allowed;
-  logic [7:0]  group_act_allowed;
   logic        rank_rd_allowed;
   logic        rank_wr_allowed;
   logic        rank_act_allowed;
+  logic [31:0] act_low;
+  logic [31:0] column_low;
+  logic [31:0] pre_low;
+  logic [7:0]  group_rd_low;
+  logic [7:0]  group_wr_low;
+  logic [7:0]  group_act_low;
+  logic        trc_long;
+  logic        trp_long;
+  logic        refresh_long;
+  logic        trcd_long;
+  logic        tras_long;
+  logic        head_pre_long;
+  logic        trrd_l_long;
+  logic        group_rd_long;
+  logic        group_wr_long;
+  logic [DEPTH-1:0] entry_act_ready;
+  logic [DEPTH-1:0] entry_pre_ready;
+  logic             head_rd_ready;
+  logic             head_wr_ready;
 
   // Grants and strobes
   logic [DEPTH-1:0] grant_act;
@@ -248,6 +263,7 @@ module mrs_rank #(
   logic [7:0]       column_group;
   logic             grant_act_any;
   logic             grant_column;
+  logic             refresh_issue;
   logic [31:0]      bank_open;
 
   // Command stage
@@ -298,6 +314,24 @@ module mrs_rank #(
     .restart_preab       (restart_preab),
     .restart_precharging (restart_precharging),
     .bank_open           (bank_open),
+    .refresh_issue       (refresh_issue),
+    .act_group           (act_group),
+    .column_group        (column_group),
+    .act_low             (act_low),
+    .column_low          (column_low),
+    .pre_low             (pre_low),
+    .group_rd_low        (group_rd_low),
+    .group_wr_low        (group_wr_low),
+    .group_act_low       (group_act_low),
+    .trc_long            (trc_long),
+    .trp_long            (trp_long),
+    .refresh_long        (refresh_long),
+    .trcd_long           (trcd_long),
+    .tras_long           (tras_long),
+    .head_pre_long       (head_pre_long),
+    .trrd_l_long         (trrd_l_long),
+    .group_rd_long       (group_rd_long),
+    .group_wr_long       (group_wr_long),
     .issued_act          (issued_act),
     .issued_bank         (issued_bank),
     .issued_row          (issued_row),
@@ -314,6 +348,10 @@ module mrs_rank #(
     .head_buffer         (head_buffer),
     .entry_block_act     (entry_block_act),
     .entry_block_pre     (entry_block_pre),
+    .entry_act_ready     (entry_act_ready),
+    .entry_pre_ready     (entry_pre_ready),
+    .head_rd_ready       (head_rd_ready),
+    .head_wr_ready       (head_wr_ready),
     .entry_bank          (entry_bank),
     .entry_group         (entry_group),
     .entry_row           (entry_row),
@@ -352,14 +390,25 @@ module mrs_rank #(
     .grant_act         (grant_act_any),
     .grant_column      (grant_column),
     .act_allowed       (act_allowed),
-    .column_allowed    (column_allowed),
     .pre_allowed       (pre_allowed),
-    .group_rd_allowed  (group_rd_allowed),
-    .group_wr_allowed  (group_wr_allowed),
-    .group_act_allowed (group_act_allowed),
     .rank_rd_allowed   (rank_rd_allowed),
     .rank_wr_allowed   (rank_wr_allowed),
-    .rank_act_allowed  (rank_act_allowed)
+    .rank_act_allowed  (rank_act_allowed),
+    .act_low           (act_low),
+    .column_low        (column_low),
+    .pre_low           (pre_low),
+    .group_rd_low      (group_rd_low),
+    .group_wr_low      (group_wr_low),
+    .group_act_low     (group_act_low),
+    .trc_long          (trc_long),
+    .trp_long          (trp_long),
+    .refresh_long      (refresh_long),
+    .trcd_long         (trcd_long),
+    .tras_long         (tras_long),
+    .head_pre_long     (head_pre_long),
+    .trrd_l_long       (trrd_l_long),
+    .group_rd_long     (group_rd_long),
+    .group_wr_long     (group_wr_long)
   );
 
   mrs_rank_picker #(
@@ -384,12 +433,12 @@ module mrs_rank #(
     .head_buffer       (head_buffer),
     .entry_block_act   (entry_block_act),
     .entry_block_pre   (entry_block_pre),
+    .entry_act_ready   (entry_act_ready),
+    .entry_pre_ready   (entry_pre_ready),
+    .head_rd_ready     (head_rd_ready),
+    .head_wr_ready     (head_wr_ready),
     .act_allowed       (act_allowed),
-    .column_allowed    (column_allowed),
     .pre_allowed       (pre_allowed),
-    .group_rd_allowed  (group_rd_allowed),
-    .group_wr_allowed  (group_wr_allowed),
-    .group_act_allowed (group_act_allowed),
     .rank_rd_allowed   (rank_rd_allowed),
     .rank_wr_allowed   (rank_wr_allowed),
     .rank_act_allowed  (rank_act_allowed),
@@ -404,6 +453,7 @@ module mrs_rank #(
     .column_group      (column_group),
     .grant_act_any     (grant_act_any),
     .grant_column      (grant_column),
+    .refresh_issue     (refresh_issue),
     .bank_open         (bank_open),
     .issue_entry       (issue_entry),
     .issue_act         (issue_act),

@@ -26,14 +26,14 @@ module mrs_rank_picker #(
   input  logic                          head_buffer,
   input  logic [QUEUE_DEPTH-1:0]        entry_block_act,
   input  logic [QUEUE_DEPTH-1:0]        entry_block_pre,
+  input  logic [QUEUE_DEPTH-1:0]        entry_act_ready,
+  input  logic [QUEUE_DEPTH-1:0]        entry_pre_ready,
+  input  logic                          head_rd_ready,
+  input  logic                          head_wr_ready,
 
   // Timer flags
   input  logic [31:0]                   act_allowed,
-  input  logic [31:0]                   column_allowed,
   input  logic [31:0]                   pre_allowed,
-  input  logic [7:0]                    group_rd_allowed,
-  input  logic [7:0]                    group_wr_allowed,
-  input  logic [7:0]                    group_act_allowed,
   input  logic                          rank_rd_allowed,
   input  logic                          rank_wr_allowed,
   input  logic                          rank_act_allowed,
@@ -52,6 +52,7 @@ module mrs_rank_picker #(
   output logic [7:0]                    column_group,
   output logic                          grant_act_any,
   output logic                          grant_column,
+  output logic                          refresh_issue,
 
   // Bank state
   output logic [31:0]                   bank_open,
@@ -76,24 +77,29 @@ module mrs_rank_picker #(
   // a same-bank refresh (tRFCsb).
   logic       preab_ok;
   logic [3:0] presb_ok;
-  logic       refresh_ok;
+  logic       refab_ok;
+  logic [3:0] refsb_ok;
   logic [3:0] subbank_open;
   logic [3:0] subbank_pre_ok;
+  logic [3:0] subbank_ref_ok;
 
   always_comb begin
     for (int subbank = 0; subbank < 4; subbank++) begin
       subbank_open[subbank]   = 1'b0;
       subbank_pre_ok[subbank] = 1'b1;
+      subbank_ref_ok[subbank] = 1'b1;
       for (int group = 0; group < 8; group++) begin
         subbank_open[subbank]   = subbank_open[subbank] | bank_open[4*group + subbank];
         subbank_pre_ok[subbank] = subbank_pre_ok[subbank] & pre_allowed[4*group + subbank];
+        subbank_ref_ok[subbank] = subbank_ref_ok[subbank] & act_allowed[4*group + subbank];
       end
     end
   end
 
-  assign preab_ok   = (|bank_open) & (&pre_allowed);
-  assign presb_ok   = subbank_open & subbank_pre_ok;
-  assign refresh_ok = (&(~entry_banks[0] | act_allowed)) & ~(|(entry_banks[0] & bank_open));
+  assign preab_ok = (|bank_open) & (&pre_allowed);
+  assign presb_ok = subbank_open & subbank_pre_ok;
+  assign refab_ok = ~(|bank_open) & (&act_allowed);
+  assign refsb_ok = ~subbank_open & subbank_ref_ok;
 
   // Per-entry readiness
   logic [DEPTH-1:0] access;
@@ -110,27 +116,23 @@ module mrs_rank_picker #(
                        & access[entry]
                        & ~entry_open[entry]
                        & ~entry_block_act[entry]
-                       & (|(entry_banks[entry] & act_allowed))
-                       & (|(entry_groups[entry] & group_act_allowed))
+                       & entry_act_ready[entry]
                        & rank_act_allowed;
       ready_pre[entry] = enable
                        & entry_valid[entry]
                        & ~entry_block_pre[entry]
-                       & ((access[entry] & entry_open[entry] & ~entry_hit[entry] & (|(entry_banks[entry] & pre_allowed)))
+                       & ((access[entry] & entry_open[entry] & ~entry_hit[entry] & entry_pre_ready[entry])
                          | (entry_refab[entry] & preab_ok)
                          | (entry_refsb[entry] & (|(entry_subbank[entry] & presb_ok))));
     end
   end
 
   // Head column command or refresh
-  logic head_column_ok;
   logic ready_rd;
   logic ready_wr;
   logic ready_refresh;
   logic [2:0] rd_history;
   logic rd_spaced;
-
-  assign head_column_ok = entry_valid[0] & entry_hit[0] & (|(entry_banks[0] & column_allowed));
 
   // RD commands stay four cycles apart whatever tCCD_S and tCCD_L hold. A
   // burst fills the DFI for four cycles, and the read path relies on it to
@@ -138,24 +140,25 @@ module mrs_rank_picker #(
   assign rd_spaced = ~(|rd_history);
 
   assign ready_rd = enable
-                  & head_column_ok
+                  & entry_valid[0]
+                  & entry_hit[0]
                   & entry_rd[0]
-                  & (|(entry_groups[0] & group_rd_allowed))
+                  & head_rd_ready
                   & rank_rd_allowed
                   & ~read_blocked
                   & rd_spaced;
 
   assign ready_wr = enable
-                  & head_column_ok
+                  & entry_valid[0]
+                  & entry_hit[0]
                   & entry_wr[0]
-                  & (|(entry_groups[0] & group_wr_allowed))
+                  & head_wr_ready
                   & rank_wr_allowed
                   & buffer_full[head_buffer];
 
   assign ready_refresh = enable
                        & entry_valid[0]
-                       & (entry_refab[0] | entry_refsb[0])
-                       & refresh_ok;
+                       & ((entry_refab[0] & refab_ok) | (entry_refsb[0] & (|(entry_subbank[0] & refsb_ok))));
 
   // Oldest first
   always_comb begin
@@ -194,6 +197,7 @@ module mrs_rank_picker #(
   assign grant_act_any = |grant_act;
   assign head_bank     = {32{dequeue}} & entry_banks[0];
   assign refresh_bank  = {32{ready_refresh}} & entry_banks[0];
+  assign refresh_issue = ready_refresh;
   assign column_group  = {8{grant_column}} & entry_groups[0];
 
   // Bank state

@@ -19,6 +19,26 @@ module mrs_rank_queue #(
   input  logic                          restart_preab,
   input  logic                          restart_precharging,
   input  logic [31:0]                   bank_open,
+  input  logic                          refresh_issue,
+  input  logic [7:0]                    act_group,
+  input  logic [7:0]                    column_group,
+
+  // Counters with at most one cycle left, and times longer than one cycle
+  input  logic [31:0]                   act_low,
+  input  logic [31:0]                   column_low,
+  input  logic [31:0]                   pre_low,
+  input  logic [7:0]                    group_rd_low,
+  input  logic [7:0]                    group_wr_low,
+  input  logic [7:0]                    group_act_low,
+  input  logic                          trc_long,
+  input  logic                          trp_long,
+  input  logic                          refresh_long,
+  input  logic                          trcd_long,
+  input  logic                          tras_long,
+  input  logic                          head_pre_long,
+  input  logic                          trrd_l_long,
+  input  logic                          group_rd_long,
+  input  logic                          group_wr_long,
 
   // Activate on the command stage, one cycle after its grant
   input  logic                          issued_act,
@@ -39,6 +59,10 @@ module mrs_rank_queue #(
   output logic                          head_buffer,
   output logic [QUEUE_DEPTH-1:0]        entry_block_act,
   output logic [QUEUE_DEPTH-1:0]        entry_block_pre,
+  output logic [QUEUE_DEPTH-1:0]        entry_act_ready,
+  output logic [QUEUE_DEPTH-1:0]        entry_pre_ready,
+  output logic                          head_rd_ready,
+  output logic                          head_wr_ready,
 
   // Entry fields for the command stage
   output logic [QUEUE_DEPTH-1:0][1:0]   entry_bank,
@@ -108,6 +132,10 @@ module mrs_rank_queue #(
   logic              buffer    [DEPTH];
   logic              open      [DEPTH];
   logic              hit       [DEPTH];
+  logic              act_ready [DEPTH];
+  logic              pre_ready [DEPTH];
+  logic              rd_ready  [DEPTH];
+  logic              wr_ready  [DEPTH];
 
   // Pair matrices, upper triangle only (older index first)
   // overlap: the two entries share a bank, counting refresh coverage
@@ -115,29 +143,26 @@ module mrs_rank_queue #(
   logic              overlap   [DEPTH][DEPTH];
   logic              same_row  [DEPTH][DEPTH];
 
-  // Positions after this cycle's dequeue
-  logic [DEPTH-1:0]  valid_shifted;
-  logic [DEPTH-1:0]  write_slot;
-  logic              accept;
+  // Slot of the new frame, for either outcome of this cycle's dequeue
+  // The frame and the valid bits are registers, so both choices are ready
+  // early. The dequeue comes late from the picker and only selects between
+  // them at each register, instead of running through the slot search.
+  logic              enter;
+  logic [DEPTH-1:0]  valid_above;
+  logic [DEPTH-1:0]  write_stay;
+  logic [DEPTH-1:0]  write_shift;
+
+  assign enter = enqueue & (new_access | new_refab | new_refsb);
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (dequeue) begin
-        valid_shifted[slot] = (slot + 1 < DEPTH) ? valid[(slot + 1) % DEPTH] : 1'b0;
-      end else begin
-        valid_shifted[slot] = valid[slot];
-      end
-    end
-  end
-
-  assign accept = enqueue & (new_access | new_refab | new_refsb) & ~valid_shifted[DEPTH-1];
-
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
+      valid_above[slot] = (slot + 1 < DEPTH) ? valid[(slot + 1) % DEPTH] : 1'b0;
       if (slot == 0) begin
-        write_slot[slot] = accept & ~valid_shifted[slot];
+        write_stay[slot]  = enter & ~valid[DEPTH-1] & ~valid[slot];
+        write_shift[slot] = enter & ~valid_above[slot];
       end else begin
-        write_slot[slot] = accept & ~valid_shifted[slot] & valid_shifted[(slot + DEPTH - 1) % DEPTH];
+        write_stay[slot]  = enter & ~valid[DEPTH-1] & ~valid[slot] & valid[(slot + DEPTH - 1) % DEPTH];
+        write_shift[slot] = enter & ~valid_above[slot] & valid[slot];
       end
     end
   end
@@ -145,8 +170,6 @@ module mrs_rank_queue #(
   // New entry against every entry
   logic [DEPTH-1:0]  new_overlap;
   logic [DEPTH-1:0]  new_same_row;
-  logic [DEPTH-1:0]  new_overlap_shifted;
-  logic [DEPTH-1:0]  new_same_row_shifted;
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
@@ -158,18 +181,6 @@ module mrs_rank_queue #(
                          & (bank[slot] == new_bank)
                          & (group[slot] == new_group)
                          & (row[slot] == new_row);
-    end
-  end
-
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      if (dequeue) begin
-        new_overlap_shifted[slot]  = (slot + 1 < DEPTH) ? new_overlap[(slot + 1) % DEPTH] : 1'b0;
-        new_same_row_shifted[slot] = (slot + 1 < DEPTH) ? new_same_row[(slot + 1) % DEPTH] : 1'b0;
-      end else begin
-        new_overlap_shifted[slot]  = new_overlap[slot];
-        new_same_row_shifted[slot] = new_same_row[slot];
-      end
     end
   end
 
@@ -192,6 +203,8 @@ module mrs_rank_queue #(
   assign table_hit       = table_open & table_row_match & ~restart_precharging;
 
   // New entry bank state, with this cycle's grant applied
+  // A refresh needs no open row, and its row field is not used, so it never
+  // counts as a hit that would hold back younger precharges.
   logic new_act_hit;
   logic new_act_row;
   logic new_pre_hit;
@@ -202,7 +215,7 @@ module mrs_rank_queue #(
   assign new_act_row = |(grant_act & new_same_row);
   assign new_pre_hit = |(grant_pre & new_overlap) | restart_preab;
   assign new_open    = new_act_hit | (~new_pre_hit & table_open);
-  assign new_hit     = new_act_hit ? new_act_row : (~new_pre_hit & table_hit);
+  assign new_hit     = new_access & (new_act_hit ? new_act_row : (~new_pre_hit & table_hit));
 
   // Write buffer of each WR, in arrival order
   logic allocate_buffer;
@@ -210,7 +223,7 @@ module mrs_rank_queue #(
   always_ff @(posedge clock) begin
     if (reset) begin
       allocate_buffer <= 1'b0;
-    end else if (accept && new_wr) begin
+    end else if (enter && new_wr && (dequeue || !valid[DEPTH-1])) begin
       allocate_buffer <= ~allocate_buffer;
     end
   end
@@ -254,6 +267,79 @@ module mrs_rank_queue #(
     end
   end
 
+  // Timer flags of each entry, one cycle ahead
+  // Each entry keeps the allowed flags of its own bank and bank group, so
+  // the picker reads one registered bit instead of selecting among the
+  // counters. The next value is the counter's "at most one cycle left",
+  // cleared when this cycle's command loads the counter with a longer time,
+  // which is exactly the counter's own flag a cycle later.
+  logic [DEPTH-1:0] head_hit;
+  logic [DEPTH-1:0] refresh_hit;
+  logic [DEPTH-1:0] group_act_hit;
+  logic [DEPTH-1:0] group_column_hit;
+  logic [DEPTH-1:0] act_ready_next;
+  logic [DEPTH-1:0] pre_ready_next;
+  logic [DEPTH-1:0] rd_ready_next;
+  logic [DEPTH-1:0] wr_ready_next;
+
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      head_hit[slot]         = dequeue & pair_overlap[0][slot];
+      refresh_hit[slot]      = refresh_issue & pair_overlap[0][slot];
+      group_act_hit[slot]    = |(act_group & groups[slot]);
+      group_column_hit[slot] = |(column_group & groups[slot]);
+      act_ready_next[slot]   = (|(banks[slot] & act_low))
+                             & ~(act_hit[slot] & trc_long)
+                             & ~(pre_hit[slot] & trp_long)
+                             & ~(refresh_hit[slot] & refresh_long)
+                             & (|(groups[slot] & group_act_low))
+                             & ~(group_act_hit[slot] & trrd_l_long);
+      pre_ready_next[slot]   = (|(banks[slot] & pre_low))
+                             & ~(act_hit[slot] & tras_long)
+                             & ~(head_hit[slot] & head_pre_long);
+      rd_ready_next[slot]    = (|(banks[slot] & column_low))
+                             & ~(act_hit[slot] & trcd_long)
+                             & (|(groups[slot] & group_rd_low))
+                             & ~(group_column_hit[slot] & group_rd_long);
+      wr_ready_next[slot]    = (|(banks[slot] & column_low))
+                             & ~(act_hit[slot] & trcd_long)
+                             & (|(groups[slot] & group_wr_low))
+                             & ~(group_column_hit[slot] & group_wr_long);
+    end
+  end
+
+  // The same flags for the frame that enters this cycle
+  logic new_head_hit;
+  logic new_refresh_hit;
+  logic new_group_act_hit;
+  logic new_group_column_hit;
+  logic new_act_ready;
+  logic new_pre_ready;
+  logic new_rd_ready;
+  logic new_wr_ready;
+
+  assign new_head_hit         = dequeue & new_overlap[0];
+  assign new_refresh_hit      = refresh_issue & new_overlap[0];
+  assign new_group_act_hit    = act_group[new_group];
+  assign new_group_column_hit = column_group[new_group];
+  assign new_act_ready        = act_low[new_index]
+                              & ~(new_act_hit & trc_long)
+                              & ~(new_pre_hit & trp_long)
+                              & ~(new_refresh_hit & refresh_long)
+                              & group_act_low[new_group]
+                              & ~(new_group_act_hit & trrd_l_long);
+  assign new_pre_ready        = pre_low[new_index]
+                              & ~(new_act_hit & tras_long)
+                              & ~(new_head_hit & head_pre_long);
+  assign new_rd_ready         = column_low[new_index]
+                              & ~(new_act_hit & trcd_long)
+                              & group_rd_low[new_group]
+                              & ~(new_group_column_hit & group_rd_long);
+  assign new_wr_ready         = column_low[new_index]
+                              & ~(new_act_hit & trcd_long)
+                              & group_wr_low[new_group]
+                              & ~(new_group_column_hit & group_wr_long);
+
   // Hazard blocks from older entries
   // Rule 1: a precharge waits while an older entry hits the bank.
   // Rules 2 and 3: an activate waits while an older entry needs the bank
@@ -277,7 +363,11 @@ module mrs_rank_queue #(
       end
     end else begin
       for (int slot = 0; slot < DEPTH; slot++) begin
-        valid[slot] <= valid_shifted[slot] | write_slot[slot];
+        if (dequeue) begin
+          valid[slot] <= valid_above[slot] | write_shift[slot];
+        end else begin
+          valid[slot] <= valid[slot] | write_stay[slot];
+        end
       end
     end
   end
@@ -285,41 +375,70 @@ module mrs_rank_queue #(
   // Entry contents
   always_ff @(posedge clock) begin
     for (int slot = 0; slot < DEPTH; slot++) begin
-      if (write_slot[slot]) begin
-        is_rd[slot]    <= new_rd;
-        is_wr[slot]    <= new_wr;
-        is_refab[slot] <= new_refab;
-        is_refsb[slot] <= new_refsb;
-        banks[slot]    <= new_banks;
-        groups[slot]   <= new_groups;
-        subbank[slot]  <= new_subbank;
-        bank[slot]     <= new_bank;
-        group[slot]    <= new_group;
-        row[slot]      <= new_row;
-        column[slot]   <= new_column;
-        buffer[slot]   <= allocate_buffer;
-        open[slot]     <= new_open;
-        hit[slot]      <= new_hit;
-      end else if (dequeue) begin
-        if (slot + 1 < DEPTH) begin
-          is_rd[slot]    <= is_rd[(slot + 1) % DEPTH];
-          is_wr[slot]    <= is_wr[(slot + 1) % DEPTH];
-          is_refab[slot] <= is_refab[(slot + 1) % DEPTH];
-          is_refsb[slot] <= is_refsb[(slot + 1) % DEPTH];
-          banks[slot]    <= banks[(slot + 1) % DEPTH];
-          groups[slot]   <= groups[(slot + 1) % DEPTH];
-          subbank[slot]  <= subbank[(slot + 1) % DEPTH];
-          bank[slot]     <= bank[(slot + 1) % DEPTH];
-          group[slot]    <= group[(slot + 1) % DEPTH];
-          row[slot]      <= row[(slot + 1) % DEPTH];
-          column[slot]   <= column[(slot + 1) % DEPTH];
-          buffer[slot]   <= buffer[(slot + 1) % DEPTH];
-          open[slot]     <= open[(slot + 1) % DEPTH];
-          hit[slot]      <= hit[(slot + 1) % DEPTH];
+      if (dequeue ? write_shift[slot] : write_stay[slot]) begin
+        is_rd[slot]     <= new_rd;
+        is_wr[slot]     <= new_wr;
+        is_refab[slot]  <= new_refab;
+        is_refsb[slot]  <= new_refsb;
+        banks[slot]     <= new_banks;
+        groups[slot]    <= new_groups;
+        subbank[slot]   <= new_subbank;
+        bank[slot]      <= new_bank;
+        group[slot]     <= new_group;
+        row[slot]       <= new_row;
+        column[slot]    <= new_column;
+        buffer[slot]    <= allocate_buffer;
+      end else if (dequeue && slot + 1 < DEPTH) begin
+        is_rd[slot]     <= is_rd[(slot + 1) % DEPTH];
+        is_wr[slot]     <= is_wr[(slot + 1) % DEPTH];
+        is_refab[slot]  <= is_refab[(slot + 1) % DEPTH];
+        is_refsb[slot]  <= is_refsb[(slot + 1) % DEPTH];
+        banks[slot]     <= banks[(slot + 1) % DEPTH];
+        groups[slot]    <= groups[(slot + 1) % DEPTH];
+        subbank[slot]   <= subbank[(slot + 1) % DEPTH];
+        bank[slot]      <= bank[(slot + 1) % DEPTH];
+        group[slot]     <= group[(slot + 1) % DEPTH];
+        row[slot]       <= row[(slot + 1) % DEPTH];
+        column[slot]    <= column[(slot + 1) % DEPTH];
+        buffer[slot]    <= buffer[(slot + 1) % DEPTH];
+      end
+    end
+  end
+
+  // Bank state and timer flags of each entry
+  // These take this cycle's grant as well, so the dequeue is the last select.
+  always_ff @(posedge clock) begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      if (dequeue) begin
+        if (write_shift[slot]) begin
+          open[slot]      <= new_open;
+          hit[slot]       <= new_hit;
+          act_ready[slot] <= new_act_ready;
+          pre_ready[slot] <= new_pre_ready;
+          rd_ready[slot]  <= new_rd_ready;
+          wr_ready[slot]  <= new_wr_ready;
+        end else if (slot + 1 < DEPTH) begin
+          open[slot]      <= open[(slot + 1) % DEPTH];
+          hit[slot]       <= hit[(slot + 1) % DEPTH];
+          act_ready[slot] <= act_ready_next[(slot + 1) % DEPTH];
+          pre_ready[slot] <= pre_ready_next[(slot + 1) % DEPTH];
+          rd_ready[slot]  <= rd_ready_next[(slot + 1) % DEPTH];
+          wr_ready[slot]  <= wr_ready_next[(slot + 1) % DEPTH];
         end
+      end else if (write_stay[slot]) begin
+        open[slot]      <= new_open;
+        hit[slot]       <= new_hit;
+        act_ready[slot] <= new_act_ready;
+        pre_ready[slot] <= new_pre_ready;
+        rd_ready[slot]  <= new_rd_ready;
+        wr_ready[slot]  <= new_wr_ready;
       end else begin
-        open[slot] <= act_hit[slot] | (~pre_hit[slot] & open[slot]);
-        hit[slot]  <= act_hit[slot] ? act_row[slot] : (~pre_hit[slot] & hit[slot]);
+        open[slot]      <= act_hit[slot] | (~pre_hit[slot] & open[slot]);
+        hit[slot]       <= act_hit[slot] ? act_row[slot] : (~pre_hit[slot] & hit[slot]);
+        act_ready[slot] <= act_ready_next[slot];
+        pre_ready[slot] <= pre_ready_next[slot];
+        rd_ready[slot]  <= rd_ready_next[slot];
+        wr_ready[slot]  <= wr_ready_next[slot];
       end
     end
   end
@@ -328,19 +447,26 @@ module mrs_rank_queue #(
   always_ff @(posedge clock) begin
     for (int younger = 1; younger < DEPTH; younger++) begin
       for (int older = 0; older < younger; older++) begin
-        if (write_slot[younger]) begin
-          overlap[older][younger]  <= new_overlap_shifted[older];
-          same_row[older][younger] <= new_same_row_shifted[older];
-        end else if (dequeue && younger + 1 < DEPTH) begin
-          overlap[older][younger]  <= overlap[(older + 1) % DEPTH][(younger + 1) % DEPTH];
-          same_row[older][younger] <= same_row[(older + 1) % DEPTH][(younger + 1) % DEPTH];
+        if (dequeue) begin
+          if (write_shift[younger]) begin
+            overlap[older][younger]  <= new_overlap[(older + 1) % DEPTH];
+            same_row[older][younger] <= new_same_row[(older + 1) % DEPTH];
+          end else if (younger + 1 < DEPTH) begin
+            overlap[older][younger]  <= overlap[(older + 1) % DEPTH][(younger + 1) % DEPTH];
+            same_row[older][younger] <= same_row[(older + 1) % DEPTH][(younger + 1) % DEPTH];
+          end
+        end else if (write_stay[younger]) begin
+          overlap[older][younger]  <= new_overlap[older];
+          same_row[older][younger] <= new_same_row[older];
         end
       end
     end
   end
 
   // Outputs
-  assign head_buffer = buffer[0];
+  assign head_buffer   = buffer[0];
+  assign head_rd_ready = rd_ready[0];
+  assign head_wr_ready = wr_ready[0];
 
   always_comb begin
     for (int slot = 0; slot < DEPTH; slot++) begin
@@ -354,6 +480,8 @@ module mrs_rank_queue #(
       entry_subbank[slot] = subbank[slot];
       entry_open[slot]    = open[slot];
       entry_hit[slot]     = hit[slot];
+      entry_act_ready[slot] = act_ready[slot];
+      entry_pre_ready[slot] = pre_ready[slot];
       entry_bank[slot]    = bank[slot];
       entry_group[slot]   = group[slot];
       entry_row[slot]     = row[slot];

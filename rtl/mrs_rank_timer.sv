@@ -11,7 +11,8 @@ module mrs_rank_timer #(
   input  logic [WIDTH-1:0]         reset_value,
   input  logic [SOURCES-1:0]       load,
   input  logic [SOURCES*WIDTH-1:0] value,
-  output logic                     allowed
+  output logic                     allowed,
+  output logic                     low
 );
 
   logic [WIDTH-1:0]   count;
@@ -26,6 +27,7 @@ module mrs_rank_timer #(
   // Every candidate depends on registers only, so the late load strobes
   // select among finished values and the compare stays out of the loop.
   assign count_low = (count <= WIDTH'(1));
+  assign low       = count_low;
   assign remaining = (count == '0) ? '0 : count - WIDTH'(1);
 
   always_comb begin

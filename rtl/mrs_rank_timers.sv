@@ -42,14 +42,29 @@ module mrs_rank_timers (
 
   // Allowed next cycle
   output logic [31:0] act_allowed,
-  output logic [31:0] column_allowed,
   output logic [31:0] pre_allowed,
-  output logic [7:0]  group_rd_allowed,
-  output logic [7:0]  group_wr_allowed,
-  output logic [7:0]  group_act_allowed,
   output logic        rank_rd_allowed,
   output logic        rank_wr_allowed,
-  output logic        rank_act_allowed
+  output logic        rank_act_allowed,
+
+  // At most one cycle left, for the flags kept by the queue entries
+  output logic [31:0] act_low,
+  output logic [31:0] column_low,
+  output logic [31:0] pre_low,
+  output logic [7:0]  group_rd_low,
+  output logic [7:0]  group_wr_low,
+  output logic [7:0]  group_act_low,
+
+  // Times of more than one cycle, which a load turns into a wait
+  output logic        trc_long,
+  output logic        trp_long,
+  output logic        refresh_long,
+  output logic        trcd_long,
+  output logic        tras_long,
+  output logic        head_pre_long,
+  output logic        trrd_l_long,
+  output logic        group_rd_long,
+  output logic        group_wr_long
 );
 
   // Values selected by the head kind
@@ -66,6 +81,16 @@ module mrs_rank_timers (
   assign group_wr_time = head_is_rd ? trtw : tccd_l_wr;
   assign rank_rd_time  = head_is_rd ? tccd_s : twtr_s;
   assign rank_wr_time  = head_is_rd ? trtw : tccd_s;
+
+  assign trc_long      = (trc > 8'd1);
+  assign trp_long      = (trp > 8'd1);
+  assign refresh_long  = (refresh_time > 10'd1);
+  assign trcd_long     = (trcd > 8'd1);
+  assign tras_long     = (tras > 8'd1);
+  assign head_pre_long = (head_pre_time > 10'd1);
+  assign trrd_l_long   = (trrd_l > 8'd1);
+  assign group_rd_long = (group_rd_time > 8'd1);
+  assign group_wr_long = (group_wr_time > 8'd1);
 
   // Programmed maxima, held while in reset
   // The DRAM keeps running through a core reset, so every counter restarts
@@ -91,6 +116,14 @@ module mrs_rank_timers (
   assign rank_rd_maximum     = (tccd_s > twtr_s) ? tccd_s : twtr_s;
   assign rank_wr_maximum     = (trtw > tccd_s) ? trtw : tccd_s;
 
+  // Flags that the queue entries keep instead, and rank counters that need
+  // no early flag
+  logic [31:0] column_allowed_unused;
+  logic [7:0]  group_rd_allowed_unused;
+  logic [7:0]  group_wr_allowed_unused;
+  logic [7:0]  group_act_allowed_unused;
+  logic [2:0]  rank_low_unused;
+
   // Bank counters
   for (genvar bank = 0; bank < 32; bank++) begin : g_bank
     mrs_rank_timer #(
@@ -102,7 +135,8 @@ module mrs_rank_timers (
       .reset_value (bank_act_maximum),
       .load        ({refresh_bank[bank], pre_bank[bank], act_bank[bank]}),
       .value       ({refresh_time, {2'b00, trp}, {2'b00, trc}}),
-      .allowed     (act_allowed[bank])
+      .allowed     (act_allowed[bank]),
+      .low         (act_low[bank])
     );
 
     mrs_rank_timer #(
@@ -114,7 +148,8 @@ module mrs_rank_timers (
       .reset_value (trcd),
       .load        (act_bank[bank]),
       .value       (trcd),
-      .allowed     (column_allowed[bank])
+      .allowed     (column_allowed_unused[bank]),
+      .low         (column_low[bank])
     );
 
     mrs_rank_timer #(
@@ -126,7 +161,8 @@ module mrs_rank_timers (
       .reset_value (bank_pre_maximum),
       .load        ({head_bank[bank], act_bank[bank]}),
       .value       ({head_pre_time, {2'b00, tras}}),
-      .allowed     (pre_allowed[bank])
+      .allowed     (pre_allowed[bank]),
+      .low         (pre_low[bank])
     );
   end
 
@@ -141,7 +177,8 @@ module mrs_rank_timers (
       .reset_value (group_rd_maximum),
       .load        (column_group[group]),
       .value       (group_rd_time),
-      .allowed     (group_rd_allowed[group])
+      .allowed     (group_rd_allowed_unused[group]),
+      .low         (group_rd_low[group])
     );
 
     mrs_rank_timer #(
@@ -153,7 +190,8 @@ module mrs_rank_timers (
       .reset_value (group_wr_maximum),
       .load        (column_group[group]),
       .value       (group_wr_time),
-      .allowed     (group_wr_allowed[group])
+      .allowed     (group_wr_allowed_unused[group]),
+      .low         (group_wr_low[group])
     );
 
     mrs_rank_timer #(
@@ -165,7 +203,8 @@ module mrs_rank_timers (
       .reset_value (trrd_l),
       .load        (act_group[group]),
       .value       (trrd_l),
-      .allowed     (group_act_allowed[group])
+      .allowed     (group_act_allowed_unused[group]),
+      .low         (group_act_low[group])
     );
   end
 
@@ -183,7 +222,8 @@ module mrs_rank_timers (
     .reset_value (rank_rd_maximum),
     .load        (grant_column),
     .value       (rank_rd_time),
-    .allowed     (rank_rd_flag)
+    .allowed     (rank_rd_flag),
+    .low         (rank_low_unused[0])
   );
 
   mrs_rank_timer #(
@@ -195,7 +235,8 @@ module mrs_rank_timers (
     .reset_value (rank_wr_maximum),
     .load        (grant_column),
     .value       (rank_wr_time),
-    .allowed     (rank_wr_flag)
+    .allowed     (rank_wr_flag),
+    .low         (rank_low_unused[1])
   );
 
   mrs_rank_timer #(
@@ -207,7 +248,8 @@ module mrs_rank_timers (
     .reset_value (trrd_s),
     .load        (grant_act),
     .value       (trrd_s),
-    .allowed     (rank_act_flag)
+    .allowed     (rank_act_flag),
+    .low         (rank_low_unused[2])
   );
 
   // Four-activate window
