@@ -226,8 +226,9 @@ module mrs_rank #(
   logic [DEPTH-1:0][7:0]   entry_column;
 
   // Timer flags
-  logic [31:0] act_allowed;
   logic [31:0] pre_allowed;
+  logic [31:0] act_allowed_next;
+  logic [31:0] pre_allowed_next;
   logic        rank_rd_allowed;
   logic        rank_wr_allowed;
   logic        rank_act_allowed;
@@ -389,8 +390,9 @@ module mrs_rank #(
     .column_group      (column_group),
     .grant_act         (grant_act_any),
     .grant_column      (grant_column),
-    .act_allowed       (act_allowed),
     .pre_allowed       (pre_allowed),
+    .act_allowed_next  (act_allowed_next),
+    .pre_allowed_next  (pre_allowed_next),
     .rank_rd_allowed   (rank_rd_allowed),
     .rank_wr_allowed   (rank_wr_allowed),
     .rank_act_allowed  (rank_act_allowed),
@@ -437,8 +439,8 @@ module mrs_rank #(
     .entry_pre_ready   (entry_pre_ready),
     .head_rd_ready     (head_rd_ready),
     .head_wr_ready     (head_wr_ready),
-    .act_allowed       (act_allowed),
-    .pre_allowed       (pre_allowed),
+    .act_allowed_next  (act_allowed_next),
+    .pre_allowed_next  (pre_allowed_next),
     .rank_rd_allowed   (rank_rd_allowed),
     .rank_wr_allowed   (rank_wr_allowed),
     .rank_act_allowed  (rank_act_allowed),

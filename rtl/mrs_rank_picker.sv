@@ -31,9 +31,9 @@ module mrs_rank_picker #(
   input  logic                          head_rd_ready,
   input  logic                          head_wr_ready,
 
-  // Timer flags
-  input  logic [31:0]                   act_allowed,
-  input  logic [31:0]                   pre_allowed,
+  // Timer flags, bank flags a cycle ahead
+  input  logic [31:0]                   act_allowed_next,
+  input  logic [31:0]                   pre_allowed_next,
   input  logic                          rank_rd_allowed,
   input  logic                          rank_wr_allowed,
   input  logic                          rank_act_allowed,
@@ -71,17 +71,21 @@ module mrs_rank_picker #(
 
   localparam int DEPTH = QUEUE_DEPTH;
 
-  // Refresh precharge and refresh readiness
+  // Refresh precharge and refresh readiness, a cycle ahead
   // PREab and PREsb address closed banks too, so every bank that they cover
   // needs its PRE counter expired. A closed bank's counter still runs after
-  // a same-bank refresh (tRFCsb).
-  logic       preab_ok;
-  logic [3:0] presb_ok;
-  logic       refab_ok;
-  logic [3:0] refsb_ok;
-  logic [3:0] subbank_open;
-  logic [3:0] subbank_pre_ok;
-  logic [3:0] subbank_ref_ok;
+  // a same-bank refresh (tRFCsb). The flags are registered from next
+  // cycle's bank state and counter flags, so the picker reads flops only.
+  logic [31:0] bank_open_next;
+  logic [3:0]  subbank_open;
+  logic [3:0]  subbank_pre_ok;
+  logic [3:0]  subbank_ref_ok;
+  logic        preab_ok;
+  logic [3:0]  presb_ok;
+  logic        refab_ok;
+  logic [3:0]  refsb_ok;
+
+  assign bank_open_next = (bank_open | act_bank) & ~pre_bank;
 
   always_comb begin
     for (int subbank = 0; subbank < 4; subbank++) begin
@@ -89,17 +93,26 @@ module mrs_rank_picker #(
       subbank_pre_ok[subbank] = 1'b1;
       subbank_ref_ok[subbank] = 1'b1;
       for (int group = 0; group < 8; group++) begin
-        subbank_open[subbank]   = subbank_open[subbank] | bank_open[4*group + subbank];
-        subbank_pre_ok[subbank] = subbank_pre_ok[subbank] & pre_allowed[4*group + subbank];
-        subbank_ref_ok[subbank] = subbank_ref_ok[subbank] & act_allowed[4*group + subbank];
+        subbank_open[subbank]   = subbank_open[subbank] | bank_open_next[4*group + subbank];
+        subbank_pre_ok[subbank] = subbank_pre_ok[subbank] & pre_allowed_next[4*group + subbank];
+        subbank_ref_ok[subbank] = subbank_ref_ok[subbank] & act_allowed_next[4*group + subbank];
       end
     end
   end
 
-  assign preab_ok = (|bank_open) & (&pre_allowed);
-  assign presb_ok = subbank_open & subbank_pre_ok;
-  assign refab_ok = ~(|bank_open) & (&act_allowed);
-  assign refsb_ok = ~subbank_open & subbank_ref_ok;
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      preab_ok <= 1'b0;
+      presb_ok <= 4'b0000;
+      refab_ok <= 1'b0;
+      refsb_ok <= 4'b0000;
+    end else begin
+      preab_ok <= (|bank_open_next) & (&pre_allowed_next);
+      presb_ok <= subbank_open & subbank_pre_ok;
+      refab_ok <= ~(|bank_open_next) & (&act_allowed_next);
+      refsb_ok <= ~subbank_open & subbank_ref_ok;
+    end
+  end
 
   // Per-entry readiness
   logic [DEPTH-1:0] access;
@@ -206,7 +219,7 @@ module mrs_rank_picker #(
       bank_open  <= '1;
       rd_history <= 3'b000;
     end else begin
-      bank_open  <= (bank_open | act_bank) & ~pre_bank;
+      bank_open  <= bank_open_next;
       rd_history <= {rd_history[1:0], ready_rd};
     end
   end

@@ -12,6 +12,7 @@ module mrs_rank_timer #(
   input  logic [SOURCES-1:0]       load,
   input  logic [SOURCES*WIDTH-1:0] value,
   output logic                     allowed,
+  output logic                     allowed_next,
   output logic                     low
 );
 
@@ -48,16 +49,18 @@ module mrs_rank_timer #(
   end
 
   // Counter and flag
+  assign allowed_next = (|load) ? loaded_allowed : count_low;
+
   always_ff @(posedge clock) begin
     if (reset) begin
       count   <= reset_value;
       allowed <= 1'b0;
     end else if (|load) begin
       count   <= loaded_count;
-      allowed <= loaded_allowed;
+      allowed <= allowed_next;
     end else begin
       count   <= remaining;
-      allowed <= count_low;
+      allowed <= allowed_next;
     end
   end
 

@@ -40,9 +40,10 @@ module mrs_rank_timers (
   input  logic        grant_act,
   input  logic        grant_column,
 
-  // Allowed next cycle
-  output logic [31:0] act_allowed,
+  // Allowed next cycle, and the same flags a cycle ahead
   output logic [31:0] pre_allowed,
+  output logic [31:0] act_allowed_next,
+  output logic [31:0] pre_allowed_next,
   output logic        rank_rd_allowed,
   output logic        rank_wr_allowed,
   output logic        rank_act_allowed,
@@ -116,12 +117,20 @@ module mrs_rank_timers (
   assign rank_rd_maximum     = (tccd_s > twtr_s) ? tccd_s : twtr_s;
   assign rank_wr_maximum     = (trtw > tccd_s) ? trtw : tccd_s;
 
-  // Flags that the queue entries keep instead, and rank counters that need
-  // no early flag
+  // Outputs that some counters leave unused
+  // The queue entries keep the column and group flags themselves, the
+  // picker takes the bank flags a cycle ahead, and the rank counters need
+  // no early flag.
+  logic [31:0] act_allowed_unused;
   logic [31:0] column_allowed_unused;
+  logic [31:0] column_next_unused;
   logic [7:0]  group_rd_allowed_unused;
+  logic [7:0]  group_rd_next_unused;
   logic [7:0]  group_wr_allowed_unused;
+  logic [7:0]  group_wr_next_unused;
   logic [7:0]  group_act_allowed_unused;
+  logic [7:0]  group_act_next_unused;
+  logic [2:0]  rank_next_unused;
   logic [2:0]  rank_low_unused;
 
   // Bank counters
@@ -135,7 +144,8 @@ module mrs_rank_timers (
       .reset_value (bank_act_maximum),
       .load        ({refresh_bank[bank], pre_bank[bank], act_bank[bank]}),
       .value       ({refresh_time, {2'b00, trp}, {2'b00, trc}}),
-      .allowed     (act_allowed[bank]),
+      .allowed     (act_allowed_unused[bank]),
+      .allowed_next (act_allowed_next[bank]),
       .low         (act_low[bank])
     );
 
@@ -149,6 +159,7 @@ module mrs_rank_timers (
       .load        (act_bank[bank]),
       .value       (trcd),
       .allowed     (column_allowed_unused[bank]),
+      .allowed_next (column_next_unused[bank]),
       .low         (column_low[bank])
     );
 
@@ -162,6 +173,7 @@ module mrs_rank_timers (
       .load        ({head_bank[bank], act_bank[bank]}),
       .value       ({head_pre_time, {2'b00, tras}}),
       .allowed     (pre_allowed[bank]),
+      .allowed_next (pre_allowed_next[bank]),
       .low         (pre_low[bank])
     );
   end
@@ -178,6 +190,7 @@ module mrs_rank_timers (
       .load        (column_group[group]),
       .value       (group_rd_time),
       .allowed     (group_rd_allowed_unused[group]),
+      .allowed_next (group_rd_next_unused[group]),
       .low         (group_rd_low[group])
     );
 
@@ -191,6 +204,7 @@ module mrs_rank_timers (
       .load        (column_group[group]),
       .value       (group_wr_time),
       .allowed     (group_wr_allowed_unused[group]),
+      .allowed_next (group_wr_next_unused[group]),
       .low         (group_wr_low[group])
     );
 
@@ -204,6 +218,7 @@ module mrs_rank_timers (
       .load        (act_group[group]),
       .value       (trrd_l),
       .allowed     (group_act_allowed_unused[group]),
+      .allowed_next (group_act_next_unused[group]),
       .low         (group_act_low[group])
     );
   end
@@ -223,6 +238,7 @@ module mrs_rank_timers (
     .load        (grant_column),
     .value       (rank_rd_time),
     .allowed     (rank_rd_flag),
+    .allowed_next (rank_next_unused[0]),
     .low         (rank_low_unused[0])
   );
 
@@ -236,6 +252,7 @@ module mrs_rank_timers (
     .load        (grant_column),
     .value       (rank_wr_time),
     .allowed     (rank_wr_flag),
+    .allowed_next (rank_next_unused[1]),
     .low         (rank_low_unused[1])
   );
 
@@ -249,6 +266,7 @@ module mrs_rank_timers (
     .load        (grant_act),
     .value       (trrd_s),
     .allowed     (rank_act_flag),
+    .allowed_next (rank_next_unused[2]),
     .low         (rank_low_unused[2])
   );
 
