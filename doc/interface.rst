@@ -90,7 +90,7 @@ the last register of each chain.
 1.3 Partition ports
 -------------------
 
-mrs_rank has one parameter, QUEUE_DEPTH (default 16), which mrs_top leaves at
+mrs_rank has one parameter, QUEUE_DEPTH (default 8), which mrs_top leaves at
 its default. Its ports are listed in Table 2. Every port of the top interface
 is registered inside the partition, and the top drives or samples it from a
 register with only wire and buffers between.
@@ -455,12 +455,14 @@ are. The cycles of Table 9 are counted in core_clk.
    Cycle         Effect
    ============  ===========================================================================
    0             core_rst_n falls
-   0 to 2        frames and rows transferred here are dropped with the traffic before the
+   0 and 1       frames and rows transferred here are dropped with the traffic before the
                  reset, and host{s}_cmd_ready can still be high
    0 to 4        the partitions go on issuing commands and write beats, so a write burst
                  can be cut
-   3             host{s}_cmd_ready and host{s}_rdata_valid are low from here, so a burst
-                 whose first row was in cycle 2 loses its second row
+   2             host{s}_cmd_ready is low from here, in the first cycle of the top's
+                 own reset
+   3             host{s}_rdata_valid is low from here, so a burst whose first row was
+                 in cycle 2 loses its second row
    5             every DFI output is idle from here (dfi{r}_cs_n_p0 high, CA zero,
                  dfi{r}_rddata_en and dfi{r}_wrdata_en low)
    0             core_rst_n rises

@@ -36,7 +36,7 @@ u_rank2 and u_rank3 to subchannel 1.
                                      clock and reset roots
    ========  ======================  =====================================================
 
-The parameter QUEUE_DEPTH of mrs_rank is 16. The sizes and rates that follow
+The parameter QUEUE_DEPTH of mrs_rank is 8. The sizes and rates that follow
 from the burst and the DRAM timings are derived in section 7.
 
 2 Clocks, resets and modes
@@ -263,7 +263,12 @@ the next burst's first beat then takes its place with the right timing. The
 core side therefore records, for a RD issued 4 to 10 cycles after the one
 before it, that spacing less four, and requires exactly that idle count on
 the read's first beat. A read that follows a longer gap, or the first read
-after a reset or recovery, is not checked this way.
+after a reset or recovery, is not checked this way. If the first beat of such
+a read is lost and the next burst follows within four cycles, that burst is
+taken one beat late and the stream stays shifted until it pauses, when its
+last burst misses its fourth beat and starts recovery. The DFI carries no
+tag, and a shift of one beat cannot be told apart across the asynchronous
+read clock at every phase, so this case is left open.
 
 The top marks a slot as an error burst if any of its beats has rdata_error
 high.
@@ -415,8 +420,8 @@ The depths of the queues and buffers are listed in Table 6.
    ========================  =================  ====================================================
    Store                     Depth              Reason
    ========================  =================  ====================================================
-   Command queue             QUEUE_DEPTH = 16   planned 16, allowed 8 to 24, set after the first
-                                                synthesis to bring mrs_rank nearest 25,000 cells
+   Command queue             QUEUE_DEPTH = 8    the allowed depth nearest the planned 25,000
+                                                cells of mrs_rank (section 9.4)
    Write buffers             2 bursts           required
    Outstanding reads         8                  one read every four cycles while RDWIN is at most
                                                 29 (section 7.2)
