@@ -18,15 +18,22 @@ set ranks {0 1 2 3}
 # Clocks
 # =============================================================================
 
+# The partitions' timing views give core_clk, rd_clk, ring_clk and scan_clk
+# all as clock pins, since each partition muxes its clocks inside, so every
+# clock port carries a clock in both modes. In func, scan_clk reaches only
+# the partitions' scan_clk pins. In shift, scan_clk is defined on every
+# clock port, as each partition's muxes then pass it to all its registers.
+# The top's own clock muxes pass the clocks of the mode by case analysis.
+set functional_clock_ports [concat core_clk [lmap rank $ranks { string cat rd_clk$rank }] ring_clk]
 if {$func} {
-  create_clock -name core_clk -period 1000  [get_ports core_clk]
+  create_clock -name core_clk -period 1000 [get_ports core_clk]
   foreach rank $ranks {
     create_clock -name rd_clk$rank -period 1000 [get_ports rd_clk$rank]
   }
   create_clock -name ring_clk -period 10000 [get_ports ring_clk]
-}
-if {$shift} {
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+} else {
+  create_clock -name scan_clk -period 10000 [get_ports [concat scan_clk $functional_clock_ports]]
 }
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
@@ -48,6 +55,14 @@ if {$shift} {
   set_case_analysis 1 [get_ports scan_mode]
   # Scan multiplexers pass SI and clock gates are open
   set_case_analysis 1 [get_ports scan_en]
+}
+
+# The partitions tie CS_n of phase 1 high and CA13:11 of phase 0 low, so
+# their timing views have no arc to these ports. The constants are stated
+# here, or the ports would count as unconstrained endpoints.
+foreach rank $ranks {
+  set_case_analysis 1 [get_ports dfi${rank}_cs_n_p1]
+  set_case_analysis 0 [get_ports [list "dfi${rank}_ca_p0\[11\]" "dfi${rank}_ca_p0\[12\]" "dfi${rank}_ca_p0\[13\]"]]
 }
 
 # =============================================================================

@@ -30,7 +30,7 @@ proc read_libraries {{corners {slow fast}}} {
   global platform sram_lib rank_views level
   define_corners {*}$corners
   foreach corner $corners {
-    set kit_corner [dict get {slow SS fast FF} $corner]
+    set kit_corner [dict get {slow SS fast FF typical TT} $corner]
     foreach flavour {LVT RVT SLVT} {
       foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
         read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_$release
@@ -55,8 +55,13 @@ proc read_physical {} {
   }
 }
 
-# The flow's own hard stops end the stage with an error and write nothing
+# The flow's own hard stops end the stage with an error. The database goes
+# aside for diagnosis, never under the stage's own name.
 proc stop_stage {message} {
+  global build
+  if {[ord::get_db_block] ne "NULL"} {
+    write_db $build/failed.odb
+  }
   utl::error FLW 1 $message
 }
 

@@ -41,6 +41,10 @@ set row_height 0.270
 set site_width 0.054
 set margin     1.08
 
+# Rows stay this far from macros
+set halo_x 0.216
+set halo_y 0.54
+
 # Macros and outlines go on a grid common to rows, sites and the M4 and M5
 # tracks, so that pins of every copy land on the same tracks
 set x_grid 0.432
@@ -86,13 +90,17 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 # Rows stay clear of macros by less than the platform's halo, so that every
-# SRAM keeps its 4 um pin channel placeable
+# SRAM keeps its 4 um pin channel placeable. tapcell cuts the rows again
+# with its own halo unless given the same one, and its default left no row
+# in the 4 um channels between the partitions.
 if {$level eq "mrs_top"} {
-  cut_rows -halo_width_x 0.216 -halo_width_y 0.54
+  cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 }
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master  TAPCELL_ASAP7_75t_R
+  -endcap_master  TAPCELL_ASAP7_75t_R \
+  -halo_width_x   $halo_x \
+  -halo_width_y   $halo_y
 
 source $root/flow/pdn_$level.tcl
 if {$level eq "mrs_top"} {

@@ -31,7 +31,7 @@ PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE rank-synth rank-floorplan rank-place rank-views \
-        top-synth top-floorplan top-place flow-clean
+        top-synth top-floorplan top-place top-global-route flow-clean
 FORCE:
 
 # $(1) digest file, $(2) inputs
@@ -75,14 +75,15 @@ $(RANK_BUILD)/place.odb: $(RANK_BUILD)/place.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/place.tcl > $(RANK_BUILD)/logs/place.log 2>&1
 	MRS_STAGE=place SIGNOFF_MODE=func $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/report.tcl > $(RANK_BUILD)/logs/report_place.log 2>&1
 
-# Abstract and one Liberty view a corner, each corner in its own session
+# Abstract and one Liberty view a corner, each corner in its own session.
+# Sign-off times the top at the typical corner too.
 $(eval $(call digest,$(RANK_BUILD)/views.digest,$(RANK_BUILD)/place.odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
 $(RANK_VIEWS)/mrs_rank.lef: $(RANK_BUILD)/views.digest
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  MRS_CORNER=$$corner $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/views.tcl \
 	    > $(RANK_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
-$(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib: $(RANK_VIEWS)/mrs_rank.lef
+$(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib $(RANK_VIEWS)/mrs_rank_typical.lib: $(RANK_VIEWS)/mrs_rank.lef
 
 rank-synth:     $(RANK_BUILD)/synth.v
 rank-floorplan: $(RANK_BUILD)/floorplan.odb
@@ -117,12 +118,26 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1
 	MRS_STAGE=place SIGNOFF_MODE=func $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/report.tcl > $(TOP_BUILD)/logs/report_place.log 2>&1
 
-top-synth:     $(TOP_BUILD)/synth.v
-top-floorplan: $(TOP_BUILD)/floorplan.odb
-top-place:     $(TOP_BUILD)/place.odb
+# Global routing of the placed top, for its congestion
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/place.odb flow/global_route.tcl
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/global_route.tcl > $(TOP_BUILD)/logs/global_route.log 2>&1
+
+top-synth:        $(TOP_BUILD)/synth.v
+top-floorplan:    $(TOP_BUILD)/floorplan.odb
+top-place:        $(TOP_BUILD)/place.odb
+top-global-route: $(TOP_BUILD)/global_route.odb
 
 flow-clean:
 	rm -rf $(RANK_BUILD) $(TOP_BUILD)
+
+# =============================================================================
+# Pictures of the placed levels for the run records
+# =============================================================================
+
+.PHONY: pictures
+pictures: $(RANK_BUILD)/place.odb $(TOP_BUILD)/place.odb
+	openroad -python flow/picture.py $(RANK_BUILD)/place.odb runs/mrs_rank_place.png
+	openroad -python flow/picture.py $(TOP_BUILD)/place.odb runs/mrs_top_place.png
 
 # =============================================================================
 # Floorplan and scan check of the placed levels

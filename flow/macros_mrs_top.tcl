@@ -5,7 +5,12 @@
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
 
-# Partitions: stacked on the east edge, u_rank0 north, 4 um channels
+# Partitions: stacked on the east edge at the outline's pitch, u_rank0
+# north, channels of at least 4 um
+set rank_y3 [snap [expr {$core_y0 + $channel}] $y_grid]
+if {$rank_y3 + 3 * $rank_pitch + $rank_height > $core_y1 - $channel} {
+  error "macros: four partitions at a pitch of $rank_pitch um do not fit the core"
+}
 set rank_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mrs_rank"} {
@@ -15,7 +20,7 @@ foreach inst [$block getInsts] {
     error "macros: unexpected partition [$inst getName]"
   }
   set x [expr {floor(($core_x1 - $east_strip - $rank_width) / $x_grid) * $x_grid}]
-  set y [expr {floor(($core_y1 - $channel - ($rank + 1) * $rank_height - $rank * $channel) / $y_grid) * $y_grid}]
+  set y [expr {$rank_y3 + (3 - $rank) * $rank_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   dict set rank_boxes $rank [list $x $y [expr {$x + $rank_width}] [expr {$y + $rank_height}]]
 }
@@ -23,9 +28,10 @@ if {[dict size $rank_boxes] != 4} {
   error "macros: found [dict size $rank_boxes] partitions, expected 4"
 }
 
-# Loopback second stage: in a column at the partitions' west face, from
-# where its outputs cross the partitions on M6. Left to the placer, these
-# registers are drawn into the 3 um east strip, which cannot hold them.
+# Loopback second stage: its registers and the inverters on their QN go
+# into a column at the partitions' west face, from where the outputs cross
+# the partitions unbuffered on M6. Left to the placer, these cells are
+# drawn into the 3 um east strip, which cannot hold them.
 set stage_x1 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 0 }]]
 set stage_y0 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 1 }]]
 set stage_y1 [tcl::mathfunc::max {*}[lmap {rank box} $rank_boxes { lindex $box 3 }]]
@@ -41,8 +47,20 @@ foreach inst [$block getInsts] {
     incr stage_count
   }
 }
-if {$stage_count != 256} {
-  error "macros: found $stage_count loopback output registers, expected 256"
+set crossing_count 0
+foreach bterm [$block getBTerms] {
+  if {![string match {loopback_out*} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $group addInst [$iterm getInst]
+      incr crossing_count
+    }
+  }
+}
+if {$stage_count != 256 || $crossing_count != 256} {
+  error "macros: found $stage_count loopback output registers and $crossing_count drivers, expected 256 each"
 }
 
 # SRAMs: slot n of 20 runs row by row through seven bands of three, from

@@ -12,13 +12,17 @@ set host_strip  6.0
 set east_strip  3.0
 set sram_width  8.36
 set sram_height 28.0
-set sram_pitch  [snap [expr {$sram_width + $channel}] $x_grid]
+# The pin channel is 4 um of rows, and rows keep their own halo from the
+# macros on both sides
+set sram_pitch  [snap [expr {$sram_width + $channel + 2 * $halo_x}] $x_grid]
 set band_pitch  [snap [expr {$sram_height + 2.0}] $y_grid]
 set block_width  [expr {3 * $sram_pitch}]
 set block_height [expr {6 * $band_pitch + $sram_height}]
 
-# Height: four partitions with plain channels between and around them
-set core_height [expr {4 * $rank_height + 5 * $channel}]
+# Height: four partitions at a pitch on the grid, with plain channels
+# between and around them, and one grid step for the lowest to sit on it
+set rank_pitch  [snap [expr {$rank_height + $channel}] $y_grid]
+set core_height [expr {3 * $rank_pitch + $rank_height + 2 * $channel + $y_grid}]
 set die_height  [snap [expr {$core_height + 2 * $margin}] $y_grid]
 set core_height [expr {$die_height - 2 * $margin}]
 if {$block_height > $core_height - 2 * $channel} {

@@ -19,6 +19,34 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 # remove them one net at a time, which took five minutes in the partition
 remove_buffers
 
+# Every port that switches gets its own buffer
+buffer_ports -inputs -outputs
+
+# The loopback outputs cross the partitions on M6 without repeaters, from
+# the second stage at their west face to the port buffers in the east strip.
+# Repair leaves such a net alone, so its inverter is made strong here: the
+# synthesized INVx1 took 710 ps to the port at global route.
+if {$level eq "mrs_top"} {
+  set strong_inverter [[ord::get_db] findMaster INVx6_ASAP7_75t_L]
+  foreach bterm [$block getBTerms] {
+    if {![string match {loopback_out*} [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set crossing [[[$iterm getInst] findITerm A] getNet]
+      $crossing setDoNotTouch 1
+      foreach driver [$crossing getITerms] {
+        if {[$driver isOutputSignal] && [string match INV* [[[$driver getInst] getMaster] getName]]} {
+          [$driver getInst] swapMaster $strong_inverter
+        }
+      }
+    }
+  }
+}
+
 # Target density a few points above the floorplan's utilization, to leave
 # room for repair buffers
 if {$level eq "mrs_rank"} {
@@ -29,9 +57,6 @@ if {$level eq "mrs_rank"} {
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 source $root/flow/scan_stitch.tcl
-
-# Every port that switches gets its own buffer
-buffer_ports -inputs -outputs
 
 # =============================================================================
 # Repair
@@ -48,11 +73,15 @@ if {$level eq "mrs_top"} {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 {*}$wire_limit
-detailed_placement -max_displacement $displacement
+if {[catch {detailed_placement -max_displacement $displacement} message]} {
+  stop_stage "detailed placement after repair_design: $message"
+}
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
-detailed_placement -max_displacement $displacement
+if {[catch {detailed_placement -max_displacement $displacement} message]} {
+  stop_stage "detailed placement after repair_timing: $message"
+}
 
 # =============================================================================
 # Hard stops

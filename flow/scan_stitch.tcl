@@ -152,25 +152,27 @@ dict for {index cells} $stitched {
     }
   }
 
-  # Chain output: the port leaves the tie cell, and any buffers after it,
-  # that held it low
+  # Chain output: the port buffer, or the port where buffer_ports left a
+  # constant alone, takes the last QN, and the tie cell that held it goes
   set port [$block findBTerm "scan_out\[$index\]"]
-  set tie_net [$port getNet]
-  $port disconnect
-  $port connect $net
-  while {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
-    set driver_inst [[lindex [$tie_net getITerms] 0] getInst]
-    set master_name [[$driver_inst getMaster] getName]
-    if {![regexp {^(TIE|BUF)} $master_name]} {
-      error "scan: scan_out\[$index\] was driven by $master_name"
+  set buffer ""
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffer [$iterm getInst]
     }
-    set input_net "NULL"
-    if {[string match BUF* $master_name]} {
-      set input_net [[$driver_inst findITerm A] getNet]
-    }
-    odb::dbInst_destroy $driver_inst
+  }
+  if {$buffer ne ""} {
+    set tie_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+  } else {
+    set tie_net [$port getNet]
+    $port disconnect
+    $port connect $net
+  }
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbNet_destroy $tie_net
-    set tie_net $input_net
   }
   puts "scan: chain $index of [llength $cells] cells, [dict get $domain_of [lindex $cells 0]]"
 }

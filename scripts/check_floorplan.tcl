@@ -45,7 +45,9 @@ proc um {value} {
 set ::env(MRS_ROOT) $root
 set ::env(MRS_BUILD) [file dirname $odb]
 set ::env(MRS_THREADS) 1
-set ::env(MRS_RANK_VIEWS) ""
+if {![info exists ::env(MRS_RANK_VIEWS)]} {
+  set ::env(MRS_RANK_VIEWS) [file join $root build mrs_rank views]
+}
 source $root/flow/common.tcl
 
 # =============================================================================
@@ -98,11 +100,12 @@ if {$cell_property eq "NULL" || $sram_property eq "NULL"} {
   }
 }
 
-# Placed utilization, all cells and taps, for the record
+# Placed utilization: every cell, taps and SRAMs too, over the core less
+# the partitions
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getName] ne "fakeregfile_64x64"} {
+  if {![$master isBlock] || [$master getName] eq "fakeregfile_64x64"} {
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -157,8 +160,9 @@ if {$level eq "mrs_top"} {
   foreach upper [lrange $order 0 end-1] lower [lrange $order 1 end] {
     lappend gaps [format %.2f [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]]
   }
-  set widths [concat $gaps [format %.2f [um [expr {[$core yMax] - [[lindex $order 0] getBBox] yMax]}]]] \
-                           [format %.2f [um [expr {[[lindex $order end] getBBox] yMin - [$core yMin]}]]]]
+  set north_channel [expr {[$core yMax] - [[[lindex $order 0] getBBox] yMax]}]
+  set south_channel [expr {[[[lindex $order end] getBBox] yMin] - [$core yMin]}]
+  set widths [concat $gaps [format %.2f [um $north_channel]] [format %.2f [um $south_channel]]]
   verdict plain_channels [expr {[tcl::mathfunc::min {*}$widths] >= 3.99 && [tcl::mathfunc::max {*}$widths] <= 12.0}] \
     "channels $widths um"
 
@@ -379,25 +383,25 @@ foreach inst [$block getInsts] {
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]
 verdict scan_cells [expr {$plain == 0 && [dict size $scan_cells] > 0}] "[dict size $scan_cells] scan cells, $plain plain flip-flops"
 
-set enable [[$block findBTerm scan_en] getNet]
-set off_enable 0
-dict for {inst unused} $scan_cells {
-  set net [[$inst findITerm SE] getNet]
-  set driver_ok [expr {$net eq $enable}]
-  while {!$driver_ok && $net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+# Nets of the scan_en tree, through buffers only
+set enable_nets {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && ![dict exists $enable_nets $output]} {
+        lappend pending $output
       }
     }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-    set driver_ok [expr {$net eq $enable}]
   }
-  if {!$driver_ok} {
+}
+set off_enable 0
+dict for {inst unused} $scan_cells {
+  if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
     incr off_enable
   }
 }

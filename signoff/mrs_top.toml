@@ -28,7 +28,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "mrs_rank"
 lef  = "build/mrs_rank/views/mrs_rank.lef"
 gds  = "build/mrs_rank/final.gds"
-lib  = { slow = "build/mrs_rank/views/mrs_rank_slow.lib", fast = "build/mrs_rank/views/mrs_rank_fast.lib" }
+lib  = { slow = "build/mrs_rank/views/mrs_rank_slow.lib", fast = "build/mrs_rank/views/mrs_rank_fast.lib", typical = "build/mrs_rank/views/mrs_rank_typical.lib" }
 
 # Chain ports outside shift: ring chains at the ring's half period, the
 # others at half the core or read clock period. In shift every port is

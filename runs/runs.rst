@@ -1,0 +1,55 @@
+..
+   ============================================================================
+   runs.rst : table of flow runs
+   ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something is listed in Table 1, failed ones too,
+with its record. Timing is at the slow corner in func mode, with placement
+parasitics and ideal clocks unless the stage says otherwise. Hold is before
+any hold repair. A dash means that the stage did not reach the figure.
+
+.. table:: Table 1. Flow runs
+
+   ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
+   Run           Level     Stage reached          WNS ps   TNS ps   Hold ps  Overflow  DRC    Area um2    Cells   Record
+   ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
+   rank-synth-1  mrs_rank  synthesis, depth 16    \-       \-       \-       \-        \-     6,270.9     49,906  rank-synth-1
+   rank-synth-1  mrs_rank  synthesis, depth 8     \-       \-       \-       \-        \-     5,334.7     41,824  rank-synth-1
+   rank-synth-1  mrs_rank  synthesis, depth 24    \-       \-       \-       \-        \-     7,291.4     57,825  rank-synth-1
+   rank-place-1  mrs_rank  placement, stopped     \-       \-       \-       \-        \-     \-          \-      rank-place-1
+   rank-place-1  mrs_rank  placement              +11.0    0        +0.4     \-        \-     5,834.5     40,852  rank-place-1
+   rank-place-2  mrs_rank  placement              +11.3    0        +0.3     \-        \-     5,812.4     41,307  rank-place-2
+   rank-place-2  mrs_rank  placement              +14.7    0        +0.2     \-        \-     5,746.3     40,317  rank-place-2
+   top-synth-1   mrs_top   synthesis              \-       \-       \-       \-        \-     1,613.3     11,168  outline-1
+   top-place-1   mrs_top   placement, stopped     -7,477   \-       \-       \-        \-     \-          \-      top-place-1
+   top-place-1   mrs_top   placement              +15.4    0        -12.1    \-        \-     2,293.8     16,921  top-place-1
+   top-place-2   mrs_top   placement              +11.9    0        -12.3    \-        \-     2,292.7     16,904  top-place-1
+   top-groute-1  mrs_top   global route           -135.7   -432.5   \-       23,225    \-     2,292.7     16,904  top-groute-1
+   top-groute-1  mrs_top   global route, 8.7 um   -139.3   -449.3   \-       11,804    \-     (scratch)   \-      top-groute-1
+                           band gaps
+   top-groute-1  mrs_top   global route, INVx6    +71.9    0        \-       23,246    \-     2,309.9     16,871  top-groute-1
+                           loopback drivers
+   ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
+
+The areas are standard cells only. The top's synthesis area excludes its
+20 SRAMs (4,586.5 um2), and its cell count excludes the SRAMs and the four
+partitions. The second rank-place-2 row and top-place-2 are the current
+``make`` results: the partition after the picker change, and the top on
+that partition's views with the corrected channels. No run has reached
+detailed routing, so DRC counts are not available yet. The global-route
+rows are timed in the flow's mode with global-route parasitics.
+
+The placed levels are shown below: the partition first, then the top with
+its four partitions (dark, east), the SRAM block (west) and its registers
+coloured by unit.
+
+.. image:: mrs_rank_place.png
+
+.. image:: mrs_top_place.png
+
+The pictures are generated files, written by ``flow/picture.py`` through
+``make pictures`` from build/mrs_rank/place.odb and build/mrs_top/place.odb.
