@@ -540,15 +540,29 @@ Table 8.
    =======================================  ==============  =============================================
    Figure                                   Plan            Measured
    =======================================  ==============  =============================================
-   mrs_rank cells                           25,000          to be filled from run rank-synth-1
-   mrs_rank outline                         128 x 68 um     to be filled from run rank-floorplan-1
-   mrs_rank utilization                     58%             to be filled from run rank-floorplan-1
-   mrs_top own cells                        16,000          to be filled from run top-synth-1
-   Die outline                              180 x 290 um    to be filled from run top-floorplan-1
-   mrs_top utilization                      at most 52%     to be filled from run top-floorplan-1
-   Free tracks across the SRAM block        1,600 nets      to be filled from run top-floorplan-1
-   Global route overflow                    0               to be filled from run top-place-1
+   mrs_rank cells                           25,000          41,453 at QUEUE_DEPTH 8 (49,906 at 16, 57,825
+                                                            at 24), run rank-synth-1
+   mrs_rank outline                         128 x 68 um     138.672 x 75.600 um die, run outline-1
+   mrs_rank utilization                     58%             57.8% at the floorplan, 58.0% placed, runs
+                                                            outline-1 and rank-place-2
+   mrs_top own cells                        16,000          11,168, run top-synth-1
+   Die outline                              180 x 290 um    196.992 x 328.320 um, run outline-1
+   mrs_top utilization                      52%             30.4%, run outline-1
+   Free tracks across the SRAM block        1,600 nets      3,491 (M2 294, M4 276, M6 2,921), run outline-1
+   Global route overflow                    0               23,246, 79% inside the SRAM block, run
+                                                            top-groute-1
    =======================================  ==============  =============================================
+
+The partition holds about 1,000 cells for each queue entry on top of about
+33,000 for its timers, buffers and read path, so even the smallest allowed
+depth leaves it 66% above the planned size. The die grows with it. Its width
+is set by the host strip, the SRAM block, the channels and the partition side
+by side, so the top's own cells and SRAMs fill only 30.4% of what remains,
+and the 52% target cannot be met in this arrangement. Most of the overflow
+lies in the band gaps of the SRAM block, where M2 and M4 cross between the
+macros. Gaps of 8.72 um halve it (run top-groute-1), and the spare area of
+the top leaves room for them, so the band gap is the first change for the
+routed floorplan.
 
 10 Clocking
 ===========
