@@ -10,6 +10,11 @@ SIGNOFF ?= signoff
 # Flow stages
 include flow/flow.mk
 
+# Every result of the flow so far: both levels through placement, the
+# partition's views and the top's global route
+.PHONY: all
+all: rank-place rank-views top-place top-global-route
+
 # Models
 .PHONY: model
 model:
