@@ -470,7 +470,8 @@ are. The cycles of Table 9 are counted in core_clk.
    3             host{s}_cmd_ready is high, and a frame here is the first accepted
    4             the first write row for that frame may be sent
    after 4       each partition issues PREab once every precharge timer has run from its
-                 programmed maximum, max(tRAS, tRTP, tWR, tRFC, tRFCsb), then no command
+                 programmed maximum, exactly max(tRAS, tRTP, tWR, tRFC, tRFCsb) + 7
+                 cycles after core_rst_n rises, then no command
                  for at least max(tRFC, tRC, RDWIN) + 4 cycles, and then its queue
    ============  ===========================================================================
 

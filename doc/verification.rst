@@ -228,43 +228,44 @@ register bit at both levels.
 The runs are listed in Table 5. Each is named by its plusargs, receives
 +period_ns last, ends with BENCH PASS or BENCH FAIL, and has a watchdog on its
 cycle count. The review cases are those of the design review record. The
-wall times are those of the sign-off bench command on RTL.
+wall times were measured on RTL with one thread, 9.9 s for all twelve
+runs.
 
 .. table:: Table 5. Runs
 
    ====================  ==========================================================  ============  ======
    Plusargs              Content                                                     Review cases  Wall
    ====================  ==========================================================  ============  ======
-   +test=workload        sustained reads on both subchannels and both pseudo-ranks,  R7, R10
+   +test=workload        sustained reads on both subchannels and both pseudo-ranks,  R7, R10       0.7 s
                          bank groups interleaved with row hits, a 1000-cycle window
                          in steady state; sustained writes; reads after writes;
                          isolated reads; host-order waits
-   +test=latency         eight read-clock phase settings, each partition at its own  R9, R11
+   +test=latency         eight read-clock phase settings, each partition at its own  R9, R11       0.9 s
                          phase, read latencies of 17, 22 and 30 cycles
-   +test=core_reset      core resets in mid-traffic with a read and a write from     R2, S4
+   +test=core_reset      core resets in mid-traffic with a read and a write from     R2, S4        0.6 s
                          the first cycle after release; PREab time with tRFC,
                          tRAS, tRTP and tWR each the longest precharge time
-   +test=rd_reset        read-clock resets of each partition alone, mid-burst,       R3, R4
+   +test=rd_reset        read-clock resets of each partition alone, mid-burst,       R3, R4        0.4 s
                          before a burst and at any pointer, at several phases
-   +test=ring            defaults of every node, commit in mid-traffic, ring reset   R8, S3
+   +test=ring            defaults of every node, commit in mid-traffic, ring reset   R8, S3        1.9 s
                          alone in mid-traffic, commit pending across a core reset,
                          every register bit at both levels, writes that must not
                          stick
-   +test=phy_faults      late, missing and stray bursts and a dropped fourth beat    R3, S1
+   +test=phy_faults      late, missing and stray bursts and a dropped fourth beat    R3, S1        0.8 s
                          in mixed traffic at two phase settings; a dropped fourth
                          beat alone; a dropped fourth beat, a missing burst and a
                          dropped first beat inside a sustained stream on every
                          partition
-   +test=credits         a pseudo-rank stalled behind a refresh while its partner    R5
+   +test=credits         a pseudo-rank stalled behind a refresh while its partner    R5            0.2 s
                          fills all 32 read slots, back-to-back writes to one
                          pseudo-rank, full queues
-   +test=refresh         REFab and REFsb with banks open and younger frames to the   R6
+   +test=refresh         REFab and REFsb with banks open and younger frames to the   R6            2.1 s
                          same banks, refresh against a stream, REFab during REFsb,
                          REFsb behind reads to every other bank, reads to the
                          banks of a waiting REFsb, every bank after each kind of
                          refresh at two sets of refresh times
-   +test=loopback        random loopback data every cycle, through a core reset
-   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7
+   +test=loopback        random loopback data every cycle, through a core reset                    0.1 s
+   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7        1.0 s
                          on every partition, ACT ten cycles and REFab just before
                          a core reset, beats returning in the quiet period, a WR
                          whose second row comes 40 cycles late, two rows in turn
@@ -276,9 +277,9 @@ wall times are those of the sign-off bench command on RTL.
                          a frame arriving inside a long tRP, same-row frames
                          arriving as the head leaves, RD and WR turnarounds with
                          tRTW and tCCD_S binding at rank level
-   +test=random +seed=1  random parameters, phases and frames, NOP and dropped
+   +test=random +seed=1  random parameters, phases and frames, NOP and dropped                     0.6 s
                          opcodes, reserved bits, gaps, stray write rows
-   +test=random +seed=2  as above with another seed
+   +test=random +seed=2  as above with another seed                                                0.8 s
    ====================  ==========================================================  ============  ======
 
 7 Figures
@@ -299,3 +300,62 @@ Table 6 lists the figures measured on RTL with the run that made them.
 
 The workload prints steady_start_ns and steady_end_ns around its read window
 for the power analysis.
+
+8 Mutants and coverage
+======================
+
+Mutants were run at both levels with the sign-off command (signoff run
+CONFIG --only design,bench,mutants), in the CI run of commit 140eaaf. Table 7
+gives the results.
+
+.. table:: Table 7. Mutants caught
+
+   ========  ==============  ================  ========
+   Level     All modules     Control logic     Run time
+   ========  ==============  ================  ========
+   mrs_top   28 of 30        19 of 20          6.7 min
+   mrs_rank  27 of 30        18 of 20          4.5 min
+   ========  ==============  ================  ========
+
+The survivors of that run are listed in Table 8. None has a test yet.
+
+.. table:: Table 8. Surviving mutants
+
+   ========  ==========================================================  ===================================
+   Level     Mutant                                                      Reason
+   ========  ==========================================================  ===================================
+   mrs_top   bit 3 of a load term of the bank 17 ACT counter of u_rank0  no run ends an ACT time in exactly
+             (mrs_rank_timer)                                            that bank with that bit binding
+   mrs_top   '!burst_written' stuck at 0 in the error flag of a read     a partition marks the rest of a cut
+             FIFO slot (mrs_top_read_fifo)                               burst as error beats, so the flag
+                                                                         never differs at the host port
+   mrs_top   open-row shift bit of u_rank1 queue slot 0                  not yet found
+             (mrs_rank_queue)
+   mrs_rank  same-bank refresh term of the arrival overlap               not yet found; the refresh run holds
+             (mrs_rank_queue, new_overlap)                               a REFsb at the head, but not with
+                                                                         an arrival on that slot
+   mrs_rank  constant of the same-row shift (mrs_rank_queue)             not yet found
+   mrs_rank  arriving entry's ACT flag stuck at 1 (mrs_rank_queue,       the directed arrival inside tRP
+             act_ready)                                                  catches a hand copy, but not this
+                                                                         draw's slot
+   mrs_rank  RD load term of the rank WR counter (mrs_rank_timer)        not yet found
+   mrs_rank  bit 5 of a bank column counter's reset value                every ACT reloads the counter
+             (mrs_rank_timer)                                            before a column command
+   ========  ==========================================================  ===================================
+
+The coverage run of the top (signoff run CONFIG --only coverage) did not
+complete, because the core_reset run fails in the coverage build (section 9).
+
+9 Open results
+==============
+
+The core_reset run passes with the sign-off seed but fails with most other
+Verilator seeds, which change its random traffic. About 1000 cycles after a
+core reset host{s}_cmd_ready stays low although, by the counts seen at the
+ports, every credit of both partitions has been back for the allowed delay.
+It failed with 10 of the 12 seeds 2 to 13, and with the coverage build of
+the sign-off command. In the failing cycles the top's write-buffer count for
+partition 2 is 0 while the bench counts one write still held, and credits
+flow again some cycles later. Whether the bench's count or the design is
+wrong is not yet known, so this is an open fault of the function checks,
+and gate simulation from random starts is expected to show it too.
