@@ -66,8 +66,11 @@ proc stop_stage {message} {
 }
 
 # Constraints of the flow. A constraint that matches nothing stops the stage.
-proc read_constraints {} {
+proc read_constraints {{tree 0}} {
   global root level platform
+  # After the clock tree, port budgets count from the registers' mean
+  # arrival, which the SDC measures only once this is set
+  set ::clock_tree_built $tree
   utl::teeStringBegin
   read_sdc $root/constraints/$level.sdc
   set messages [utl::teeStringEnd]

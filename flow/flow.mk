@@ -30,8 +30,8 @@ PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
 # A stage that fails leaves no result behind, or its digest would pass it
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE rank-synth rank-floorplan rank-place rank-views \
-        top-synth top-floorplan top-place top-global-route flow-clean
+.PHONY: FORCE rank-synth rank-floorplan rank-place rank-cts rank-global-route rank-route rank-final rank-views \
+        top-synth top-floorplan top-place top-cts top-global-route top-route top-final flow-clean
 FORCE:
 
 # $(1) digest file, $(2) inputs
@@ -75,9 +75,31 @@ $(RANK_BUILD)/place.odb: $(RANK_BUILD)/place.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/place.tcl > $(RANK_BUILD)/logs/place.log 2>&1
 	MRS_STAGE=place SIGNOFF_MODE=func $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/report.tcl > $(RANK_BUILD)/logs/report_place.log 2>&1
 
+# Clock trees, global and detailed routing, each from the stage before
+$(eval $(call digest,$(RANK_BUILD)/cts.digest,$(RANK_BUILD)/place.odb $(COMMON_TCL) flow/cts.tcl constraints/mrs_rank.sdc))
+$(RANK_BUILD)/cts.odb: $(RANK_BUILD)/cts.digest
+	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/cts.tcl > $(RANK_BUILD)/logs/cts.log 2>&1
+
+$(eval $(call digest,$(RANK_BUILD)/global_route.digest,$(RANK_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl constraints/mrs_rank.sdc))
+$(RANK_BUILD)/global_route.odb: $(RANK_BUILD)/global_route.digest
+	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/global_route.tcl > $(RANK_BUILD)/logs/global_route.log 2>&1
+
+$(eval $(call digest,$(RANK_BUILD)/route.digest,$(RANK_BUILD)/global_route.odb $(COMMON_TCL) flow/detail_route.tcl))
+$(RANK_BUILD)/route.odb: $(RANK_BUILD)/route.digest
+	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/detail_route.tcl > $(RANK_BUILD)/logs/detail_route.log 2>&1
+
+# Final database, netlist, DEF, parasitics and GDS
+$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/route.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
+$(RANK_BUILD)/final.odb: $(RANK_BUILD)/final.digest
+	MRS_SOURCE=route $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
+$(RANK_BUILD)/final.def $(RANK_BUILD)/final.v $(RANK_BUILD)/final.spef: $(RANK_BUILD)/final.odb
+
+$(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
+	flow/gds.sh mrs_rank $(RANK_BUILD) > $(RANK_BUILD)/logs/gds.log 2>&1
+
 # Abstract and one Liberty view a corner, each corner in its own session.
 # Sign-off times the top at the typical corner too.
-$(eval $(call digest,$(RANK_BUILD)/views.digest,$(RANK_BUILD)/place.odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
+$(eval $(call digest,$(RANK_BUILD)/views.digest,$(RANK_BUILD)/final.odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
 $(RANK_VIEWS)/mrs_rank.lef: $(RANK_BUILD)/views.digest
 	for corner in slow fast typical; do \
 	  MRS_CORNER=$$corner $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/views.tcl \
@@ -88,6 +110,10 @@ $(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib $(RANK_VIEWS)/mr
 rank-synth:     $(RANK_BUILD)/synth.v
 rank-floorplan: $(RANK_BUILD)/floorplan.odb
 rank-place:     $(RANK_BUILD)/place.odb
+rank-cts:       $(RANK_BUILD)/cts.odb
+rank-global-route: $(RANK_BUILD)/global_route.odb
+rank-route:     $(RANK_BUILD)/route.odb
+rank-final:     $(RANK_BUILD)/final.odb $(RANK_BUILD)/final.gds
 rank-views:     $(RANK_VIEWS)/mrs_rank.lef
 
 # =============================================================================
@@ -118,14 +144,33 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1
 	MRS_STAGE=place SIGNOFF_MODE=func $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/report.tcl > $(TOP_BUILD)/logs/report_place.log 2>&1
 
-# Global routing of the placed top, for its congestion
-$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/place.odb flow/global_route.tcl
+$(eval $(call digest,$(TOP_BUILD)/cts.digest,$(TOP_BUILD)/place.odb $(COMMON_TCL) flow/cts.tcl constraints/mrs_top.sdc))
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
+
+$(eval $(call digest,$(TOP_BUILD)/global_route.digest,$(TOP_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl constraints/mrs_top.sdc))
+$(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/global_route.tcl > $(TOP_BUILD)/logs/global_route.log 2>&1
+
+$(eval $(call digest,$(TOP_BUILD)/route.digest,$(TOP_BUILD)/global_route.odb $(COMMON_TCL) flow/detail_route.tcl))
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/detail_route.tcl > $(TOP_BUILD)/logs/detail_route.log 2>&1
+
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
+	MRS_SOURCE=route $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+$(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds flow/gds.sh
+	flow/gds.sh mrs_top $(TOP_BUILD) $(RANK_BUILD)/final.gds > $(TOP_BUILD)/logs/gds.log 2>&1
 
 top-synth:        $(TOP_BUILD)/synth.v
 top-floorplan:    $(TOP_BUILD)/floorplan.odb
 top-place:        $(TOP_BUILD)/place.odb
+top-cts:          $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
+top-route:        $(TOP_BUILD)/route.odb
+top-final:        $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 flow-clean:
 	rm -rf $(RANK_BUILD) $(TOP_BUILD)

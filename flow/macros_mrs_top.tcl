@@ -93,3 +93,4 @@ foreach inst [$block getInsts] {
 if {$placed != 20} {
   error "macros: placed $placed SRAMs, expected 20"
 }
+

@@ -15,7 +15,9 @@ set sram_height 28.0
 # The pin channel is 4 um of rows, and rows keep their own halo from the
 # macros on both sides
 set sram_pitch  [snap [expr {$sram_width + $channel + 2 * $halo_x}] $x_grid]
-set band_pitch  [snap [expr {$sram_height + 2.0}] $y_grid]
+# Band gaps of about 11 um: at the plan's 2 um the nets between the host
+# strip and the partitions overflowed global routing in the gaps
+set band_pitch  [snap [expr {$sram_height + 10.0}] $y_grid]
 set block_width  [expr {3 * $sram_pitch}]
 set block_height [expr {6 * $band_pitch + $sram_height}]
 

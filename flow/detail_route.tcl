@@ -1,0 +1,31 @@
+# =============================================================================
+# detail_route.tcl : detailed routing and filler cells
+# =============================================================================
+
+source $::env(MRS_ROOT)/flow/common.tcl
+
+read_libraries
+read_db $build/global_route.odb
+set block [ord::get_db_block]
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+read_guides $build/route.guide
+
+file mkdir $build/reports
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer $top_layer \
+  -output_drc $build/reports/detail_route_drc.rpt \
+  -output_maze $build/reports/maze.log \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Filler cells, no decaps: those added after routing can break spacing
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  stop_stage "check_placement: $message"
+}
+
+write_db $build/route.odb
