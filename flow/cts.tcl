@@ -85,8 +85,8 @@ foreach entry $sram_pins {
     if {![string match "clknet_leaf_*" $candidate_name]} {
       continue
     }
-    regsub {^clknet_leaf_[0-9]+_} $candidate_name {} root
-    if {$root ne $net_name && $root ne "${net_name}_regs"} {
+    regsub {^clknet_leaf_[0-9]+_} $candidate_name {} tree_root
+    if {$tree_root ne $net_name && $tree_root ne "${net_name}_regs"} {
       continue
     }
     foreach term [$candidate getITerms] {

@@ -15,9 +15,12 @@ RANK_THREADS ?= 4
 TOP_THREADS  ?= 4
 
 RTL_FILES    = $(RTL_DIR)/mrs_pkg.sv $(filter-out $(RTL_DIR)/mrs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+# The partition's own modules; a change to the top's alone leaves it be
+RANK_RTL_FILES = $(filter-out $(RTL_DIR)/mrs_top% $(RTL_DIR)/mrs_sram_64x64.sv,$(RTL_FILES))
 RANK_BUILD   = $(BUILD_ROOT)/mrs_rank
 TOP_BUILD    = $(BUILD_ROOT)/mrs_top
 RANK_VIEWS   = $(RANK_BUILD)/views
+RANK_EARLY_VIEWS = $(RANK_BUILD)/views_cts
 
 # DFFHQx4 has no scan twin, and the platform's config overwrites this list
 # unless it comes from the command line
@@ -42,9 +45,10 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# $(1) level, $(2) build folder, $(3) threads
+# $(1) level, $(2) build folder, $(3) threads. The top is built on the
+# partition's views after its clock tree.
 openroad_stage = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(2) MRS_THREADS=$(3) \
-  MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) openroad -no_init -threads $(3) -exit
+  MRS_RANK_VIEWS=$(abspath $(RANK_EARLY_VIEWS)) openroad -no_init -threads $(3) -exit
 
 # =============================================================================
 # mrs_rank
@@ -53,7 +57,7 @@ openroad_stage = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(2) MRS_THREADS=
 # Synthesis takes only the period from the SDC, and that is set in the
 # config. The flow stops at ORFS's netlist: its own database step would need
 # the partition's abstract at the top.
-$(eval $(call digest,$(RANK_BUILD)/synth.digest,$(RTL_FILES) flow/orfs_mrs_rank.mk))
+$(eval $(call digest,$(RANK_BUILD)/synth.digest,$(RANK_RTL_FILES) flow/orfs_mrs_rank.mk))
 $(RANK_BUILD)/synth.v: $(RANK_BUILD)/synth.digest
 	rm -rf $(RANK_BUILD)/orfs
 	mkdir -p $(RANK_BUILD)/logs
@@ -97,15 +101,22 @@ $(RANK_BUILD)/final.def $(RANK_BUILD)/final.v $(RANK_BUILD)/final.spef: $(RANK_B
 $(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
 	flow/gds.sh mrs_rank $(RANK_BUILD) > $(RANK_BUILD)/logs/gds.log 2>&1
 
-# Abstract and one Liberty view a corner, each corner in its own session.
-# Sign-off times the top at the typical corner too.
-$(eval $(call digest,$(RANK_BUILD)/views.digest,$(RANK_BUILD)/final.odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
-$(RANK_VIEWS)/mrs_rank.lef: $(RANK_BUILD)/views.digest
+# Abstract and one Liberty view a corner, each corner in its own session,
+# from the clock-tree stage for the top's implementation and from the final
+# stage for sign-off. Sign-off times the top at the typical corner too.
+# $(1) stage, $(2) folder
+define rank_views
+$(eval $(call digest,$(2).digest,$(RANK_BUILD)/$(1).odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
+$(2)/mrs_rank.lef: $(2).digest
 	for corner in slow fast typical; do \
-	  MRS_CORNER=$$corner $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/views.tcl \
-	    > $(RANK_BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	  MRS_CORNER=$$$$corner MRS_VIEW_STAGE=$(1) MRS_VIEW_DIR=$(abspath $(2)) \
+	    $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/views.tcl \
+	    > $(RANK_BUILD)/logs/views_$(1)_$$$$corner.log 2>&1 || exit 1; \
 	done
-$(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib $(RANK_VIEWS)/mrs_rank_typical.lib: $(RANK_VIEWS)/mrs_rank.lef
+$(2)/mrs_rank_slow.lib $(2)/mrs_rank_fast.lib $(2)/mrs_rank_typical.lib: $(2)/mrs_rank.lef
+endef
+$(eval $(call rank_views,cts,$(RANK_EARLY_VIEWS)))
+$(eval $(call rank_views,final,$(RANK_VIEWS)))
 
 rank-synth:     $(RANK_BUILD)/synth.v
 rank-floorplan: $(RANK_BUILD)/floorplan.odb
@@ -115,6 +126,7 @@ rank-global-route: $(RANK_BUILD)/global_route.odb
 rank-route:     $(RANK_BUILD)/route.odb
 rank-final:     $(RANK_BUILD)/final.odb $(RANK_BUILD)/final.gds
 rank-views:     $(RANK_VIEWS)/mrs_rank.lef
+rank-early-views: $(RANK_EARLY_VIEWS)/mrs_rank.lef
 
 # =============================================================================
 # mrs_top
@@ -134,7 +146,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.digest
 
 $(eval $(call digest,$(TOP_BUILD)/floorplan.digest,$(TOP_BUILD)/synth.v $(COMMON_TCL) $(FLOORPLAN_TCL) \
   flow/outline_mrs_top.tcl flow/macros_mrs_top.tcl flow/pins_mrs_top.tcl flow/pdn_mrs_top.tcl flow/crossing_tracks.tcl \
-  constraints/mrs_top.sdc $(RANK_VIEWS)/mrs_rank.lef $(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib))
+  constraints/mrs_top.sdc $(RANK_EARLY_VIEWS)/mrs_rank.lef $(RANK_EARLY_VIEWS)/mrs_rank_slow.lib $(RANK_EARLY_VIEWS)/mrs_rank_fast.lib))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	mkdir -p $(TOP_BUILD)/logs
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/floorplan.tcl > $(TOP_BUILD)/logs/floorplan.log 2>&1
@@ -161,7 +173,7 @@ $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
 	MRS_SOURCE=route $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
-$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds flow/gds.sh
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh
 	flow/gds.sh mrs_top $(TOP_BUILD) $(RANK_BUILD)/final.gds > $(TOP_BUILD)/logs/gds.log 2>&1
 
 top-synth:        $(TOP_BUILD)/synth.v
