@@ -38,6 +38,13 @@ if {$func} {
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+if {$func} {
+  # A partition's clock muxes pass either scan_clk or its functional
+  # clocks, never both, but its timing view checks every input against
+  # both clock pins. The groups remove the scan_clk checks of func.
+  set_clock_groups -logically_exclusive -group scan_clk -group [concat core_clk [lmap rank $ranks { string cat rd_clk$rank }] ring_clk]
+}
+
 # =============================================================================
 # Modes
 # =============================================================================

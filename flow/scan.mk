@@ -1,0 +1,37 @@
+# =============================================================================
+# scan.mk : scan shift simulation of both levels
+# =============================================================================
+
+# Each target flushes every chain of the level's database, then makes a copy
+# with a broken chain and requires the simulation to fail on it. The
+# databases can be given on the command line, for example the routed ones.
+SCAN_BUILD   = $(BUILD_ROOT)/scan
+SCAN_RANK_DB ?= $(RANK_BUILD)/place.odb
+SCAN_TOP_DB  ?= $(TOP_BUILD)/place.odb
+
+# $(1) database, $(2) fault, $(3) copy
+scan_break = SCAN_DB=$(1) SCAN_FAULT=$(2) SCAN_BROKEN=$(3) openroad -no_init -threads 1 -exit tests/cases/scan_break.tcl
+
+.PHONY: rank-scan top-scan
+
+# A tied scan input breaks the chain in the netlist, and a scan enable held
+# low breaks it only in simulation
+rank-scan: $(SCAN_RANK_DB)
+	scripts/scan_shift.sh mrs_rank $(SCAN_RANK_DB) $(SCAN_BUILD)/mrs_rank
+	for fault in tie enable; do \
+	  $(call scan_break,$(SCAN_RANK_DB),$$fault,$(SCAN_BUILD)/mrs_rank_$$fault.odb) \
+	    > $(SCAN_BUILD)/mrs_rank_$$fault.log 2>&1 || exit 1; \
+	  ! scripts/scan_shift.sh mrs_rank $(SCAN_BUILD)/mrs_rank_$$fault.odb $(SCAN_BUILD)/mrs_rank_$$fault \
+	    >> $(SCAN_BUILD)/mrs_rank_$$fault.log 2>&1 || exit 1; \
+	  grep -q '^SCAN FAIL' $(SCAN_BUILD)/mrs_rank_$$fault/simulation.log || exit 1; \
+	  echo "scan: mrs_rank with fault $$fault fails as it must"; \
+	done
+
+# Two chains of the top's own cells swap halves
+top-scan: $(SCAN_TOP_DB) $(SCAN_RANK_DB)
+	scripts/scan_shift.sh mrs_top $(SCAN_TOP_DB) $(SCAN_BUILD)/mrs_top $(SCAN_RANK_DB)
+	$(call scan_break,$(SCAN_TOP_DB),swap,$(SCAN_BUILD)/mrs_top_swap.odb) > $(SCAN_BUILD)/mrs_top_swap.log 2>&1
+	! scripts/scan_shift.sh mrs_top $(SCAN_BUILD)/mrs_top_swap.odb $(SCAN_BUILD)/mrs_top_swap $(SCAN_RANK_DB) \
+	  >> $(SCAN_BUILD)/mrs_top_swap.log 2>&1
+	grep -q '^SCAN FAIL' $(SCAN_BUILD)/mrs_top_swap/simulation.log
+	@echo "scan: mrs_top with fault swap fails as it must"
