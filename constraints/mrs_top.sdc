@@ -234,3 +234,21 @@ if {$func} {
   # Hold on a synchronizer input has no meaning
   set_false_path -hold -from $resets
 }
+
+# =============================================================================
+# Partition chains outside shift
+# =============================================================================
+
+if {$func} {
+  # A partition's chains run from its last scan cell straight to the top's
+  # ports, so outside shift the partition's port budget and the top's would
+  # both fall on one path. A chain carries data only in shift, where
+  # scan_clk times it end to end, so these outputs are left untimed here.
+  set partition_chain_ends {}
+  foreach rank $ranks {
+    foreach chain {0 1 2 3 4 5 6} {
+      lappend partition_chain_ends "scan_out\[[expr {8 * $rank + 8 + $chain}]\]"
+    }
+  }
+  set_false_path -to [get_ports $partition_chain_ends]
+}

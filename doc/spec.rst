@@ -496,10 +496,10 @@ The regions are listed in Table 7, from west to east.
    Host strip          6 um wide, full height        host input and read registers and the loopback
                                                      first stage, with subchannel 0 in the north half
                                                      and 1 in the south half
-   SRAM block          3 x 12.36 = 37.1 um wide,     seven bands of three SRAMs (the last of two) with
-                       6 x 30 + 28 = 208 um tall,    subchannel 0 in the northern bands, each macro
-                       centred in height             with a placeable pin channel of 4 um on its west
-                                                     side, and bands 2 um apart
+   SRAM block          3 x 12.96 = 38.9 um wide,     seven bands of three SRAMs (the last of two) with
+                       6 x 38.88 + 28 = 261 um tall, subchannel 0 in the northern bands, each macro
+                       centred in height             with a placeable pin channel of 4 um on its east
+                                                     side, and bands 10.88 um apart
    Top logic           the rest of the west region,  frame decode, credits, write steering, read
                        42 um north and south of the  packing, loopback second stage, core_clk trunk
                        SRAM block
@@ -508,8 +508,11 @@ The regions are listed in Table 7, from west to east.
    East port strip     3 um wide                     a buffer at each DFI, read clock and loopback port
    ==================  ============================  ====================================================
 
-The SRAM column pitch is the macro's 8.36 um plus its 4 um pin channel, and
-the band pitch is its 28 um plus a 2 um gap. The two macros of one 64-bit
+The SRAM column pitch is the macro's 8.36 um plus its 4 um pin channel and
+the rows' halo, and the band pitch is its 28 um plus a gap of 10.88 um. The
+plan's 2 um gap left global routing with 23,246 overflows, 79% of them in
+the gaps, where M2 and M4 cross the block (run top-groute-1). The grown die
+leaves room for the wider gaps, which stay under the 12 um channel limit. The two macros of one 64-bit
 slice (one for each pseudo-rank) sit in the same or adjacent bands, beside
 the 2:1 read select of that slice. No plain channel is wider than 12 um.
 

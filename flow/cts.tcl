@@ -72,39 +72,82 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 
-# Each SRAM goes onto the nearest leaf net of the tree that its clock pin
-# was cut from. The tree builder names leaf nets clknet_leaf_N_ROOT, with
-# _regs after the root's name where it split off a macro tree.
-foreach entry $sram_pins {
-  lassign $entry iterm net_name
-  lassign [$iterm getAvgXY] found pin_x pin_y
+# Each SRAM is clocked through a strong buffer of its own beside its clock
+# pins, driven from the nearest net two levels above the register tree's
+# leaf buffers. It is then clocked about 60 ps ahead of the registers,
+# which meets its 50 ps write hold without hold buffers and gives its read
+# path the difference. Each such offset is in the offset list.
+proc tree_root {net} {
+  regsub {^clknet_(leaf_)?[0-9_]+} [$net getName] {} root
+  return $root
+}
+set parents {}
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set parent [[[$iterm getInst] findITerm A] getNet]
+    foreach upper [$parent getITerms] {
+      if {[$upper isOutputSignal] && [string match BUF* [[[$upper getInst] getMaster] getName]]} {
+        set grandparent [[[$upper getInst] findITerm A] getNet]
+        dict set parents [$grandparent getName] [list $grandparent [tree_root $net]]
+      }
+    }
+  }
+}
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  set clock_pins {}
+  set net_name ""
+  foreach entry $sram_pins {
+    lassign $entry iterm name
+    if {[$iterm getInst] eq $inst} {
+      lappend clock_pins $iterm
+      set net_name $name
+    }
+  }
+  lassign [[lindex $clock_pins 0] getAvgXY] found pin_x pin_y
   set best {}
   set best_distance 1e30
-  foreach candidate [$block getNets] {
-    set candidate_name [$candidate getName]
-    if {![string match "clknet_leaf_*" $candidate_name]} {
+  dict for {name entry} $parents {
+    lassign $entry parent tree
+    if {$tree ne $net_name && $tree ne "${net_name}_regs"} {
       continue
     }
-    regsub {^clknet_leaf_[0-9]+_} $candidate_name {} tree_root
-    if {$tree_root ne $net_name && $tree_root ne "${net_name}_regs"} {
-      continue
-    }
-    foreach term [$candidate getITerms] {
-      if {![$term isOutputSignal]} {
-        continue
-      }
-      lassign [$term getAvgXY] found x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $candidate
+    foreach term [$parent getITerms] {
+      if {[$term isOutputSignal]} {
+        lassign [$term getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $parent
+        }
       }
     }
   }
   if {$best eq ""} {
-    stop_stage "no leaf of $net_name found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    stop_stage "no register tree of $net_name found for [$inst getName]"
   }
-  $iterm connect $best
+  foreach iterm $clock_pins {
+    $iterm connect $best
+  }
+  set load_pins [lmap iterm $clock_pins { get_pins "[$inst getName]/[[$iterm getMTerm] getName]" }]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$best getName]] -load_pins $load_pins \
+    -location [list [expr {$pin_x / double([$block getDefUnits]) + 1.0}] [expr {$pin_y / double([$block getDefUnits])}]] \
+    -buffer_name sram_clock_buffer_$sram_count -net_name sram_clock_$sram_count
+  incr sram_count
+}
+foreach net [$block getNets] {
+  if {[string match sram_clock_* [$net getName]]} {
+    $net setSigType CLOCK
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -132,7 +175,16 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -max_utilization 85
+# At the top, hold buffers may be the kit's delay cells, whose delay for
+# their area is larger than a buffer's: the DFI read data must wait out the
+# partition's read-clock tree. Setup repair never uses them.
+if {$level eq "mrs_top"} {
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -max_utilization 85
+  set_dont_use [get_lib_cells HB*]
+} else {
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -max_utilization 85
+}
 if {[catch {detailed_placement} message]} {
   stop_stage "detailed placement after repair: $message"
 }

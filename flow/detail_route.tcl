@@ -14,8 +14,6 @@ read_guides $build/route.guide
 
 file mkdir $build/reports
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer $top_layer \
   -output_drc $build/reports/detail_route_drc.rpt \
   -output_maze $build/reports/maze.log \
   -drc_report_iter_step 5 \

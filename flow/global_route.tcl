@@ -36,7 +36,11 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 85
+if {$level eq "mrs_top"} {
+  unset_dont_use [get_lib_cells HB*]
+}
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -max_utilization 88
+set_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_timing.rpt

@@ -32,12 +32,13 @@ reset_steps() {
   step xcheck_fault  make xcheck-fault
 }
 
-# Partition through global placement and its views, top through synthesis
+# Partition through global placement with its scan chains flushed, top
+# through synthesis
 flow_steps() {
   step rank_place    make rank-place
   step rank_early    signoff run signoff/mrs_rank.toml --early build/mrs_rank/place.odb --out build/ci/rank_early
   step rank_check    make rank-check
-  step rank_views    make rank-views
+  step rank_scan     make rank-scan
   step top_synth     make top-synth
   step top_early     signoff run signoff/mrs_top.toml --early build/mrs_top/synth.v --out build/ci/top_early
 }
@@ -48,7 +49,7 @@ flow_steps &
 wait
 
 # Verdicts, in a fixed order
-steps="top_function rank_function reset_xcheck xcheck_fault rank_place rank_early rank_check rank_views top_synth top_early"
+steps="top_function rank_function reset_xcheck xcheck_fault rank_place rank_early rank_check rank_scan top_synth top_early"
 passed=0
 failed=0
 for name in $steps; do
