@@ -623,6 +623,35 @@ moves hold onto the fast corner on the write and scan paths around its
 register, which hold buffers repair within their budgets of 8% of
 standard-cell area in a partition and 10% in the top.
 
+10.3 Clock tree implementation
+------------------------------
+
+The trees are built from BUFx4, BUFx8 and BUFx12 (LVT) with clock wires on
+M5. Before the trees are built, each clock mux becomes the x2 LVT cell of
+its function, because the synthesized x1 cell took 107 ps to drive the root
+buffer. Levels are balanced across clock gates.
+
+The partition is hardened first. Its timing views after the clock tree give
+the insertion delay of each of its clock pins, and the top's tree builder
+balances the top's registers against the four partitions' registers through
+them, delaying the register tree after the top's clock mux. The top is
+implemented on these views and signed off on the views of the routed
+partition.
+
+The SRAMs are taken off the tree while it is built. Each is then clocked
+through a BUFx12 of its own beside its clock pins, from the nearest tree net
+two levels above the leaf buffers, which clocks it ahead of the registers of
+its branch. Its write inputs need 50 ps of hold, which the earlier clock
+provides, and its read path gains the same time. The SRAM clock pins stay
+within the skew target, so the block has no scheduled offsets, and the
+offset lists of both levels are empty.
+
+DFI read data enters the top from its port and meets the partition's
+capture registers behind the partition's read-clock tree. The top therefore
+delays it by hold buffers, which may be the kit's delay
+cells (HB*), so that it never arrives before the partition's registers are
+clocked.
+
 11 Timing budgets
 =================
 

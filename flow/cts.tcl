@@ -74,9 +74,9 @@ clock_tree_synthesis \
 
 # Each SRAM is clocked through a strong buffer of its own beside its clock
 # pins, driven from the nearest net two levels above the register tree's
-# leaf buffers. It is then clocked about 60 ps ahead of the registers,
-# which meets its 50 ps write hold without hold buffers and gives its read
-# path the difference. Each such offset is in the offset list.
+# leaf buffers. It is then clocked ahead of the registers of its branch,
+# which meets most of its 50 ps write hold and gives its read path the
+# difference.
 proc tree_root {net} {
   regsub {^clknet_(leaf_)?[0-9_]+} [$net getName] {} root
   return $root
