@@ -19,8 +19,15 @@ detailed_route \
   -drc_report_iter_step 5 \
   -verbose 1
 
+# The routed database is saved before fill, so that a failure there costs
+# no routing
+write_db $build/route_unfilled.odb
+
 # Filler cells, no decaps: those added after routing can break spacing
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own fillers, whose implant matches the
+# cells beside them
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
 if {[catch {check_placement -verbose} message]} {
   stop_stage "check_placement: $message"

@@ -20,6 +20,21 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# A routed level that meets timing, slew and load is kept as it is
+set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
+foreach check {max_slew max_capacitance} {
+  sta::redirect_string_begin
+  report_check_types -$check -violators
+  if {[string trim [sta::redirect_string_end]] ne ""} {
+    set clean 0
+  }
+}
+if {$clean} {
+  puts "eco: no repair needed, routed database kept"
+  file copy -force $build/route.odb $build/eco.odb
+  exit
+}
+
 # Places and pins before the edits
 set places {}
 foreach inst [$block getInsts] {
@@ -84,7 +99,10 @@ detailed_route \
   -output_drc $build/reports/eco_route_drc.rpt \
   -verbose 1
 
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own fillers, whose implant matches the
+# cells beside them
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
 global_connect
 if {[catch {check_placement -verbose} message]} {
   stop_stage "check_placement: $message"

@@ -28,11 +28,15 @@ report_wire_length -global_route -summary
 # Repair
 # =============================================================================
 
+# At the top, repair_design on global-route parasitics ran for more than
+# 25 minutes over 26,000 nets; the top keeps the clock-tree stage's repair
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_design.rpt
+if {$level eq "mrs_rank"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_design.rpt
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 85
