@@ -801,3 +801,46 @@ its SRAMs and the partitions' pins, so the two add on the way to a partition's
 cell. The limit is therefore shared as 1.0% inside a partition and 2.0% in
 the top, 6.3 mV and 12.6 mV at 0.63 V. The analysis counts 3 mW for each
 SRAM, 60 mW for the 20.
+
+13 Implementation checks
+========================
+
+The sign-off command judges both levels. The targets that it does not
+measure are checked by the project's own scripts, each of which was seen to
+fail on a damaged copy of its input. They are listed in Table 15.
+
+.. table:: Table 15. Implementation checks of the project
+
+   ==========================  ===================================  =============================================
+   Check                       Limit                                Damaged input that must fail
+   ==========================  ===================================  =============================================
+   Utilization                 at least 58% in the partition and    core and rows grown by 25%
+                               52% in the top, cells and taps over
+                               the core less the partitions
+   Plain channel width         at most 12 um                        SRAMs moved 5 um west
+   Skew without offsets        80 ps in the partition, 100 ps       30 buffers ahead of one register's clock pin
+                               through the hierarchy
+   Insertion delay             350 ps in the partition, 600 ps      the same
+                               from the top's clock port
+   Scheduled offsets           each within 120 ps, each with a      a list with a 150 ps entry and one without a
+                               reason, within 40 ps (partition)     reason
+                               or 50 ps (top) of the measured one
+   Hold-buffer area            under 8% of the partition's and      hold buffers adding 20% of the cell area
+                               10% of the top's cell area
+   SLVT share                  at most 25% of cells                 cells swapped to SLVT up to 30%
+   Scan shift                  every chain flushes two patterns     a scan input tied low, a scan enable tied
+                               with its exact length and polarity   low, two chains' scan inputs swapped
+   Four-state reset            no unknown after reset               a copy without one reset value
+   Flat timing                 setup at SS, hold at FF, both        the partition netlist with the clock fault
+                               netlists with each partition's
+                               parasitics by instance
+   ==========================  ===================================  =============================================
+
+Skew is the spread of the late clock arrival over the registers' and
+SRAMs' clock pins at the slow corner. A partition's clock pin at the top
+stands for its registers by the insertion delay of its timing view, and
+flat timing gives the same through both netlists. Clock gates are no sinks.
+The scan shift simulation traces every chain in the netlist of a database,
+from scan_out back to scan_in, and then shifts a walking one and a
+pseudo-random sequence through all chains at once in Verilator, with cell
+models built from the kit's Liberty.

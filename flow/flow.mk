@@ -198,13 +198,20 @@ flow-clean:
 	rm -rf $(RANK_BUILD) $(TOP_BUILD)
 
 # =============================================================================
-# Pictures of the placed levels for the run records
+# Pictures of the levels for the run records
 # =============================================================================
 
-.PHONY: pictures
-pictures: $(RANK_BUILD)/place.odb $(TOP_BUILD)/place.odb
+.PHONY: pictures rank-picture top-picture
+pictures: $(RANK_BUILD)/place.odb $(TOP_BUILD)/place.odb rank-picture top-picture
 	openroad -python flow/picture.py $(RANK_BUILD)/place.odb runs/mrs_rank_place.png
 	openroad -python flow/picture.py $(TOP_BUILD)/place.odb runs/mrs_top_place.png
+
+# Pictures of the GDS of each level
+rank-picture: $(RANK_BUILD)/final.gds
+	$${PYTHON_EXE:-/opt/eda/bin/python} flow/gds_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/mrs_rank_final.png 1600
+
+top-picture: $(TOP_BUILD)/final.gds
+	$${PYTHON_EXE:-/opt/eda/bin/python} flow/gds_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/mrs_top_final.png 1000
 
 # =============================================================================
 # Floorplan and scan check of the placed levels

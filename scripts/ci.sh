@@ -23,8 +23,8 @@ step() {
 
 # Function and the reset simulation run beside the flow
 function_steps() {
-  step top_function  signoff run signoff/mrs_top.toml  --only lock,design,bench,mutants --out build/ci/top_function
-  step rank_function signoff run signoff/mrs_rank.toml --only lock,design,bench,mutants --out build/ci/rank_function
+  step top_function  signoff run signoff/mrs_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
+  step rank_function signoff run signoff/mrs_rank.toml --only lock,design,bench,coverage,mutants --out build/ci/rank_function
 }
 
 reset_steps() {
