@@ -75,8 +75,10 @@ read accepted before the reset must never be answered.
 ----------------
 
 Each fault is recorded with the cycles between which the design must detect
-it, which are the read window of the faulty read or the assertion of a
-read-clock reset. A read must return an error burst when its own burst was
+it, which are the read window of the faulty read or the time from the fall
+of a read-clock reset to 13 cycles after its rise. A read-clock reset is
+recorded as it falls, because the design can answer reads with error bursts
+while the reset is still low. A read must return an error burst when its own burst was
 lost, or when its RD was issued before that interval and its burst could not
 have been accepted before it. A read whose RD was issued after the interval,
 or whose burst was complete well before it, must return data. Reads between
@@ -88,7 +90,9 @@ a run.
 
 Credits are counted from what the ports show. A queue credit is taken back
 when its command appears on the DFI, a write-buffer credit at the last write
-beat and a read slot at the second host row. The bench fails if
+beat and a read slot at the second host row. A write cut by a core reset can
+end in the DRAM model after the release, and returns no credit then, because
+its credit was cleared with the reset. The bench fails if
 host{s}_cmd_ready is high while either partition of the subchannel has no
 credit even by this early count, or if it stays low when every count has
 been back for the delays in Table 2.
@@ -143,7 +147,12 @@ so a PREab inside tRFCsb of any refreshed bank fails. This follows DDR5, in
 which the banks of a same-bank refresh cannot be accessed for tRFCsb.
 
 After a core reset the first command must be PREab, at the cycle of Table 3,
-followed by the quiet period. dfi_rddata_en and dfi_wrdata_en must rise
+followed by the quiet period. The RD and WR counters of every bank group and
+of the rank restart from their programmed maxima, max(tCCD_L, tWTR_L),
+max(tRTW, tCCD_L_WR), max(tCCD_S, tWTR_S) and max(tRTW, tCCD_S), and allow
+their command from 6 cycles after core_rst_n rises plus that maximum, one
+cycle sooner than PREab because the picker registers PREab readiness once
+more. dfi_rddata_en and dfi_wrdata_en must rise
 exactly RDEN and WL cycles after their command and stay high four cycles. A
 write cut by a core reset may lose its beats, and its address then holds
 unknown data.
@@ -167,7 +176,10 @@ have an ACT or PRE that the timers and the hazard rules allow, and a refresh
 at the head of the queue must leave once its banks are closed and their ACT
 counters have expired. Each is allowed two cycles of slack. Frames count
 only eight cycles after their acceptance, when they have reached the
-partition, and the check rests during commit windows and after a core reset.
+partition. The check rests after a core reset, during commit windows, and
+after a window until every ACT and PRE counter loaded in it has expired
+under the longer of its old and new value, because the design may have
+loaded either.
 Column commands are left out, because their write data and read limits are
 not visible at the ports.
 
@@ -220,7 +232,9 @@ The first response byte must leave ring_out exactly six ring_clk cycles after
 the first request byte entered ring_in. Writes to STATUS, to unused
 addresses and to the top node must answer zero, and a write of every
 register returns the stored value, which the ring run uses to see every
-register bit at both levels.
+register bit at both levels. A packet sent with no idle cycle after the one
+before it must leave ring_out unchanged, six cycles after it entered, and
+must change no register.
 
 6 Runs
 ======
@@ -228,7 +242,7 @@ register bit at both levels.
 The runs are listed in Table 5. Each is named by its plusargs, receives
 +period_ns last, ends with BENCH PASS or BENCH FAIL, and has a watchdog on its
 cycle count. The review cases are those of the design review record. The
-wall times were measured on RTL with one thread, 9.9 s for all twelve
+wall times were measured on RTL with one thread, 7.0 s for all twelve
 runs.
 
 .. table:: Table 5. Runs
@@ -236,50 +250,53 @@ runs.
    ====================  ==========================================================  ============  ======
    Plusargs              Content                                                     Review cases  Wall
    ====================  ==========================================================  ============  ======
-   +test=workload        sustained reads on both subchannels and both pseudo-ranks,  R7, R10       0.7 s
+   +test=workload        sustained reads on both subchannels and both pseudo-ranks,  R7, R10       0.3 s
                          bank groups interleaved with row hits, a 1000-cycle window
                          in steady state; sustained writes; reads after writes;
                          isolated reads; host-order waits
-   +test=latency         eight read-clock phase settings, each partition at its own  R9, R11       0.9 s
+   +test=latency         eight read-clock phase settings, each partition at its own  R9, R11       0.6 s
                          phase, read latencies of 17, 22 and 30 cycles
-   +test=core_reset      core resets in mid-traffic with a read and a write from     R2, S4        0.6 s
-                         the first cycle after release; PREab time with tRFC,
-                         tRAS, tRTP and tWR each the longest precharge time
-   +test=rd_reset        read-clock resets of each partition alone, mid-burst,       R3, R4        0.4 s
-                         before a burst and at any pointer, at several phases
-   +test=ring            defaults of every node, commit in mid-traffic, ring reset   R8, S3        1.9 s
+   +test=core_reset      core resets in mid-traffic with a read and a write from     R2, S4        0.4 s
+                         the first cycle after release; PREab time with tRFC, tRAS,
+                         tRTP and tWR each the longest precharge time; first RD and
+                         WR held by tCCD_L and tCCD_S above tWTR_L and tWTR_S
+   +test=rd_reset        read-clock resets of each partition alone, mid-burst,       R3, R4        0.7 s
+                         before a burst and at 16 pointer offsets, at several
+                         phases; a second reset 0 to 15 cycles after the first
+                         one rises
+   +test=ring            defaults of every node, commit in mid-traffic, ring reset   R8, S3        1.1 s
                          alone in mid-traffic, commit pending across a core reset,
                          every register bit at both levels, writes that must not
-                         stick
-   +test=phy_faults      late, missing and stray bursts and a dropped fourth beat    R3, S1        0.8 s
+                         stick, two packets without a gap for every node
+   +test=phy_faults      late, missing and stray bursts and a dropped fourth beat    R3, S1        0.4 s
                          in mixed traffic at two phase settings; a dropped fourth
                          beat alone; a dropped fourth beat, a missing burst and a
                          dropped first beat inside a sustained stream on every
                          partition
-   +test=credits         a pseudo-rank stalled behind a refresh while its partner    R5            0.2 s
+   +test=credits         a pseudo-rank stalled behind a refresh while its partner    R5            0.1 s
                          fills all 32 read slots, back-to-back writes to one
                          pseudo-rank, full queues
-   +test=refresh         REFab and REFsb with banks open and younger frames to the   R6            2.1 s
+   +test=refresh         REFab and REFsb with banks open and younger frames to the   R6            1.1 s
                          same banks, refresh against a stream, REFab during REFsb,
-                         REFsb behind reads to every other bank, reads to the
-                         banks of a waiting REFsb, every bank after each kind of
-                         refresh at two sets of refresh times
+                         REFsb behind reads to every other bank, reads to the banks
+                         of a waiting REFsb, every bank after each kind of refresh
+                         at two sets of refresh times
    +test=loopback        random loopback data every cycle, through a core reset                    0.1 s
-   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7        1.0 s
-                         on every partition, ACT ten cycles and REFab just before
-                         a core reset, beats returning in the quiet period, a WR
-                         whose second row comes 40 cycles late, two rows in turn
-                         on every bank with tRC and then tRP binding, every timing
+   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7        1.5 s
+                         on every partition, ACT ten cycles and REFab just before a
+                         core reset, beats returning in the quiet period, a WR
+                         whose second row comes 40 cycles late, two rows in turn on
+                         every bank with tRC and then tRP binding, every timing
                          register at zero; the four Murphi model traces (one ACT
                          for a frame arriving at the grant, REFab within tRC + 8
                          with younger reads, a read after a late burst, a
-                         four-cycle core reset before a RD and before its burst);
-                         a frame arriving inside a long tRP, same-row frames
-                         arriving as the head leaves, RD and WR turnarounds with
-                         tRTW and tCCD_S binding at rank level
-   +test=random +seed=1  random parameters, phases and frames, NOP and dropped                     0.6 s
+                         four-cycle core reset before a RD and before its burst); a
+                         frame arriving inside a long tRP, same-row frames arriving
+                         as the head leaves, RD and WR turnarounds with tRTW and
+                         tCCD_S binding at rank level; RDWIN at zero, then restored
+   +test=random +seed=1  random parameters, phases and frames, NOP and dropped                     0.4 s
                          opcodes, reserved bits, gaps, stray write rows
-   +test=random +seed=2  as above with another seed                                                0.8 s
+   +test=random +seed=2  as above with another seed                                                0.4 s
    ====================  ==========================================================  ============  ======
 
 7 Figures
@@ -301,25 +318,73 @@ Table 6 lists the figures measured on RTL with the run that made them.
 The workload prints steady_start_ns and steady_end_ns around its read window
 for the power analysis.
 
-8 Mutants and coverage
+8 Coverage and mutants
 ======================
 
+8.1 Coverage
+------------
+
+Coverage was measured at both levels with the sign-off command (signoff run
+CONFIG --only lock,design,bench,coverage), which takes about four minutes a
+level at four threads. Table 7 gives the figures before and after the
+directed sequences of the ring, rd_reset and core_reset runs that follow the
+collision and reset cases of the interface specification (two packets
+without a gap, a second read-clock reset while recovery ends, and column
+counters restarting from their maxima). The limit is 90% of lines and of
+branches.
+
+.. table:: Table 7. Coverage
+
+   ========  ==================  ==================  ==================  ==================
+   Level     Lines before        Lines after         Branches before     Branches after
+   ========  ==================  ==================  ==================  ==================
+   mrs_top   916 of 918, 99.8%   918 of 918, 100%    404 of 412, 98.1%   409 of 412, 99.3%
+   mrs_rank  720 of 722, 99.7%   722 of 722, 100%    315 of 322, 97.8%   319 of 322, 99.1%
+   ========  ==================  ==================  ==================  ==================
+
+The three branches left at both levels cannot be reached by a functional
+run. Table 8 lists them with the reason given for their exclusion.
+
+.. table:: Table 8. Branches not reached
+
+   ===============================  ===========  ==================================================
+   Module and line                  Arm          Reason
+   ===============================  ===========  ==================================================
+   mrs_clock_mux, clock_out         scan_mode 1  scan_clk is selected only in shift mode, which
+                                                 the testbench never enters
+   mrs_rank_read_check,             rdwin 0      mrs_rank_params already maps a programmed 0 to 1,
+   rdwin_value                                   so rdwin is never 0 here
+   mrs_rank_read_recovery,          rdwin 0      as above
+   rdwin_value
+   ===============================  ===========  ==================================================
+
+8.2 Mutants
+-----------
+
 Mutants were run at both levels with the sign-off command (signoff run
-CONFIG --only design,bench,mutants), in the CI run of commit 140eaaf. Table 7
-gives the results.
+CONFIG --only design,bench,mutants), one level at a time. Table 9 compares
+the CI run of commit 140eaaf with the run on the bench of this revision.
 
-.. table:: Table 7. Mutants caught
+.. table:: Table 9. Mutants caught
 
-   ========  ==============  ================  ========
-   Level     All modules     Control logic     Run time
-   ========  ==============  ================  ========
-   mrs_top   28 of 30        19 of 20          6.7 min
-   mrs_rank  27 of 30        18 of 20          4.5 min
-   ========  ==============  ================  ========
+   ========  ==============  ==============  ================  ================  ========
+   Level     All, before     All, after      Control, before   Control, after    Run time
+   ========  ==============  ==============  ================  ================  ========
+   mrs_top   28 of 30        28 of 30        19 of 20          19 of 20          9.6 min
+   mrs_rank  27 of 30        26 of 30        18 of 20          18 of 20          5.3 min
+   ========  ==============  ==============  ================  ================  ========
 
-The survivors of that run are listed in Table 8. None has a test yet.
+The surviving mutants are listed in Table 10. The mrs_rank mutant that was
+caught before and survives now is the entry_subbank bit of queue slot 4 for
+bank 2. Run on the bench of commit 140eaaf it fails the ring run through the
+idle-check fault of section 9 after a commit window, so its earlier catch
+rested on a faulty check. It keeps a REFsb in slot 4 from issuing PREsb.
+No run has a directed case for it yet, such as a REFsb queued fifth, with
+bank 2 open, behind a WR that waits for its second row. The mutant of the FIFO's read-reset
+synchronizer, caught before only by some random pointer positions, is now
+caught by the 16 pointer offsets of the rd_reset run.
 
-.. table:: Table 8. Surviving mutants
+.. table:: Table 10. Surviving mutants
 
    ========  ==========================================================  ===================================
    Level     Mutant                                                      Reason
@@ -331,9 +396,11 @@ The survivors of that run are listed in Table 8. None has a test yet.
                                                                          never differs at the host port
    mrs_top   open-row shift bit of u_rank1 queue slot 0                  not yet found
              (mrs_rank_queue)
-   mrs_rank  same-bank refresh term of the arrival overlap               not yet found; the refresh run holds
-             (mrs_rank_queue, new_overlap)                               a REFsb at the head, but not with
-                                                                         an arrival on that slot
+   mrs_rank  same-bank refresh term of the arrival overlap               the refresh run holds a REFsb at
+             (mrs_rank_queue, new_overlap)                               the head, but not with an arrival
+                                                                         on that slot
+   mrs_rank  entry_subbank bit of slot 4, bank 2, stuck at 0             no run queues a REFsb fifth with
+             (mrs_rank_queue)                                            bank 2 open and the head blocked
    mrs_rank  constant of the same-row shift (mrs_rank_queue)             not yet found
    mrs_rank  arriving entry's ACT flag stuck at 1 (mrs_rank_queue,       the directed arrival inside tRP
              act_ready)                                                  catches a hand copy, but not this
@@ -343,19 +410,51 @@ The survivors of that run are listed in Table 8. None has a test yet.
              (mrs_rank_timer)                                            before a column command
    ========  ==========================================================  ===================================
 
-The coverage run of the top (signoff run CONFIG --only coverage) did not
-complete, because the core_reset run fails in the coverage build (section 9).
+9 Bench faults found with other seeds
+=====================================
 
-9 Open results
-==============
+The core_reset run passed with the sign-off seed but failed with 10 of the
+Verilator seeds 1 to 12, which change its random traffic. About 1000 cycles
+after a core reset host1_cmd_ready stayed low although, by the bench's
+count, every credit had been back for the allowed delay::
 
-The core_reset run passes with the sign-off seed but fails with most other
-Verilator seeds, which change its random traffic. About 1000 cycles after a
-core reset host{s}_cmd_ready stays low although, by the counts seen at the
-ports, every credit of both partitions has been back for the allowed delay.
-It failed with 10 of the 12 seeds 2 to 13, and with the coverage build of
-the sign-off command. In the failing cycles the top's write-buffer count for
-partition 2 is 0 while the bench counts one write still held, and credits
-flow again some cycles later. Whether the bench's count or the design is
-wrong is not yet known, so this is an open fault of the function checks,
-and gate simulation from random starts is expected to show it too.
+   ERROR cycle 5962 host1 ready: low although every credit of both partitions
+   has been back for the allowed delay (1022 cycles after core reset release;
+   held queue 1 4, writes 1 1, slots 0 4)
+
+The design was right and the bench was wrong. A WR of partition 3 had been
+issued just before the reset with a long random WL, and the reset cut its
+beats. The DRAM model counted it as finished when its last beat was due, ten
+cycles after the release, by which time the bench had already cleared its
+credit counts. The bench therefore held one write-buffer credit more than
+the top, whose count a core reset sets to 2. Every write now carries the
+number of core resets before it, and only a write issued since the last one
+returns a credit.
+
+A sweep of every run over the same seeds found two more bench faults, which
+the original bench shows as well. In the ring run the idle check reported a
+PREab three cycles late after a commit window, because a timer loaded inside
+the window had taken the shorter of its old and new value. The idle checks
+now rest until such timers have expired under the longer value (section
+3.2). In the rd_reset run a read that the design answered with an error
+burst while the read-clock reset was still low was judged before the fault
+was recorded, which now happens as the reset falls (section 2.2). The same
+run held one read-clock reset low for two cycles, less than the four that the
+interface specification requires, and now holds it for four. No RTL was
+changed.
+
+Table 11 gives the failing seeds before and after the fixes.
+
+.. table:: Table 11. Runs failing with Verilator seeds 1 to 12
+
+   ===================  ==========================  =====
+   Run                  Before                      After
+   ===================  ==========================  =====
+   core_reset           10 (seeds 2 to 7, 9 to 12)  0
+   ring                 8 (seeds 4, 6 to 12)        0
+   rd_reset             1 (seed 2)                  0
+   each of the others   0                           0
+   ===================  ==========================  =====
+
+Each seed was run on the bench as the sign-off command builds it, with
++verilator+seed+N added to the plusargs of the run.
