@@ -40,9 +40,15 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 if {$func} {
   # A partition's clock muxes pass either scan_clk or its functional
-  # clocks, never both, but its timing view checks every input against
-  # both clock pins. The groups remove the scan_clk checks of func.
-  set_clock_groups -logically_exclusive -group scan_clk -group [concat core_clk [lmap rank $ranks { string cat rd_clk$rank }] ring_clk]
+  # clocks, never both, but its timing view checks every input and output
+  # against both clock pins. Between scan_clk and the functional clocks,
+  # func keeps only a bound of one core period and no hold check.
+  set functional_clocks [get_clocks [concat core_clk [lmap rank $ranks { string cat rd_clk$rank }] ring_clk]]
+  set_max_delay 1000 -ignore_clock_latency -from $functional_clocks -to [get_clocks scan_clk]
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to $functional_clocks
+  # No hold check between clocks that no register sees together
+  set_false_path -hold -from $functional_clocks -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to $functional_clocks
 }
 
 # =============================================================================
