@@ -33,8 +33,8 @@ PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
 # A stage that fails leaves no result behind, or its digest would pass it
 .DELETE_ON_ERROR:
 
-.PHONY: FORCE rank-synth rank-floorplan rank-place rank-cts rank-global-route rank-route rank-final rank-views \
-        top-synth top-floorplan top-place top-cts top-global-route top-route top-final flow-clean
+.PHONY: FORCE rank-synth rank-floorplan rank-place rank-cts rank-global-route rank-route rank-eco rank-final rank-views \
+        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final flow-clean
 FORCE:
 
 # $(1) digest file, $(2) inputs
@@ -92,15 +92,17 @@ $(eval $(call digest,$(RANK_BUILD)/route.digest,$(RANK_BUILD)/global_route.odb $
 $(RANK_BUILD)/route.odb: $(RANK_BUILD)/route.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/detail_route.tcl > $(RANK_BUILD)/logs/detail_route.log 2>&1
 
-# Timing repair on the routed database
+# Timing repair on the routed database (make rank-eco, top-eco). Its first
+# run re-routed the whole partition, so the final stages read the routed
+# database until it is mended.
 $(eval $(call digest,$(RANK_BUILD)/eco.digest,$(RANK_BUILD)/route.odb $(COMMON_TCL) flow/eco.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/eco.odb: $(RANK_BUILD)/eco.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco.log 2>&1
 
 # Final database, netlist, DEF, parasitics and GDS
-$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
+$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/route.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/final.odb: $(RANK_BUILD)/final.digest
-	MRS_SOURCE=eco $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=route $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
 $(RANK_BUILD)/final.def $(RANK_BUILD)/final.v $(RANK_BUILD)/final.spef: $(RANK_BUILD)/final.odb
 
 $(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
@@ -129,6 +131,7 @@ rank-place:     $(RANK_BUILD)/place.odb
 rank-cts:       $(RANK_BUILD)/cts.odb
 rank-global-route: $(RANK_BUILD)/global_route.odb
 rank-route:     $(RANK_BUILD)/route.odb
+rank-eco:       $(RANK_BUILD)/eco.odb
 rank-final:     $(RANK_BUILD)/final.odb $(RANK_BUILD)/final.gds
 rank-views:     $(RANK_VIEWS)/mrs_rank.lef
 rank-early-views: $(RANK_EARLY_VIEWS)/mrs_rank.lef
@@ -178,9 +181,9 @@ $(eval $(call digest,$(TOP_BUILD)/eco.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	MRS_SOURCE=eco $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=route $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh
@@ -192,6 +195,7 @@ top-place:        $(TOP_BUILD)/place.odb
 top-cts:          $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route:        $(TOP_BUILD)/route.odb
+top-eco:          $(TOP_BUILD)/eco.odb
 top-final:        $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 flow-clean:

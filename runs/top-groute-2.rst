@@ -62,4 +62,7 @@ of the top was not run.
 =============
 
 The 30 congestion iterations took about 40 minutes on a loaded machine.
-Timing after global route was not read.
+On global-route parasitics, setup repair began at -847.8 ps (host0_rdata[64],
+225 endpoints), and the run was stopped during that repair, so the paths
+were not read and the database was not saved. The top was routed with the
+earlier SDC, which made scan_clk exclusive of the functional clocks.
