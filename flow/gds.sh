@@ -41,8 +41,8 @@ klayout -zz \
   -rd in_def="$build/final.def" \
   -rd in_files="${gds[*]}" \
   -rd seal_file="" \
-  -rd out_file="$build/final.gds.new" \
+  -rd out_file="$build/final.partial.gds" \
   -rd tech_file="$build/klayout.lyt" \
   -rd layer_map="" \
   -r "${FLOW_HOME:-/opt/orfs/flow}/util/def2stream.py"
-mv "$build/final.gds.new" "$build/final.gds"
+mv "$build/final.partial.gds" "$build/final.gds"
