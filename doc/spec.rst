@@ -551,9 +551,13 @@ Table 8.
    mrs_top own cells                        16,000          11,168, run top-synth-1
    Die outline                              180 x 290 um    196.992 x 328.320 um, run outline-1
    mrs_top utilization                      52%             30.4%, run outline-1
-   Free tracks across the SRAM block        1,600 nets      3,491 (M2 294, M4 276, M6 2,921), run outline-1
-   Global route overflow                    0               23,246, 79% inside the SRAM block, run
-                                                            top-groute-1
+   Free tracks across the SRAM block        1,600 nets      3,491 (M2 294, M4 276, M6 2,921) with 2.24 um
+                                                            gaps, run outline-1; 6,444 with 10.88 um gaps
+   Global route overflow                    0               23,246 with 2.24 um gaps, 79% inside the SRAM
+                                                            block, run top-groute-1; 1,906 with 10.88 um
+                                                            gaps, at the west and east edges, run
+                                                            top-groute-2
+   mrs_rank utilization, routed             58%             60.5%, run rank-route-2
    =======================================  ==============  =============================================
 
 The partition holds about 1,000 cells for each queue entry on top of about
@@ -562,10 +566,10 @@ depth leaves it 66% above the planned size. The die grows with it. Its width
 is set by the host strip, the SRAM block, the channels and the partition side
 by side, so the top's own cells and SRAMs fill only 30.4% of what remains,
 and the 52% target cannot be met in this arrangement. Most of the overflow
-lies in the band gaps of the SRAM block, where M2 and M4 cross between the
-macros. Gaps of 8.72 um halve it (run top-groute-1), and the spare area of
-the top leaves room for them, so the band gap is the first change for the
-routed floorplan.
+lay in the band gaps of the SRAM block, where M2 and M4 cross between the
+macros. The gaps are now 10.88 um, which the spare area of the top allows,
+and what overflow remains lies at the host pins of the west edge and the
+DFI strip of the east edge (run top-groute-2).
 
 10 Clocking
 ===========

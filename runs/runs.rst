@@ -33,15 +33,32 @@ any hold repair. A dash means that the stage did not reach the figure.
                            band gaps
    top-groute-1  mrs_top   global route, INVx6    +71.9    0        \-       23,246    \-     2,309.9     16,871  top-groute-1
                            loopback drivers
+   rank-cts-1    mrs_rank  clock trees, repair    +12.0    0        +11.9    \-        \-     \-          43,517  rank-cts-1
+   rank-route-1  mrs_rank  global route           \-       \-       \-       190       \-     \-          \-      rank-route-1
+                           0.5 and 0.3, stopped
+   rank-route-1  mrs_rank  global route           +5.6     0        +8.0     0         \-     6,028.2     43,557  rank-route-1
+                           0.3 and 0.2, repaired
+   rank-route-1  mrs_rank  detailed route,        \-       \-       \-       \-        0      \-          \-      rank-route-1
+                           stopped in fill
+   rank-route-2  mrs_rank  detailed route         +206.7   0        -61.4    \-        0      6,028.2     43,557  rank-route-2
+   rank-route-2  mrs_rank  ECO, stopped           \-       \-       \-       \-        713k   \-          \-      rank-route-2
+   top-cts-1     mrs_top   clock trees, stopped   \-       \-       -411     \-        \-     \-          \-      top-cts-1
+                           in hold repair
+   top-cts-1     mrs_top   clock trees, repair    +21.7    0        +10.2    \-        \-     2,802.6     21,463  top-cts-1
+   top-groute-2  mrs_top   global route, 10.88    -847.8   \-       \-       1,906     \-     2,802.6     21,463  top-groute-2
+                           um band gaps
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
 20 SRAMs (4,586.5 um2), and its cell count excludes the SRAMs and the four
-partitions. The second rank-place-2 row and top-place-2 are the current
-``make`` results: the partition after the picker change, and the top on
-that partition's views with the corrected channels. No run has reached
-detailed routing, so DRC counts are not available yet. The global-route
-rows are timed in the flow's mode with global-route parasitics.
+partitions. From rank-cts-1 on, timing is in the flow's mode (scan_en free)
+at both corners with propagated clocks: placement parasitics after the
+clock trees, global-route parasitics after global route, and the flow's
+own extraction after detailed route. Hold is after hold repair there. The
+DRC column counts the detailed router's violations. The top's global-route
+row gives its setup before repair, since that run was stopped.
+
+The partition's sign-off run is recorded in runs/signoff-rank-1.rst.
 
 The placed levels are shown below: the partition first, then the top with
 its four partitions (dark, east), the SRAM block (west) and its registers
@@ -51,5 +68,12 @@ coloured by unit.
 
 .. image:: mrs_top_place.png
 
-The pictures are generated files, written by ``flow/picture.py`` through
-``make pictures`` from build/mrs_rank/place.odb and build/mrs_top/place.odb.
+The routed partition's GDS is shown below.
+
+.. image:: mrs_rank_final.png
+
+The pictures are generated files, written by ``flow/picture.py`` from
+build/mrs_rank/place.odb and build/mrs_top/place.odb, and by
+``flow/gds_picture.py`` from build/mrs_rank/final.gds, through ``make
+pictures`` and ``make rank-picture``. The placement pictures come from the
+databases of commit c854837.

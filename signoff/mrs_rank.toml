@@ -100,3 +100,14 @@ reason = "FIFO words, read only after the synchronized write pointer has passed 
 scheme = "qualified"
 from   = ["u_ring_node.registers*"]
 reason = "staged parameters, stable while the synchronized commit request is high"
+
+# Fixed DFI bits and partition frame bits that the interface leaves unused
+[[allow]]
+what   = "constant_output"
+names  = ["dfi_ca_p0[11]", "dfi_ca_p0[12]", "dfi_ca_p0[13]", "dfi_cs_n_p1"]
+reason = "the second chip select is never asserted and CA bits 13:11 of the first phase are zero in every command the partition issues (interface specification, DFI command port)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_frame[26]", "cmd_frame[27]", "cmd_frame[28]", "cmd_frame[37]", "cmd_frame[38]", "cmd_frame[39]"]
+reason = "column bits C2:C0 are ignored for BL16 and bits 39:37 of the partition frame are zero (interface specification, Table 4)"
