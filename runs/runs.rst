@@ -58,7 +58,7 @@ own extraction after detailed route. Hold is after hold repair there. The
 DRC column counts the detailed router's violations. The top's global-route
 row gives its setup before repair, since that run was stopped.
 
-The partition's sign-off run is recorded in runs/signoff-rank-1.rst.
+The partition's sign-off run is recorded as run signoff-rank-1.
 
 The placed levels are shown below: the partition first, then the top with
 its four partitions (dark, east), the SRAM block (west) and its registers
