@@ -497,13 +497,13 @@ The regions are listed in Table 7, from west to east.
                                                      first stage, with subchannel 0 in the north half
                                                      and 1 in the south half
    SRAM block          3 x 12.96 = 38.9 um wide,     seven bands of three SRAMs (the last of two) with
-                       6 x 38.88 + 28 = 261 um tall, subchannel 0 in the northern bands, each macro
-                       centred in height             with a placeable pin channel of 4 um on its east
+                       6 x 38.88 + 28 = 261 um       subchannel 0 in the northern bands, each macro
+                       tall, centred in height       with a placeable pin channel of 4 um on its east
                                                      side, and bands 10.88 um apart
    Top logic           the rest of the west region,  frame decode, credits, write steering, read
-                       42 um north and south of the  packing, loopback second stage, core_clk trunk
+                       32 um north and south of the  packing, loopback second stage, core_clk trunk
                        SRAM block
-   Partitions          about 128 x 68 um each        u_rank0 (north) to u_rank3 (south), stacked along
+   Partitions          138.672 x 75.600 um each      u_rank0 (north) to u_rank3 (south), stacked along
                                                      the east edge with plain channels of 4 um
    East port strip     3 um wide                     a buffer at each DFI, read clock and loopback port
    ==================  ============================  ====================================================

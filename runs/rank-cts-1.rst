@@ -3,9 +3,9 @@
    rank-cts-1.rst : partition clock trees
    ============================================================================
 
-================================
+=================================
 rank-cts-1: partition clock trees
-================================
+=================================
 
 1 Run
 =====
