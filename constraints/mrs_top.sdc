@@ -257,4 +257,20 @@ if {$func} {
     }
   }
   set_false_path -to [get_ports $partition_chain_ends]
+
+  # Each partition's ring chain (its chain 7) keeps the ring's half-period
+  # budgets at the top's ports. The partition's view also gives its chain
+  # pins arcs from and to its scan_clk pin, which the one-period bound
+  # between scan_clk and the functional clocks then meets with the ring's
+  # 5 ns port delays (-4.3 ns at placement). In func a partition's muxes
+  # pass ring_clk, so scan_clk launches and captures nothing inside it:
+  # those arcs are cut.
+  set ring_chain_ins {}
+  set ring_chain_outs {}
+  foreach rank $ranks {
+    lappend ring_chain_ins  "scan_in\[[expr {8 * $rank + 15}]\]"
+    lappend ring_chain_outs "scan_out\[[expr {8 * $rank + 15}]\]"
+  }
+  set_false_path -from [get_ports $ring_chain_ins] -to [get_clocks scan_clk]
+  set_false_path -from [get_clocks scan_clk] -to [get_ports $ring_chain_outs]
 }

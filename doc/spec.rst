@@ -493,8 +493,8 @@ The regions are listed in Table 7, from west to east.
    ==================  ============================  ====================================================
    Region              Size                          Contents
    ==================  ============================  ====================================================
-   Host strip          6 um wide, full height        host input and read registers and the loopback
-                                                     first stage, with subchannel 0 in the north half
+   Host strip          14 um wide, full height       host input and read registers and the loopback
+                       (plan: 6 um)                  first stage, with subchannel 0 in the north half
                                                      and 1 in the south half
    SRAM block          3 x 12.96 = 38.9 um wide,     seven bands of three SRAMs (the last of two) with
                        6 x 38.88 + 28 = 261 um       subchannel 0 in the northern bands, each macro
@@ -505,7 +505,7 @@ The regions are listed in Table 7, from west to east.
                        SRAM block
    Partitions          138.672 x 75.600 um each      u_rank0 (north) to u_rank3 (south), stacked along
                                                      the east edge with plain channels of 4 um
-   East port strip     3 um wide                     a buffer at each DFI, read clock and loopback port
+   East port strip     6 um wide (plan: 3 um)        a buffer at each DFI, read clock and loopback port
    ==================  ============================  ====================================================
 
 The SRAM column pitch is the macro's 8.36 um plus its 4 um pin channel and
@@ -515,6 +515,12 @@ the gaps, where M2 and M4 cross the block (run top-groute-1). The grown die
 leaves room for the wider gaps, which stay under the 12 um channel limit. The two macros of one 64-bit
 slice (one for each pseudo-rank) sit in the same or adjacent bands, beside
 the 2:1 read select of that slice. No plain channel is wider than 12 um.
+
+The host strip is 14 um and the east strip 6 um, against the plan's 6 and
+3 um. With the plan's widths, global routing kept 1,348 overflows within
+12 um of the west edge, where about 3,400 host pins on M4 and M6 meet their
+port buffers, and 447 at the east edge, where each partition's DFI pins meet
+theirs (run top-groute-2). The strips are rows, not plain channels.
 
 9.3 Pins and routing
 --------------------

@@ -1,6 +1,14 @@
 # =============================================================================
-# eco.tcl : timing repair on the routed database
+# eco.tcl : setup repair on the routed database by threshold swaps alone
 # =============================================================================
+
+# ASAP7's L, R and SL flavours of a cell share its outline and pin shapes
+# (their LEFs differ only in the threshold layer's name), so swapping the
+# flavour leaves every routed wire valid and needs no routing. The stage
+# allows nothing else: a buffer, a resize to another drive or a pin swap
+# would need new wires, which the detailed router laid again over the whole
+# partition in the first ECO of run rank-route-2 (713,171 violations).
+# Hold misses are left to the global-route stage's margins.
 
 source $::env(MRS_ROOT)/flow/common.tcl
 
@@ -12,100 +20,79 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Extracted parasitics of the routed wires
+# Extracted parasitics of the routed wires. Extraction alone does not give
+# them to the timer, so the SPEF is read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+read_spef $build/eco_before.spef
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# A routed level that meets timing, slew and load is kept as it is
-set clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0}]
-foreach check {max_slew max_capacitance} {
-  sta::redirect_string_begin
-  report_check_types -$check -violators
-  if {[string trim [sta::redirect_string_end]] ne ""} {
-    set clean 0
-  }
+# Cells and their connections before the swaps
+proc cell_key {master} {
+  # A master's name without its flavour, and its outline
+  list [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}] [$master getWidth] [$master getHeight]
 }
-if {$clean} {
-  puts "eco: no repair needed, routed database kept"
-  file copy -force $build/route.odb $build/eco.odb
-  exit
-}
-
-# Places and pins before the edits
-set places {}
+set before {}
+set flavours {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-}
-set pins {}
-foreach net [$block getNets] {
-  dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-}
-
-# =============================================================================
-# Repair
-# =============================================================================
-
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 5 -cap_margin 5
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 90
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 10 -max_utilization 92
-set_dont_use [get_lib_cells HB*]
-if {[catch {detailed_placement} message]} {
-  stop_stage "detailed placement in the ECO: $message"
-}
-
-# Wires of every net whose pins changed or whose cells moved go, and the
-# router lays them again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set place [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  if {[dict exists $places $name] && [dict get $places $name] eq $place} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
+  set pins [lmap iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }]
+  dict set before [$inst getName] [list [cell_key [$inst getMaster]] [$inst getLocation] $pins]
+  dict set flavours [$inst getName] [[$inst getMaster] getName]
+}
+
+# The router's incremental mode must be open for the resizer to change a
+# routed cell; it is closed without routing, since nothing is re-routed
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+# The guard below is seen to fail on a copy where one cell is also given
+# another drive strength (make eco-fault)
+if {[info exists ::env(MRS_ECO_FAULT)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_R"} {
+      $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+      break
     }
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set now [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
-  set name [$net getName]
-  if {![dict exists $pins $name] || [dict get $pins $name] ne $now} {
-    dict set touched $name $net
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -allow_congestion
 
-detailed_route \
-  -output_drc $build/reports/eco_route_drc.rpt \
-  -verbose 1
-
-# Each threshold flavour has its own fillers, whose implant matches the
-# cells beside them
-filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
-                  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
-global_connect
-if {[catch {check_placement -verbose} message]} {
-  stop_stage "check_placement: $message"
+# Every cell must keep its place, outline, pins and nets
+set swapped 0
+set broken {}
+set count 0
+foreach inst [$block getInsts] {
+  incr count
+  set name [$inst getName]
+  set pins [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }]
+  set now [list [cell_key [$inst getMaster]] [$inst getLocation] $pins]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend broken $name
+  } elseif {[dict get $flavours $name] ne [[$inst getMaster] getName]} {
+    incr swapped
+  }
 }
+if {$count != [dict size $before]} {
+  lappend broken "cell count $count against [dict size $before]"
+}
+if {[llength $broken]} {
+  stop_stage "eco: [llength $broken] cells changed more than their flavour: [lrange $broken 0 4]"
+}
+
+puts "eco: $swapped cells swapped to another threshold flavour, nothing else changed"
+puts "eco: after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 
 write_db $build/eco.odb

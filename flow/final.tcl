@@ -20,6 +20,9 @@ write_verilog -include_pwr_gnd $build/final_pg.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
+# Extraction alone leaves the timer without parasitics: the first routed
+# report, without them, read +206.7 ps where sign-off read -19.3 ps
+read_spef $build/final.spef
 
 file mkdir $build/reports
 set report $build/reports/final.rpt

@@ -92,21 +92,26 @@ $(eval $(call digest,$(RANK_BUILD)/route.digest,$(RANK_BUILD)/global_route.odb $
 $(RANK_BUILD)/route.odb: $(RANK_BUILD)/route.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/detail_route.tcl > $(RANK_BUILD)/logs/detail_route.log 2>&1
 
-# Timing repair on the routed database (make rank-eco, top-eco). Its first
-# run re-routed the whole partition, so the final stages read the routed
-# database until it is mended.
+# Setup repair on the routed database by threshold swaps alone, which
+# leave every wire valid
 $(eval $(call digest,$(RANK_BUILD)/eco.digest,$(RANK_BUILD)/route.odb $(COMMON_TCL) flow/eco.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/eco.odb: $(RANK_BUILD)/eco.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco.log 2>&1
 
 # Final database, netlist, DEF, parasitics and GDS
-$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/route.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
+$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/final.odb: $(RANK_BUILD)/final.digest
-	MRS_SOURCE=route $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
 $(RANK_BUILD)/final.def $(RANK_BUILD)/final.v $(RANK_BUILD)/final.spef: $(RANK_BUILD)/final.odb
 
 $(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
 	flow/gds.sh mrs_rank $(RANK_BUILD) > $(RANK_BUILD)/logs/gds.log 2>&1
+
+# The ECO's guard must stop a run in which one cell also changes its drive
+.PHONY: eco-fault
+eco-fault: $(RANK_BUILD)/route.odb
+	! MRS_ECO_FAULT=1 $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco_fault.log 2>&1
+	grep -q 'cells changed more than their flavour' $(RANK_BUILD)/logs/eco_fault.log
 
 # Abstract and one Liberty view a corner, each corner in its own session,
 # from the clock-tree stage for the top's implementation and from the final
@@ -176,14 +181,14 @@ $(eval $(call digest,$(TOP_BUILD)/route.digest,$(TOP_BUILD)/global_route.odb $(C
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/detail_route.tcl > $(TOP_BUILD)/logs/detail_route.log 2>&1
 
-# Timing repair on the routed database
+# Setup repair on the routed database by threshold swaps
 $(eval $(call digest,$(TOP_BUILD)/eco.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL) flow/eco.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	MRS_SOURCE=route $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh

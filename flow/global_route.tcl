@@ -18,6 +18,44 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-M3 0.3
 set_global_routing_layer_adjustment M4-$top_layer 0.2
 
+# =============================================================================
+# Scan port buffers
+# =============================================================================
+
+# The chains are stitched after the port buffers are placed, so a scan port
+# whose net had no load or driver then is joined straight to a scan cell.
+# Each such port gets its buffer here, beside the port, before routing.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 1000) / double([$block getDbUnitsPerMicron])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000) / double([$block getDbUnitsPerMicron])}]
+  set name [regsub -all {[][]} [$bterm getName] _]
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name scan_port_buffer_$name -net_name scan_port_net_$name
+  incr port_buffers
+}
+puts "global_route: $port_buffers scan ports buffered"
+if {$port_buffers} {
+  if {[catch {detailed_placement} message]} {
+    stop_stage "detailed placement after the scan port buffers: $message"
+  }
+}
+
 file mkdir $build/reports
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
@@ -32,18 +70,67 @@ report_wire_length -global_route -summary
 # 25 minutes over 26,000 nets; the top keeps the clock-tree stage's repair
 estimate_parasitics -global_routing
 if {$level eq "mrs_rank"} {
-  repair_design -slew_margin 10 -cap_margin 10
+  # A margin of 10 left one slew 4 ps over the limit after routing (run
+  # rank-route-2)
+  repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_design.rpt
 }
 
+proc slack_ps {type} {
+  format %.1f [expr {[sta::worst_slack_cmd $type] * 1e12}]
+}
+
+# The database before timing repair, for diagnosis if repair fails
+write_db $build/global_route_unrepaired.odb
+
+# Setup fell by 25 ps in the partition from global route to the routed
+# wires (run rank-route-2), so repair keeps a margin of 30 ps
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 85
+report_worst_slack -max -digits 1
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 85
 if {$level eq "mrs_top"} {
   unset_dont_use [get_lib_cells HB*]
 }
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20 -max_utilization 88
+# Hold margin of 15 ps: a scan input missed hold by 11 ps at sign-off with
+# a margin of 8 (run signoff-rank-1)
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization 88
+
+# =============================================================================
+# Shift-mode hold
+# =============================================================================
+
+# The flow's constraints keep the functional clocks at the clock muxes. In
+# shift, scan_clk reaches the core_clk, rd_clk and ring_clk trees through
+# their muxes, so the D inputs between the trees, asynchronous in func,
+# become hold paths across two trees (-58.8 ps at sign-off, run
+# signoff-rank-1). Here the session sets scan_mode to 1, as the shift mode
+# does, so that scan_clk reaches every register, and repairs hold. scan_en
+# stays free, so that clock gates stay timed. The functional clocks keep
+# their port delays but reach no register, and their paths to and from
+# scan_clk are cut. (Deleting the clocks instead crashed the timer on the
+# port delays' reference pins.) Later stages read the constraints again.
+puts "global_route: func  [slack_ps max] ps setup, [slack_ps min] ps hold"
+set functional_clocks [all_clocks]
+if {[llength [get_clocks -quiet scan_clk]] == 0} {
+  create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+  set_clock_uncertainty -setup 25 [get_clocks scan_clk]
+  set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+} else {
+  set functional_clocks [lsearch -all -inline -not -exact [lmap clock $functional_clocks { get_name $clock }] scan_clk]
+  set functional_clocks [get_clocks $functional_clocks]
+}
+set_propagated_clock [get_clocks scan_clk]
+set_false_path -from $functional_clocks -to [get_clocks scan_clk]
+set_false_path -from [get_clocks scan_clk] -to $functional_clocks
+set_case_analysis 1 [get_ports scan_mode]
+estimate_parasitics -global_routing
+puts "global_route: shift [slack_ps max] ps setup, [slack_ps min] ps hold before repair"
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization 88
+puts "global_route: shift [slack_ps max] ps setup, [slack_ps min] ps hold after repair"
+set_case_analysis 0 [get_ports scan_mode]
 set_dont_use [get_lib_cells HB*]
 global_route -start_incremental
 detailed_placement
@@ -58,6 +145,8 @@ if {[catch {check_placement -verbose} message]} {
 # stays in for the record
 check_antennas -report_file $build/reports/global_route_antennas.rpt
 
+# Reports in the flow's mode; the shift session's path cuts between
+# scan_clk and the functional clocks stay, and reach no register here
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -8,8 +8,11 @@ set rank_height [expr {[$rank_master getHeight] / double($dbu)}]
 
 # Regions, west to east
 set channel     4.0
-set host_strip  6.0
-set east_strip  3.0
+# Host and east strips wider than the plan's 6 and 3 um: with about 3,400
+# host pins on M4 and M6 and the DFI pins with their buffers, global routing
+# overflowed within 12 um of the west edge (1,348) and at the east edge (447)
+set host_strip  14.0
+set east_strip  6.0
 set sram_width  8.36
 set sram_height 28.0
 # The pin channel is 4 um of rows, and rows keep their own halo from the
