@@ -41,11 +41,16 @@ set_clock_uncertainty -hold  8  [all_clocks]
 if {$func} {
   # A partition's clock muxes pass either scan_clk or its functional
   # clocks, never both, but its timing view checks every input and output
-  # against both clock pins. Between scan_clk and the functional clocks,
-  # func keeps only a bound of one core period and no hold check.
+  # against both clock pins. In func, scan_clk reaches nothing but the
+  # partitions' scan_clk pins, whose muxes block it, so these paths carry
+  # no data. func keeps a bound of one scan period on them and no hold
+  # check. (A bound of one core period failed the partitions' DFI outputs
+  # by 91 ps after the clock trees, since the views' arcs from scan_clk
+  # carry the partition's own clock insertion; and the ring chains' ports,
+  # with the ring's 5 ns port delays, by 4.3 ns at placement.)
   set functional_clocks [get_clocks [concat core_clk [lmap rank $ranks { string cat rd_clk$rank }] ring_clk]]
-  set_max_delay 1000 -ignore_clock_latency -from $functional_clocks -to [get_clocks scan_clk]
-  set_max_delay 1000 -ignore_clock_latency -from [get_clocks scan_clk] -to $functional_clocks
+  set_max_delay 10000 -ignore_clock_latency -from $functional_clocks -to [get_clocks scan_clk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to $functional_clocks
   # No hold check between clocks that no register sees together
   set_false_path -hold -from $functional_clocks -to [get_clocks scan_clk]
   set_false_path -hold -from [get_clocks scan_clk] -to $functional_clocks
@@ -257,20 +262,4 @@ if {$func} {
     }
   }
   set_false_path -to [get_ports $partition_chain_ends]
-
-  # Each partition's ring chain (its chain 7) keeps the ring's half-period
-  # budgets at the top's ports. The partition's view also gives its chain
-  # pins arcs from and to its scan_clk pin, which the one-period bound
-  # between scan_clk and the functional clocks then meets with the ring's
-  # 5 ns port delays (-4.3 ns at placement). In func a partition's muxes
-  # pass ring_clk, so scan_clk launches and captures nothing inside it:
-  # those arcs are cut.
-  set ring_chain_ins {}
-  set ring_chain_outs {}
-  foreach rank $ranks {
-    lappend ring_chain_ins  "scan_in\[[expr {8 * $rank + 15}]\]"
-    lappend ring_chain_outs "scan_out\[[expr {8 * $rank + 15}]\]"
-  }
-  set_false_path -from [get_ports $ring_chain_ins] -to [get_clocks scan_clk]
-  set_false_path -from [get_clocks scan_clk] -to [get_ports $ring_chain_outs]
 }
