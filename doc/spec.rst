@@ -662,6 +662,28 @@ delays it by hold buffers, which may be the kit's delay
 cells (HB*), so that it never arrives before the partition's registers are
 clocked.
 
+10.4 Repair at global route and after routing
+---------------------------------------------
+
+The flow's constraints keep the functional clocks at the clock muxes and
+leave scan_en free, so that repair sees the scan paths on those clocks. In
+shift, scan_clk reaches the core_clk, rd_clk and ring_clk trees through
+their muxes, and the D inputs between the trees, which are asynchronous in
+func, become hold paths across two trees: the parameter copies of section 6
+missed hold by 58.8 ps at sign-off (run signoff-rank-1). The global-route
+stage therefore repairs hold twice: in the flow's mode, and then with
+scan_mode held at 1, so that scan_clk reaches every register, and with the
+paths between scan_clk and the functional clocks cut. Scan ports that the
+chains reach after the port buffers were placed get their buffers at the
+start of that stage.
+
+Setup repair at global route keeps a margin of 30 ps and hold repair one of
+15 ps, since setup fell by 25 ps from global route to the routed wires and a
+scan input missed hold by 11 ps at sign-off with a margin of 8 ps. After
+detailed routing, the ECO stage repairs setup only by swapping cells between
+the L, R and SL flavours, whose outlines and pin shapes are the same, so
+that no wire is laid again; it stops if any cell changes otherwise.
+
 11 Timing budgets
 =================
 
@@ -844,6 +866,9 @@ fail on a damaged copy of its input. They are listed in Table 15.
    Flat timing                 setup at SS, hold at FF, both        the partition netlist with the clock fault
                                netlists with each partition's
                                parasitics by instance
+   Routed ECO                  threshold swaps only: every cell     one buffer also given another drive
+                               keeps its place, outline, pins and
+                               nets
    ==========================  ===================================  =============================================
 
 Skew is the spread of the late clock arrival over the registers' and
