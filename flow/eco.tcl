@@ -20,12 +20,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Extracted parasitics of the routed wires. Extraction alone does not give
-# them to the timer, so the SPEF is read back.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
-read_spef $build/eco_before.spef
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/extract.tcl): extraction drops the router's patches from the
+# database in memory, and an ECO database written after it lost six of
+# them, which left 16 nets open at sign-off.
+read_spef $build/route.spef
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

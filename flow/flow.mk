@@ -94,8 +94,9 @@ $(RANK_BUILD)/route.odb: $(RANK_BUILD)/route.digest
 
 # Setup repair on the routed database by threshold swaps alone, which
 # leave every wire valid
-$(eval $(call digest,$(RANK_BUILD)/eco.digest,$(RANK_BUILD)/route.odb $(COMMON_TCL) flow/eco.tcl constraints/mrs_rank.sdc))
+$(eval $(call digest,$(RANK_BUILD)/eco.digest,$(RANK_BUILD)/route.odb $(COMMON_TCL) flow/extract.tcl flow/eco.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/eco.odb: $(RANK_BUILD)/eco.digest
+	MRS_SOURCE=route $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/extract.tcl > $(RANK_BUILD)/logs/extract_route.log 2>&1
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco.log 2>&1
 
 # Final database, netlist, DEF, parasitics and GDS
@@ -109,7 +110,7 @@ $(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
 
 # The ECO's guard must stop a run in which one cell also changes its drive
 .PHONY: eco-fault
-eco-fault: $(RANK_BUILD)/route.odb
+eco-fault: $(RANK_BUILD)/eco.odb
 	! MRS_ECO_FAULT=1 $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco_fault.log 2>&1
 	grep -q 'cells changed more than their flavour' $(RANK_BUILD)/logs/eco_fault.log
 
@@ -182,8 +183,9 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/detail_route.tcl > $(TOP_BUILD)/logs/detail_route.log 2>&1
 
 # Setup repair on the routed database by threshold swaps
-$(eval $(call digest,$(TOP_BUILD)/eco.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL) flow/eco.tcl constraints/mrs_top.sdc))
+$(eval $(call digest,$(TOP_BUILD)/eco.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL) flow/extract.tcl flow/eco.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest
+	MRS_SOURCE=route $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/extract.tcl > $(TOP_BUILD)/logs/extract_route.log 2>&1
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1
 
 $(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
