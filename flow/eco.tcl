@@ -22,8 +22,8 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Parasitics of the routed wires, extracted in a session of their own
 # (flow/extract.tcl): extraction drops the router's patches from the
-# database in memory, and an ECO database written after it lost six of
-# them, which left 16 nets open at sign-off.
+# database in memory, and an ECO database written after it lacked six
+# wires and vias of the routed one at sign-off.
 read_spef $build/route.spef
 puts "eco: before repair"
 report_worst_slack -max -digits 1
@@ -45,12 +45,95 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [cell_key [$inst getMaster]] [$inst getLocation] $pins]
   dict set flavours [$inst getName] [[$inst getMaster] getName]
 }
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    lappend wired $net
+  }
+}
 
-# The router's incremental mode must be open for the resizer to change a
-# routed cell; it is closed without routing, since nothing is re-routed
+# The router's incremental mode must be open before a cell of a routed
+# database changes its master, or the router's callback crashes. The
+# resizer's own repair_timing is not used: on this database it removed the
+# wires of every net of the cells that it swapped (16 nets left open at
+# sign-off), while swapMaster alone keeps them.
 global_route -start_incremental
-repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap \
-  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+
+# One step faster: R to L, L to SL
+proc faster_master {name} {
+  global dont_use
+  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
+    set next ${base}_ASAP7_75t_L
+  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    set next ${base}_ASAP7_75t_SL
+  } else {
+    return NULL
+  }
+  foreach pattern $dont_use {
+    if {[string match $pattern $next]} {
+      return NULL
+    }
+  }
+  return [[ord::get_db] findMaster $next]
+}
+
+# Each round takes the paths that miss the setup margin, and swaps every
+# logic cell that drives a pin of their data path one step faster.
+# Registers and clock cells are left. A round that brings the worst hold
+# slack below 5 ps is undone, and the repair ends there. (The timer's
+# per-pin slack_min property crashed here, so hold is judged as a whole.)
+set setup_margin 5
+set hold_guard 5e-12
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack]
+  if {![llength $ends]} {
+    break
+  }
+  set swaps {}
+  set undo {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver]} {
+        continue
+      }
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        break
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      set master [[$db_inst getMaster] getName]
+      if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+        # The launching register: the data path ends here
+        break
+      }
+      if {[dict exists $swaps [$db_inst getName]]} {
+        continue
+      }
+      set next [faster_master $master]
+      if {$next ne "NULL"} {
+        dict set swaps [$db_inst getName] [list $db_inst $next]
+      }
+    }
+  }
+  if {![dict size $swaps]} {
+    break
+  }
+  dict for {name swap} $swaps {
+    lassign $swap db_inst next
+    dict set undo $name [list $db_inst [$db_inst getMaster]]
+    $db_inst swapMaster $next
+  }
+  if {[sta::worst_slack_cmd min] < $hold_guard} {
+    dict for {name swap} $swaps {
+      lassign [dict get $undo $name] db_inst master
+      $db_inst swapMaster $master
+    }
+    puts "eco: round $round undone, its [dict size $swaps] swaps took hold below 5 ps"
+    break
+  }
+  puts "eco: round $round, [llength $ends] endpoints within $setup_margin ps, [dict size $swaps] cells swapped, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
 
 # The guard below is seen to fail on a copy where one cell is also given
 # another drive strength (make eco-fault)
@@ -81,11 +164,16 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
+foreach net $wired {
+  if {[$net getWire] eq "NULL"} {
+    lappend broken "net [$net getName] lost its wire"
+  }
+}
 if {$count != [dict size $before]} {
   lappend broken "cell count $count against [dict size $before]"
 }
 if {[llength $broken]} {
-  stop_stage "eco: [llength $broken] cells changed more than their flavour: [lrange $broken 0 4]"
+  stop_stage "eco: [llength $broken] cells or nets changed more than a flavour: [lrange $broken 0 4]"
 }
 
 puts "eco: $swapped cells swapped to another threshold flavour, nothing else changed"

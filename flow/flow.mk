@@ -112,7 +112,7 @@ $(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
 .PHONY: eco-fault
 eco-fault: $(RANK_BUILD)/eco.odb
 	! MRS_ECO_FAULT=1 $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco_fault.log 2>&1
-	grep -q 'cells changed more than their flavour' $(RANK_BUILD)/logs/eco_fault.log
+	grep -q 'cells or nets changed more than a flavour' $(RANK_BUILD)/logs/eco_fault.log
 
 # Abstract and one Liberty view a corner, each corner in its own session,
 # from the clock-tree stage for the top's implementation and from the final

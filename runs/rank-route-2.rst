@@ -52,3 +52,14 @@ The ECO stage is kept as ``make rank-eco`` until it is mended.
 
 The setup slack after extraction is much larger than after global route
 (+5.6 ps). The sign-off run's own extraction is the figure that counts.
+
+5 Correction
+============
+
+Run rank-route-3 found two faults in this record's reading. The ECO
+extracted the wires but never gave them to the timer (EST-0027: no
+estimated parasitics), so its +206.7 ps and -61.4 ps were read without
+wires, and its hold repair worked on the same blind figures. The final
+report of this run had the same fault; sign-off's -19.3 ps was the routed
+figure. The ECO now reads the extracted SPEF and swaps threshold flavours
+only, which needs no routing.
