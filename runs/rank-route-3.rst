@@ -54,23 +54,31 @@ The router ended clean after 87 minutes on 7 threads::
    Total wire length = 287647 um.
    Total number of vias = 555359.
 
-On the extracted wires the flow read setup +2.9 ps and hold +10.8 ps. The
-ECO swapped four cells to a faster flavour::
+On the extracted wires the flow read setup +2.9 ps and hold +10.8 ps. Two
+ECOs were tried before the one that was kept.
 
-   [INFO RSZ-0051] Resized 4 instances: 0 up, 0 up match, 0 down, 4 VT
-   eco: 4 cells swapped to another threshold flavour, nothing else changed
-   worst slack max 6.2
-   worst slack min 10.8
-
-The first ECO database was written after extraction in the same session.
-Extraction drops the router's patches from the database in memory, so the
-sign-off run's LVS found six wires and vias of the database missing from
-the GDS and 16 nets open::
+The first used the resizer (repair_timing -sequence vt_swap), which swapped
+four cells to a faster flavour and read +6.2 ps, and was written after
+extraction in the same session. The sign-off run's LVS found six wires and
+vias of the database missing from the GDS, since extraction drops the
+router's patches from the database in memory, and 16 nets open::
 
    fail opens: 16 of 46064 nets open: _02827_ (_51535_/A1 on M1 at 57.861 49.293 um does not reach _51474_/A), ...
 
-That run was stopped. The ECO now reads parasitics extracted in a session of
-its own (flow/extract.tcl), and the stages after it were run again.
+With the extraction moved to a session of its own, the six missing wires
+went, but the 16 open nets stayed. They were the nets of the four swapped
+cells: in the ECO database they had no wire at all, while a swapMaster by
+hand, in a test session on the same database, kept them. The resizer had
+removed them. The ECO now swaps by its own loop::
+
+   eco: round 1, 5 endpoints within 5 ps, 18 cells swapped, worst setup 7.4 ps
+   eco: 18 cells swapped to another threshold flavour, nothing else changed
+   worst slack max 7.4
+   worst slack min 10.8
+
+Its guard checks that every cell keeps its place, outline and nets and
+that every wired net keeps its wire; on a copy where one buffer also got
+another drive, it stopped (make eco-fault).
 
 4 Targets
 =========
@@ -84,9 +92,9 @@ make rank-targets on the final database:
    ======================  ==========  ==============  ===========
    Utilization             58%         60.5%           62.0%
    Hold-buffer area        under 8%    3.4%            5.59%
-   SLVT share              25%         10.2%           9.85%
-   core_clk skew           80 ps       28.8 ps         27.5 ps
-   core_clk insertion      350 ps      323.3 ps        327.9 ps
+   SLVT share              25%         10.2%           9.86%
+   core_clk skew           80 ps       28.8 ps         27.6 ps
+   core_clk insertion      350 ps      323.3 ps        328.2 ps
    rd_clk skew             80 ps       7.9 ps          9.3 ps
    ring_clk skew           80 ps       14.4 ps         9.2 ps
    ======================  ==========  ==============  ===========

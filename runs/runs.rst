@@ -47,6 +47,13 @@ any hold repair. A dash means that the stage did not reach the figure.
    top-cts-1     mrs_top   clock trees, repair    +21.7    0        +10.2    \-        \-     2,802.6     21,463  top-cts-1
    top-groute-2  mrs_top   global route, 10.88    -847.8   \-       \-       1,906     \-     2,802.6     21,463  top-groute-2
                            um band gaps
+   top-groute-3  mrs_top   clock trees, wider     +13.3    \-       +10.1    \-        \-     \-          \-      top-groute-3
+                           edge strips
+   top-groute-3  mrs_top   global route           -40.6    -42.7    +12.1    0         \-     \-          \-      top-groute-3
+   rank-route-3  mrs_rank  global route, shift    +30.6    0        +14.5    0         \-     \-          \-      rank-route-3
+                           hold repaired
+   rank-route-3  mrs_rank  detailed route and     +7.4     0        +10.8    \-        0      6,175.2     45,538  rank-route-3
+                           threshold ECO
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -58,7 +65,8 @@ own extraction after detailed route. Hold is after hold repair there. The
 DRC column counts the detailed router's violations. The top's global-route
 row gives its setup before repair, since that run was stopped.
 
-The partition's sign-off run is recorded as run signoff-rank-1.
+The partition's sign-off runs are recorded as runs signoff-rank-1 and
+signoff-rank-2.
 
 The placed levels are shown below: the partition first, then the top with
 its four partitions (dark, east), the SRAM block (west) and its registers
