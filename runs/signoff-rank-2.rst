@@ -33,8 +33,10 @@ mrs_rank:slack::
 
    fail hold/shift/FF: -0.000302 ns (at least 0), wdata[113] to u_write_buffer.g_row[3].data[113]$_DFF_P_/D; 1 of 13008 endpoints miss, by 0.000302 ns in all
 
-The run was not repeated after the row was removed, so the verdict with
-the present pending list (expected: SIGNOFF OPEN) has not been seen.
+With the row removed, the whole run was repeated on the same layout (33
+minutes, -j 6) and ended::
+
+   SIGNOFF OPEN mrs_rank (not signed off): 25 passed; open: slack; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 .. table:: Table 1. Partition sign-off figures
 
