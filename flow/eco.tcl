@@ -1,5 +1,6 @@
 # =============================================================================
-# eco.tcl : setup repair on the routed database by threshold swaps alone
+# eco.tcl : setup and shift-mode hold repair on the routed database by
+#           threshold swaps alone
 # =============================================================================
 
 # ASAP7's L, R and SL flavours of a cell share its outline and pin shapes
@@ -8,12 +9,23 @@
 # allows nothing else: a buffer, a resize to another drive or a pin swap
 # would need new wires, which the detailed router laid again over the whole
 # partition in the first ECO of run rank-route-2 (713,171 violations).
-# Hold misses are left to the global-route stage's margins.
+# A second pass repairs hold in the shift mode by swaps to slower flavours.
 
 source $::env(MRS_ROOT)/flow/common.tcl
 
 read_libraries
-read_db $build/route.odb
+# Two passes, each in its own session: setup in the flow's mode on the
+# routed database, then hold in shift (MRS_ECO_MODE=shift, with
+# SIGNOFF_MODE=shift for the constraints) on the first pass's result
+set eco_mode func
+if {[info exists ::env(MRS_ECO_MODE)]} {
+  set eco_mode $::env(MRS_ECO_MODE)
+}
+if {$eco_mode eq "shift"} {
+  read_db $build/eco.odb
+} else {
+  read_db $build/route.odb
+}
 set block [ord::get_db_block]
 read_constraints 1
 set_propagated_clock [all_clocks]
@@ -59,16 +71,18 @@ foreach net [$block getNets] {
 # sign-off), while swapMaster alone keeps them.
 global_route -start_incremental
 
-# One step faster: R to L, L to SL
-proc faster_master {name} {
+# One step faster (R to L, L to SL) or slower (SL to L, L to R)
+proc step_master {name direction} {
   global dont_use
-  if {[regexp {^(.*)_ASAP7_75t_R$} $name -> base]} {
-    set next ${base}_ASAP7_75t_L
-  } elseif {[regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
-    set next ${base}_ASAP7_75t_SL
-  } else {
+  set order {R L SL}
+  if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $name -> base flavour]} {
     return NULL
   }
+  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return NULL
+  }
+  set next ${base}_ASAP7_75t_[lindex $order $index]
   foreach pattern $dont_use {
     if {[string match $pattern $next]} {
       return NULL
@@ -77,62 +91,88 @@ proc faster_master {name} {
   return [[ord::get_db] findMaster $next]
 }
 
-# Each round takes the paths that miss the setup margin, and swaps every
-# logic cell that drives a pin of their data path one step faster.
-# Registers and clock cells are left. A round that brings the worst hold
-# slack below 5 ps is undone, and the repair ends there. (The timer's
-# per-pin slack_min property crashed here, so hold is judged as a whole.)
-set setup_margin 5
-set hold_guard 5e-12
-for {set round 1} {$round <= 10} {incr round} {
-  set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-    -slack_max $setup_margin -sort_by_slack]
-  if {![llength $ends]} {
-    break
+proc slack_ps {type} {
+  format %.1f [expr {[sta::worst_slack_cmd $type] * 1e12}]
+}
+
+# Each round takes the paths within the margin, and swaps every logic cell
+# that drives a pin of their data path one step: faster for setup, slower
+# for hold. Registers, clock cells and ports end the data path. A round
+# that brings the other check's worst slack below its guard is undone, and
+# the repair ends there. (The timer's per-pin slack_min property crashed
+# here, so the other check is judged as a whole.)
+proc swap_rounds {check margin guard} {
+  if {$check eq "setup"} {
+    set path_delay max
+    set direction faster
+    set other min
+  } else {
+    set path_delay min
+    set direction slower
+    set other max
   }
-  set swaps {}
-  set undo {}
-  foreach end $ends {
-    foreach pin [[$end path] pins] {
-      if {![$pin is_driver]} {
-        continue
-      }
-      set inst [$pin instance]
-      if {$inst eq "NULL"} {
-        break
-      }
-      set db_inst [sta::sta_to_db_inst $inst]
-      set master [[$db_inst getMaster] getName]
-      if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
-        # The launching register: the data path ends here
-        break
-      }
-      if {[dict exists $swaps [$db_inst getName]]} {
-        continue
-      }
-      set next [faster_master $master]
-      if {$next ne "NULL"} {
-        dict set swaps [$db_inst getName] [list $db_inst $next]
+  for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay $path_delay -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $margin -sort_by_slack]
+    if {![llength $ends]} {
+      break
+    }
+    set swaps {}
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        if {![$pin is_driver]} {
+          continue
+        }
+        # A port has no cell of its own: the data path ends there
+        set inst [$pin instance]
+        if {$inst eq "NULL"} {
+          break
+        }
+        set db_inst [sta::sta_to_db_inst $inst]
+        if {$db_inst eq "NULL"} {
+          break
+        }
+        set master [[$db_inst getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master]} {
+          # The launching register: the data path ends here
+          break
+        }
+        if {[dict exists $swaps [$db_inst getName]]} {
+          continue
+        }
+        set next [step_master $master $direction]
+        if {$next ne "NULL"} {
+          dict set swaps [$db_inst getName] [list $db_inst [$db_inst getMaster] $next]
+        }
       }
     }
-  }
-  if {![dict size $swaps]} {
-    break
-  }
-  dict for {name swap} $swaps {
-    lassign $swap db_inst next
-    dict set undo $name [list $db_inst [$db_inst getMaster]]
-    $db_inst swapMaster $next
-  }
-  if {[sta::worst_slack_cmd min] < $hold_guard} {
+    if {![dict size $swaps]} {
+      break
+    }
     dict for {name swap} $swaps {
-      lassign [dict get $undo $name] db_inst master
-      $db_inst swapMaster $master
+      lassign $swap db_inst old next
+      $db_inst swapMaster $next
     }
-    puts "eco: round $round undone, its [dict size $swaps] swaps took hold below 5 ps"
-    break
+    if {[sta::worst_slack_cmd $other] < $guard} {
+      dict for {name swap} $swaps {
+        lassign $swap db_inst old next
+        $db_inst swapMaster $old
+      }
+      puts "eco: $check round $round undone, its [dict size $swaps] swaps took the other check below its guard"
+      break
+    }
+    puts "eco: $check round $round, [llength $ends] endpoints within $margin ps, [dict size $swaps] cells swapped, worst setup [slack_ps max] ps, hold [slack_ps min] ps"
   }
-  puts "eco: round $round, [llength $ends] endpoints within $setup_margin ps, [dict size $swaps] cells swapped, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+}
+
+if {$eco_mode eq "shift"} {
+  # Hold in shift: the port delays count from scan_clk's mean arrival,
+  # which the flow's shift-mode repair at global route did not set (run
+  # signoff-rank-2: -0.3 ps at wdata[113] at FF, where this session read
+  # +5.6 ps), so the margin is 10 ps
+  swap_rounds hold 10 1e-9
+} else {
+  swap_rounds setup 5 5e-12
 }
 
 # The guard below is seen to fail on a copy where one cell is also given

@@ -98,6 +98,7 @@ $(eval $(call digest,$(RANK_BUILD)/eco.digest,$(RANK_BUILD)/route.odb $(COMMON_T
 $(RANK_BUILD)/eco.odb: $(RANK_BUILD)/eco.digest
 	MRS_SOURCE=route $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/extract.tcl > $(RANK_BUILD)/logs/extract_route.log 2>&1
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco.log 2>&1
+	MRS_ECO_MODE=shift SIGNOFF_MODE=shift $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco_shift.log 2>&1
 
 # Final database, netlist, DEF, parasitics and GDS
 $(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
@@ -187,6 +188,7 @@ $(eval $(call digest,$(TOP_BUILD)/eco.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest
 	MRS_SOURCE=route $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/extract.tcl > $(TOP_BUILD)/logs/extract_route.log 2>&1
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1
+	MRS_ECO_MODE=shift SIGNOFF_MODE=shift $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco_shift.log 2>&1
 
 $(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
