@@ -682,7 +682,10 @@ Setup repair at global route keeps a margin of 30 ps and hold repair one of
 scan input missed hold by 11 ps at sign-off with a margin of 8 ps. After
 detailed routing, the ECO stage repairs setup only by swapping cells between
 the L, R and SL flavours, whose outlines and pin shapes are the same, so
-that no wire is laid again; it stops if any cell changes otherwise.
+that no wire is laid again; it stops if any cell changes otherwise or any
+net loses its wire. A second pass reads the shift mode's own constraints,
+whose port delays count from scan_clk's mean arrival, and swaps the cells
+of paths within 10 ps of a hold miss to slower flavours.
 
 11 Timing budgets
 =================

@@ -80,6 +80,16 @@ Its guard checks that every cell keeps its place, outline and nets and
 that every wired net keeps its wire; on a copy where one buffer also got
 another drive, it stopped (make eco-fault).
 
+After the sign-off run signoff-rank-2 found one hold path in shift 0.3 ps
+short at the fast corner (wdata[113], section 3 of that record), the ECO
+got a second pass in the shift mode's own constraints, which swaps the
+cells of paths within 10 ps of a hold miss to slower flavours. The flow
+read that path at +5.6 ps, about 6 ps above sign-off, hence the margin::
+
+   eco: hold round 1, 13 endpoints within 10 ps, 12 cells swapped, worst setup 4325.9 ps, hold 7.0 ps
+
+Setup in the flow's mode stayed at +7.4 ps and hold at +10.8 ps.
+
 4 Targets
 =========
 
