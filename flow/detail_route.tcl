@@ -13,7 +13,16 @@ set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 read_guides $build/route.guide
 
 file mkdir $build/reports
-detailed_route \
+# The top's route is bounded in iterations: its tail ran at 10 to 17
+# minutes an iteration (run top-groute-3), and a route that has not ended
+# there is reported with its violations rather than left running; twenty
+# iterations end the partition's route with room to spare (eight in run
+# rank-route-3)
+set end_iter {}
+if {$level eq "mrs_top"} {
+  set end_iter [list -droute_end_iter 20]
+}
+detailed_route {*}$end_iter \
   -output_drc $build/reports/detail_route_drc.rpt \
   -output_maze $build/reports/maze.log \
   -drc_report_iter_step 5 \

@@ -25,4 +25,9 @@ foreach rank {0 1 2 3} {
   set_io_pin_constraint -pin_names [dict get $edges rank$rank] -region right:[expr {$y0 + 1}]-[expr {$y1 - 1}]
 }
 set_io_pin_constraint -pin_names [dict get $edges loop_east] -region right:*
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2 -min_distance 1 -min_distance_in_tracks
+# Two tracks between pins: at one track, the router could not reach
+# neighbouring host pins on M4 and M6 at the west edge (shorts) nor the
+# scan and ring pins on M5 at the north edge (spacing) in 57 iterations of
+# the run top-groute-3. The west edge still has about 5,900 places at two
+# tracks for its host pins.
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
