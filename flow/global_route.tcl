@@ -97,6 +97,16 @@ if {$level eq "mrs_top"} {
 # a margin of 8 (run signoff-rank-1)
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization 88
 
+# Reports in the flow's mode, before the shift session below changes the
+# constraints for good: its port budgets and lifted reset exceptions can't
+# be taken back in OpenSTA. The shift repair's buffers are placed after
+# these figures.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1
+
 # =============================================================================
 # Shift-mode hold
 # =============================================================================
@@ -125,6 +135,28 @@ set_propagated_clock [get_clocks scan_clk]
 set_false_path -from $functional_clocks -to [get_clocks scan_clk]
 set_false_path -from [get_clocks scan_clk] -to $functional_clocks
 set_case_analysis 1 [get_ports scan_mode]
+# The shift mode's port budgets: every data port counts from scan_clk's
+# mean arrival at the registers, with no delay at hold, as in the shift
+# mode's constraints, and the resets lose the func mode's bound and hold
+# cut, which the shift mode doesn't have. Without them the repair saw no
+# port path in shift, and the top's first routed database missed hold in
+# shift by 68.8 ps at its reset synchronizer's input and by up to 41.2 ps
+# at the first partition's scan inputs (run top-route-1).
+set scan_budget [at_mean_arrival scan_clk]
+set shift_inputs {}
+foreach port [all_inputs] {
+  if {![string match *clk* [get_name $port]] && [get_name $port] ni {scan_mode scan_en}} {
+    lappend shift_inputs $port
+  }
+}
+set_input_delay  {*}$scan_budget -max 5000 -add_delay $shift_inputs
+set_input_delay  {*}$scan_budget -min 0    -add_delay $shift_inputs
+set_output_delay {*}$scan_budget -max 5000 -add_delay [all_outputs]
+set_output_delay {*}$scan_budget -min 0    -add_delay [all_outputs]
+set reset_ports [get_ports -quiet *rst*]
+if {[llength $reset_ports]} {
+  unset_path_exceptions -from $reset_ports
+}
 estimate_parasitics -global_routing
 puts "global_route: shift [slack_ps max] ps setup, [slack_ps min] ps hold before repair"
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
@@ -144,14 +176,6 @@ if {[catch {check_placement -verbose} message]} {
 # ASAP7's technology file has no antenna rules, so this finds nothing; it
 # stays in for the record
 check_antennas -report_file $build/reports/global_route_antennas.rpt
-
-# Reports in the flow's mode; the shift session's path cuts between
-# scan_clk and the functional clocks stay, and reach no register here
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end -digits 1
 
 write_guides $build/route.guide
 write_db $build/global_route.odb
