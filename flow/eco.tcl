@@ -28,6 +28,13 @@ if {$eco_mode eq "shift"} {
 }
 set block [ord::get_db_block]
 read_constraints 1
+if {$eco_mode eq "shift"} {
+  # scan_en is left free: held at 1, it holds each clock gate's SE at 1,
+  # and OpenSTA then passes no edge through the gate, so the registers
+  # behind it went untimed here while sign-off timed them (wdata[113] into
+  # a gated write-buffer row, -0.6 ps at FF in run signoff-rank-3)
+  unset_case_analysis [get_ports scan_en]
+}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
