@@ -59,6 +59,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's flip-flops become scan cells and are stitched into chains 0 to 7 after placement"
 
+# Reserved host frame bits
+[[allow]]
+what   = "unread_input"
+names  = ["host0_cmd_frame[38]", "host0_cmd_frame[39]", "host0_cmd_frame[40]", "host0_cmd_frame[41]", "host0_cmd_frame[42]", "host0_cmd_frame[43]", "host0_cmd_frame[44]", "host0_cmd_frame[45]", "host0_cmd_frame[46]", "host0_cmd_frame[47]", "host1_cmd_frame[38]", "host1_cmd_frame[39]", "host1_cmd_frame[40]", "host1_cmd_frame[41]", "host1_cmd_frame[42]", "host1_cmd_frame[43]", "host1_cmd_frame[44]", "host1_cmd_frame[45]", "host1_cmd_frame[46]", "host1_cmd_frame[47]"]
+reason = "bits 47:38 of the host command frame are reserved and ignored (interface specification, Table 3)"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
@@ -71,3 +77,24 @@ scheme = "other"
 from   = ["rd_rst0_n", "rd_rst1_n", "rd_rst2_n", "rd_rst3_n"]
 modes  = ["func"]
 reason = "asynchronous read-clock resets, passed by wire and buffers to each partition's own synchronizer"
+
+# The partitions' ports on their functional clocks. Each partition muxes
+# its clocks inside, so its timing view relates every port to its scan_clk
+# pin as well as to its functional clock pin, and the check takes the
+# partition's side as a domain of its own. In func, scan_mode holds every
+# partition mux on the functional clock, and the top's SDC times these
+# ports as paths on one clock through the view's arcs.
+[[crossing]]
+scheme = "other"
+from   = ["u_command*.partition_frame", "u_command*.rank_cmd_valid", "u_write_steer*.rank_wdata",
+          "u_write_steer*.rank_wdata_valid", "rank_core_rst_n", "rank_ring_rst_n", "u_ring.packet_open",
+          "u_ring.node_out_data"]
+modes  = ["func"]
+reason = "top registers on core_clk or ring_clk into partition ports captured on the same clock through the partition's clock mux, which scan_mode holds on that clock in func; timed as one-clock paths by the top's SDC"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_rank*.cmd_credit", "u_rank*.wbuf_credit", "u_rank*.rdata", "u_rank*.rdata_valid",
+          "u_rank*.rdata_error", "u_rank3.ring_out_data", "u_rank3.ring_out_valid"]
+modes  = ["func"]
+reason = "partition outputs launched on core_clk or ring_clk through the partition's clock mux, which scan_mode holds on that clock in func, into top registers on the same clock; timed as one-clock paths by the top's SDC"
