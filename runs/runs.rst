@@ -54,6 +54,20 @@ any hold repair. A dash means that the stage did not reach the figure.
                            hold repaired
    rank-route-3  mrs_rank  detailed route and     +7.4     0        +10.8    \-        0      6,175.2     45,538  rank-route-3
                            threshold ECO
+   top-route-1   mrs_top   clock trees, repair    +13.5    \-       +11.5    \-        \-     \-          \-      top-route-1
+   top-route-1   mrs_top   global route           +30.8    0        +14.1    0         \-     \-          \-      top-route-1
+   top-route-1   mrs_top   detailed route and     +47.5    0        +6.8     \-        0      \-          \-      top-route-1
+                           ECO; shift hold
+                           -68.8
+   rank-route-4  mrs_rank  global route           +30.6    0        +14.5    0         \-     \-          \-      rank-route-4
+   rank-route-4  mrs_rank  detailed route and     +5.5     0        +10.1    \-        0      6,175.2     45,538  rank-route-4
+                           ECO, shift pass with
+                           scan_en free
+   top-route-2   mrs_top   global route, shift    +30.3    0        +15.0    0         \-     \-          \-      top-route-2
+                           port budgets
+   top-route-2   mrs_top   detailed route and     +46.0    0        +6.5     \-        0      2,889.7     22,333  top-route-2
+                           ECO; shift hold
+                           -26.9
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -65,8 +79,9 @@ own extraction after detailed route. Hold is after hold repair there. The
 DRC column counts the detailed router's violations. The top's global-route
 row gives its setup before repair, since that run was stopped.
 
-The partition's sign-off runs are recorded as runs signoff-rank-1 and
-signoff-rank-2.
+The partition's sign-off runs are recorded as runs signoff-rank-1,
+signoff-rank-2 and signoff-rank-3 (which also records runs signoff-rank-4
+and signoff-rank-5), the top's as run signoff-top-1.
 
 The placed levels are shown below: the partition first, then the top with
 its four partitions (dark, east), the SRAM block (west) and its registers
@@ -76,12 +91,15 @@ coloured by unit.
 
 .. image:: mrs_top_place.png
 
-The routed partition's GDS is shown below.
+The routed partition's GDS is shown below, then the routed top's.
 
 .. image:: mrs_rank_final.png
 
+.. image:: mrs_top_final.png
+
 The pictures are generated files, written by ``flow/picture.py`` from
 build/mrs_rank/place.odb and build/mrs_top/place.odb, and by
-``flow/gds_picture.py`` from build/mrs_rank/final.gds, through ``make
-pictures`` and ``make rank-picture``. The placement pictures come from the
+``flow/gds_picture.py`` from build/mrs_rank/final.gds and
+build/mrs_top/final.gds, through ``make pictures``, ``make rank-picture``
+and ``make top-picture``; the top's comes from run top-route-2. The placement pictures come from the
 databases of commit c854837.

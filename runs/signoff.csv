@@ -11,11 +11,31 @@ mrs_rank,core_area_um2,10025.4
 mrs_rank,die_area_um2,10483.6
 mrs_rank,excepted_endpoints,722
 mrs_rank,exceptions,16
-mrs_rank,hold_slack_ns,-0.000302
+mrs_rank,hold_slack_ns,-0.000558
 mrs_rank,max_delays_ns,1.7
 mrs_rank,period_ns,1
-mrs_rank,power_mw,11.257
-mrs_rank,setup_slack_ns,0.007379
+mrs_rank,power_mw,11.2562
+mrs_rank,setup_slack_ns,0.005488
 mrs_rank,synth_cells,41453
 mrs_rank,timed_endpoints,26754
-mrs_rank,wire_length_um,287647
+mrs_rank,wire_length_um,287689
+mrs_top,bench_cycles,6485
+mrs_top,bench_read_bursts_per_1000_cycles,500
+mrs_top,bench_read_latency_cycles,11
+mrs_top,bench_read_order_wait_cycles,43
+mrs_top,bench_steady_end_ns,2122
+mrs_top,bench_steady_start_ns,1122
+mrs_top,bench_write_bursts_per_1000_cycles,99
+mrs_top,cell_area_um2,2889.7
+mrs_top,core_area_um2,67068.9
+mrs_top,die_area_um2,68222.3
+mrs_top,excepted_endpoints,7288
+mrs_top,exceptions,13
+mrs_top,hold_slack_ns,-0.050929
+mrs_top,max_delays_ns,11
+mrs_top,period_ns,1
+mrs_top,power_mw,225.281
+mrs_top,setup_slack_ns,0.015884
+mrs_top,synth_cells,11168
+mrs_top,timed_endpoints,25742
+mrs_top,wire_length_um,464613
