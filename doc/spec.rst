@@ -672,8 +672,13 @@ their muxes, and the D inputs between the trees, which are asynchronous in
 func, become hold paths across two trees: the parameter copies of section 6
 missed hold by 58.8 ps at sign-off (run signoff-rank-1). The global-route
 stage therefore repairs hold twice: in the flow's mode, and then with
-scan_mode held at 1, so that scan_clk reaches every register, and with the
-paths between scan_clk and the functional clocks cut. Scan ports that the
+scan_mode held at 1, so that scan_clk reaches every register, with the
+paths between scan_clk and the functional clocks cut, with the shift
+mode's port budgets on every data port and without the func mode's reset
+exceptions (run top-route-1). The functional clock ports keep their own
+clocks in that session, so a chain that shifts on a partition's read-clock
+pin, which in shift is fed straight from the rd_clk port, is not seen
+there (run top-route-2). Scan ports that the
 chains reach after the port buffers were placed get their buffers at the
 start of that stage.
 
@@ -684,8 +689,10 @@ detailed routing, the ECO stage repairs setup only by swapping cells between
 the L, R and SL flavours, whose outlines and pin shapes are the same, so
 that no wire is laid again; it stops if any cell changes otherwise or any
 net loses its wire. A second pass reads the shift mode's own constraints,
-whose port delays count from scan_clk's mean arrival, and swaps the cells
-of paths within 10 ps of a hold miss to slower flavours.
+whose port delays count from scan_clk's mean arrival, with scan_en left
+free so that the registers behind clock gates stay timed (run
+rank-route-4), and swaps the cells of paths within 10 ps of a hold miss to
+slower flavours.
 
 11 Timing budgets
 =================

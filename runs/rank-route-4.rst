@@ -3,9 +3,9 @@
    rank-route-4.rst : partition rebuilt from a clean build folder
    ============================================================================
 
-==========================================================
+===========================================================
 rank-route-4: the partition rebuilt, and the shift-mode ECO
-==========================================================
+===========================================================
 
 1 Run
 =====

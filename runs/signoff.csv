@@ -11,10 +11,10 @@ mrs_rank,core_area_um2,10025.4
 mrs_rank,die_area_um2,10483.6
 mrs_rank,excepted_endpoints,722
 mrs_rank,exceptions,16
-mrs_rank,hold_slack_ns,-0.000558
+mrs_rank,hold_slack_ns,0.001448
 mrs_rank,max_delays_ns,1.7
 mrs_rank,period_ns,1
-mrs_rank,power_mw,11.2562
+mrs_rank,power_mw,11.2559
 mrs_rank,setup_slack_ns,0.005488
 mrs_rank,synth_cells,41453
 mrs_rank,timed_endpoints,26754
