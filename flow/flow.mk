@@ -84,7 +84,8 @@ $(eval $(call digest,$(RANK_BUILD)/cts.digest,$(RANK_BUILD)/place.odb $(COMMON_T
 $(RANK_BUILD)/cts.odb: $(RANK_BUILD)/cts.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/cts.tcl > $(RANK_BUILD)/logs/cts.log 2>&1
 
-$(eval $(call digest,$(RANK_BUILD)/global_route.digest,$(RANK_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl constraints/mrs_rank.sdc))
+$(eval $(call digest,$(RANK_BUILD)/global_route.digest,$(RANK_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl \
+  flow/repair_design_mrs_rank.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/global_route.odb: $(RANK_BUILD)/global_route.digest
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/global_route.tcl > $(RANK_BUILD)/logs/global_route.log 2>&1
 
@@ -175,7 +176,8 @@ $(eval $(call digest,$(TOP_BUILD)/cts.digest,$(TOP_BUILD)/place.odb $(COMMON_TCL
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/global_route.digest,$(TOP_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl constraints/mrs_top.sdc))
+$(eval $(call digest,$(TOP_BUILD)/global_route.digest,$(TOP_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl \
+  flow/repair_design_mrs_top.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/global_route.tcl > $(TOP_BUILD)/logs/global_route.log 2>&1
 

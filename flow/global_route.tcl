@@ -66,17 +66,8 @@ report_wire_length -global_route -summary
 # Repair
 # =============================================================================
 
-# At the top, repair_design on global-route parasitics ran for more than
-# 25 minutes over 26,000 nets; the top keeps the clock-tree stage's repair
 estimate_parasitics -global_routing
-if {$level eq "mrs_rank"} {
-  # A margin of 10 left one slew 4 ps over the limit after routing (run
-  # rank-route-2)
-  repair_design -slew_margin 20 -cap_margin 20
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_design.rpt
-}
+source $root/flow/repair_design_$level.tcl
 
 proc slack_ps {type} {
   format %.1f [expr {[sta::worst_slack_cmd $type] * 1e12}]
