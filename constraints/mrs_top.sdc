@@ -38,22 +38,30 @@ if {$func} {
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
-if {$func} {
-  # A partition's clock muxes pass either scan_clk or its functional
-  # clocks, never both, but its timing view checks every input and output
-  # against both clock pins. In func, scan_clk reaches nothing but the
-  # partitions' scan_clk pins, whose muxes block it, so these paths carry
-  # no data. func keeps a bound of one scan period on them and no hold
-  # check. (A bound of one core period failed the partitions' DFI outputs
-  # by 91 ps after the clock trees, since the views' arcs from scan_clk
-  # carry the partition's own clock insertion; and the ring chains' ports,
-  # with the ring's 5 ns port delays, by 4.3 ns at placement.)
-  set functional_clocks [get_clocks [concat core_clk [lmap rank $ranks { string cat rd_clk$rank }] ring_clk]]
-  set_max_delay 10000 -ignore_clock_latency -from $functional_clocks -to [get_clocks scan_clk]
-  set_max_delay 10000 -ignore_clock_latency -from [get_clocks scan_clk] -to $functional_clocks
-  # No hold check between clocks that no register sees together
-  set_false_path -hold -from $functional_clocks -to [get_clocks scan_clk]
-  set_false_path -hold -from [get_clocks scan_clk] -to $functional_clocks
+# A partition's timing view relates every port to scan_clk and to the clock
+# of the port's functional domain, while the partition's own muxes pass one
+# of the two by scan_mode. Each mode cuts the view's arcs from the clock pins
+# whose muxes it blocks, so that each view is true in that mode: in func the
+# arcs from scan_clk, in shift those from core_clk, rd_clk and ring_clk. (In
+# shift, the read-clock pin's arcs launched u_rank0's chain 6 straight from
+# the rd_clk0 port, 50.9 ps early for the hold of scan_out[14], run
+# signoff-top-1, where the chain really shifts on scan_clk's path through
+# the top.)
+set partitions {}
+foreach cell [get_cells -filter "ref_name == mrs_rank" *] {
+  # Flat timing reads the partitions' netlists, whose muxes take the case
+  # analysis themselves
+  if {![get_property $cell is_hierarchical]} {
+    lappend partitions $cell
+  }
+}
+if {$func && [llength $partitions]} {
+  set_disable_timing -from scan_clk $partitions
+}
+if {$shift && [llength $partitions]} {
+  set_disable_timing -from core_clk $partitions
+  set_disable_timing -from rd_clk   $partitions
+  set_disable_timing -from ring_clk $partitions
 }
 
 # =============================================================================

@@ -125,21 +125,18 @@ if {[llength [get_clocks -quiet scan_clk]] == 0} {
 set_propagated_clock [get_clocks scan_clk]
 set_false_path -from $functional_clocks -to [get_clocks scan_clk]
 set_false_path -from [get_clocks scan_clk] -to $functional_clocks
-# The shift mode defines scan_clk on every clock port, since a partition's
-# timing view relates its chains to the clock pins of their functional
-# domains. A second clock of scan_clk's period on those ports, timed
-# against scan_clk and cut from the functional clocks, lets the repair see
-# those chains' paths as sign-off does: the top's shift output hold of
-# -50.9 ps at scan_out[14], from the first partition's read-clock chain,
-# was not seen here (run signoff-top-1). In the partition the clock muxes
-# block these ports in shift, so the clock reaches no register there.
-set scan_clock_ports [get_ports -quiet {core_clk rd_clk rd_clk0 rd_clk1 rd_clk2 rd_clk3 ring_clk}]
-create_clock -name scan_clk_ports -period 10000 -add $scan_clock_ports
-set_clock_uncertainty -setup 25 [get_clocks scan_clk_ports]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk_ports]
-set_propagated_clock [get_clocks scan_clk_ports]
-set_false_path -from $functional_clocks -to [get_clocks scan_clk_ports]
-set_false_path -from [get_clocks scan_clk_ports] -to $functional_clocks
+# A partition's view relates its chains to the clock pins of their
+# functional domains as well as to scan_clk, and in shift its muxes pass
+# scan_clk alone. As in the shift mode's constraints, the arcs from the
+# functional clock pins give way to those from scan_clk, so that the repair
+# sees the chains on scan_clk's path through the top.
+if {[llength [get_cells -quiet -filter "ref_name == mrs_rank" *]]} {
+  set partitions [get_cells -filter "ref_name == mrs_rank" *]
+  unset_disable_timing -from scan_clk $partitions
+  set_disable_timing -from core_clk $partitions
+  set_disable_timing -from rd_clk   $partitions
+  set_disable_timing -from ring_clk $partitions
+}
 set_case_analysis 1 [get_ports scan_mode]
 # The shift mode's port budgets: every data port counts from scan_clk's
 # mean arrival at the registers, with no delay at hold, as in the shift
