@@ -112,3 +112,40 @@ Table 2 lists the cases of the second review.
                   returns them as error bursts, so the host cannot    response, and only the flush steps of read          (make model).
                   tell how many bursts will come.                     recovery follow it (sections 2.4 and 5.4).
    ===  ========  ==================================================  ==================================================  ==================================================
+
+Table 3 lists the findings of the review of the redrawn top floorplan (two
+SRAM columns beside the host strip and the partition stack on the east
+edge). The reviewer had no part in the redraw and saw only the requirements,
+the floorplan and power grid sections of the block specification, the
+floorplan picture, the crossing-track report and the floorplan scripts.
+
+.. table:: Table 3. Floorplan review
+
+   ===  ========  ==================================================  ==================================================  ==================================================
+   ID   Severity  Failing case                                        Fix                                                 Test or run
+   ===  ========  ==================================================  ==================================================  ==================================================
+   F1   high      The region of 14,098 um2 reaches 52% only at a      The width is sized at a growth of 1.35, and the     Utilization target (make top-targets) on the
+                  growth of 1.40 from synthesis, which the run        loopback column narrowed from 4 to 2.16 um. The     routed top. Run top-floorplan-5 for the outline.
+                  records did not derive; rounding the width took it  die is 181.872 x 313.200 um (section 9.1).
+                  to 51.9%.
+   F2   medium    Partitions placed on the 0.054 um site grid sit     Not a fault of the scripts: macros and outlines go  Run top-floorplan-5 (partitions at x 39.312 um,
+                  half an M5 track off the top's tracks.              on the 0.432 um grid, which holds both the site     910 x 0.432).
+                                                                      and the 0.048 um M4 and M5 pitch.
+   F3   medium    The via stacks under the M5 pair 0.25 um west of    The core M5 pairs are offset so that one sits half  Run top-floorplan-5; global-route congestion at
+                  the partitions' west faces block about 40% of the   a pitch west of the partitions' west faces, and     the west faces in run top-groute-4.
+                  M4 tracks to their 530 pins. Table 7a counted the   one more pair feeds the east strip. Table 7a
+                  M4 tracks through the SRAM gaps without those       counts M4 through the gaps as at most 225 tracks.
+                  stacks.
+   F4   medium    The partition pitch of 77.76 um drifts against the  No rows in the gaps and at the stack's ends, so     Run top-floorplan-5 (32 rows cut); static IR drop
+                  5.4 um M6 mesh, so three of the five strips beside  that no cell sits where no M6 strap passes.         at sign-off.
+                  the partitions get no strap, and cells there would  (Placement blockages there counted against the
+                  hang on 140 um of M1 and M2 rails.                  loopback region in global placement, which then
+                                                                      diverged.)
+   F5   low       If the read packing sits east of the SRAM columns,  Table 7a counts up to 2,350 nets over the east      Global-route overflow across the columns in run
+                  1,280 SRAM write-data nets cross the east column,   column, 57% of its free tracks.                     top-groute-4.
+                  not 640.
+   F6   low       The die is 1.72:1 against about 1.6:1. At the      Kept: the partition's outline is fixed by its       Listed as a deviation in section 9.1.
+                  stack's height a 1.6:1 die would be 61,309 um2,     routed database, and reshaping it would redo its
+                  over the 61,000 um2 limit.                          whole layout. The die stays within its area
+                                                                      limit.
+   ===  ========  ==================================================  ==================================================  ==================================================

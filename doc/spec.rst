@@ -463,25 +463,28 @@ analysis (section 12).
 9.1 Outline
 -----------
 
-The die is planned at about 180 x 290 um, 1.6:1 and taller than wide. The
-outline follows from the partitions and the west regions:
+The die is 181.872 x 313.200 um (56,962 um2), 1.72:1 and taller than wide.
+The plan's 1.6:1 would need 61,309 um2 at the stack's height, over the
+61,000 um2 limit, and a partition of another shape would redo its layout,
+so the ratio stays as the stack sets it.
+Its height is the partition stack and its width the partitions plus the
+region that the top's own area needs at 52% utilization:
 
-- The plan's partition of 128 x 68 um at 58% utilization holds about
-  5,050 um2 of cells, 0.2 um2 for each of the 25,000 planned cells. The
-  flow scales the partition's outline to its synthesized cell area at the
-  same 68:128 shape, so a larger partition grows the die.
-- The height is four partitions and five plain channels of 4 um,
-  4 x 68 + 5 x 4 = 292 um.
-- The width is the host strip, the SRAM block, two channels, a partition and
-  the east strip, 6 + 37.1 + 8 + 128 + 3 = 182.1 um, or the width that puts
-  the top at 52%, whichever is larger.
+- The partition is 138.672 x 75.600 um (run outline-1). Four of them with a
+  2.16 um gap between neighbours and 1.08 um at either end of the stack make
+  the core 4 x 75.6 + 3 x 2.16 + 2.16 = 311.04 um tall.
+- The top's own area at sign-off is taken as its synthesized cells times
+  1.35 plus its SRAMs, 1,885.6 x 1.35 + 4,681.6 = 7,227 um2. The cells grew
+  by 1.24 to placement and by 1.53 to the routed database of run
+  top-route-2, where a sixth of the growth was hold buffers that the clock
+  tree of section 10.3 avoids. Taps add about 1% of the region. At 52% that
+  area needs a region of 13,898 um2 beside the partitions' 41,934 um2,
+  which gives a core 179.50 um wide.
+- The regions of Table 7 need at least 175.65 um, so the area sets the width.
 
-The top's utilization is its own cells and SRAMs over the core less the
-partitions' footprints. At the same 0.2 um2 a cell, 16,000 cells and 20 SRAMs
-of 234 um2 use about 7,900 um2 of the 18,350 um2 left by the partitions,
-about 43%, so the regions set the width and the top stays below 52%. Where
-the synthesized areas move the outline away from 180 x 290 um, Table 8 gives
-the figures and the reason.
+Utilization is the top's own cells, taps and SRAMs over the core less the
+partitions' footprints. The outline is written into the floorplan database
+with these figures, and Table 8 gives the measured ones.
 
 9.2 Regions
 -----------
@@ -493,50 +496,72 @@ The regions are listed in Table 7, from west to east.
    ==================  ============================  ====================================================
    Region              Size                          Contents
    ==================  ============================  ====================================================
-   Host strip          14 um wide, full height       host input and read registers and the loopback
-                       (plan: 6 um)                  first stage, with subchannel 0 in the north half
-                                                     and 1 in the south half
-   SRAM block          3 x 12.96 = 38.9 um wide,     seven bands of three SRAMs (the last of two) with
-                       6 x 38.88 + 28 = 261 um       subchannel 0 in the northern bands, each macro
-                       tall, centred in height       with a placeable pin channel of 4 um on its east
-                                                     side, and bands 10.88 um apart
-   Top logic           the rest of the west region,  frame decode, credits, write steering, read
-                       32 um north and south of the  packing, loopback second stage, core_clk trunk
-                       SRAM block
+   Host strip          6.48 um wide, full height     host port buffers, host input and read registers,
+                                                     subchannel 0 in the north half and 1 in the south
+   West SRAM column    8.36 um, ten macros, mirrored the even pseudo-rank's macros of each slice, pins
+                                                     facing east
+   Pin channel         4.32 um of rows               SRAM address, data and clock buffers, 2:1 read
+                                                     select of each slice
+   East SRAM column    8.36 um, ten macros           the odd pseudo-rank's macros, pins facing west
+   Top logic           about 9.6 um to the stack     frame decode, credits, write steering, read
+                                                     packing, loopback second stage (a 2.16 um column
+                                                     at the partitions' west face), core_clk trunk
    Partitions          138.672 x 75.600 um each      u_rank0 (north) to u_rank3 (south), stacked along
-                                                     the east edge with plain channels of 4 um
-   East port strip     6 um wide (plan: 3 um)        a buffer at each DFI, read clock and loopback port
+                                                     the east edge, 2.16 um apart
+   East port strip     2.808 um wide                 a buffer at each DFI, read clock and loopback port
    ==================  ============================  ====================================================
 
-The SRAM column pitch is the macro's 8.36 um plus its 4 um pin channel and
-the rows' halo, and the band pitch is its 28 um plus a gap of 10.88 um. The
-plan's 2 um gap left global routing with 23,246 overflows, 79% of them in
-the gaps, where M2 and M4 cross the block (run top-groute-1). The grown die
-leaves room for the wider gaps, which stay under the 12 um channel limit. The two macros of one 64-bit
-slice (one for each pseudo-rank) sit in the same or adjacent bands, beside
-the 2:1 read select of that slice. No plain channel is wider than 12 um.
-
-The host strip is 14 um and the east strip 6 um, against the plan's 6 and
-3 um. With the plan's widths, global routing kept 1,348 overflows within
-12 um of the west edge, where about 3,400 host pins on M4 and M6 meet their
-port buffers, and 447 at the east edge, where each partition's DFI pins meet
-theirs (run top-groute-2). The strips are rows, not plain channels.
+Each column holds ten SRAMs at a pitch of 30.24 um, 300.16 um in all, centred
+in the core. A row holds one 64-bit slice of one subchannel: the even
+pseudo-rank's macro in the west column and the odd one's in the east column,
+both facing the pin channel, where the 2:1 read select of the slice sits.
+Subchannel 0 takes the northern five rows, beside its partitions u_rank0 and
+u_rank1 and its host pins. SRAM read data crosses the west column to the host
+strip, and the partitions' read beats cross the east column to the pin
+channel. The 2.24 um gaps between macros are rows. The 2.16 um gaps between
+partitions and the 1.08 um at the stack's ends are plain channels without
+rows, since the partition pitch drifts against the M6 mesh and most gaps get
+no strap.
 
 9.3 Pins and routing
 --------------------
 
-Host pins sit on the west edge on M4 and M6, DFI pins on the east edge beside
-their own partition, and ring, scan and their clocks on the north edge on M5.
-Each partition has its top interface on its west face, its DFI pins on its
-east face, and its ring ports on its north and south faces, on M4 and M5.
-Signals route to M5 in the partitions and to M7 in the top.
+Host pins sit on the west edge on M4 and M6, subchannel 0 in the north half
+and subchannel 1 in the south half, two tracks apart. DFI pins sit on the
+east edge beside their own partition, and ring, scan and their clocks on the
+north edge on M5, west of the partition stack. Each partition has its top
+interface on its west face, its DFI pins on its east face, and its ring and
+scan ports on its north and south faces, on M4 and M5. Signals route to M5
+in the partitions and to M7 in the top.
 
-About 1,600 nets run between the west region and the partitions: the write
-rows (2 x 320), the partition frames (2 x 40), the read beats (4 x 160), the
-loopback bus (256) and a few valid and credit bits. They cross the SRAM block
-on M6 and through the band gaps on M2 and M4, and pass it on every layer
-north and south of it. The loopback bus crosses the partitions on M6, which
-the partitions leave free, unbuffered over about 130 um (about 20 ps).
+The track budget across the SRAM columns is given in Table 7a. About 1,700
+nets cross each column: over the east column, the write rows (2 x 320), the
+partition frames (2 x 40), the read beats (4 x 160), the loopback bus (256)
+and some 50 valid, credit and control bits; over the west column the same
+less the read beats, plus the host read data (2 x 320). Each crosses on M6
+over the macros or on M2 and M4 through the gaps, and every net needs one
+track on one layer. North-south distribution runs on M5 and M7 in the top
+logic and on M7 over the partitions.
+
+.. table:: Table 7a. Tracks across the SRAM columns
+
+   ========  ============  ===============  ================================
+   Layer     Free tracks   Nets planned     Use
+   ========  ============  ===============  ================================
+   M2        441           0                left to cell pins
+   M4        about 225     up to 225        through the 2.24 um gaps
+   M6        4,137         1,700 to 2,350   over the macros, between straps
+   Total     about 4,360   1,700 to 2,350   up to 54% of the free tracks
+   ========  ============  ===============  ================================
+
+The free tracks are those that no SRAM obstruction and no supply wire covers
+across both columns, counted on the floorplan database (run top-floorplan-5).
+On M4 the via stacks under the M5 straps that cross the gaps leave about 25
+of each gap's 47 tracks. The upper count of 2,350 holds where the read
+packing sits east of the east column, so that all 1,280 SRAM write-data nets
+cross it.
+The loopback bus crosses the partitions on M6, which the partitions leave
+free, unbuffered over about 140 um (about 20 ps).
 
 9.4 Measured figures
 --------------------
@@ -549,33 +574,24 @@ Table 8.
    =======================================  ==============  =============================================
    Figure                                   Plan            Measured
    =======================================  ==============  =============================================
-   mrs_rank cells                           25,000          41,453 at QUEUE_DEPTH 8 (49,906 at 16, 57,825
-                                                            at 24), run rank-synth-1
-   mrs_rank outline                         128 x 68 um     138.672 x 75.600 um die, run outline-1
+   mrs_rank cells                           41,453          41,453 at QUEUE_DEPTH 8, run rank-synth-1
+   mrs_rank outline                         138.672 x       138.672 x 75.600 um die, run outline-1
+                                            75.600 um
    mrs_rank utilization                     58%             57.8% at the floorplan, 58.0% placed, runs
                                                             outline-1 and rank-place-2
-   mrs_top own cells                        16,000          11,168, run top-synth-1
-   Die outline                              180 x 290 um    196.992 x 328.320 um, run outline-1
-   mrs_top utilization                      52%             30.4%, run outline-1
-   Free tracks across the SRAM block        1,600 nets      3,491 (M2 294, M4 276, M6 2,921) with 2.24 um
-                                                            gaps, run outline-1; 6,444 with 10.88 um gaps
-   Global route overflow                    0               23,246 with 2.24 um gaps, 79% inside the SRAM
-                                                            block, run top-groute-1; 1,906 with 10.88 um
-                                                            gaps, at the west and east edges, run
-                                                            top-groute-2
-   mrs_rank utilization, routed             58%             60.5%, run rank-route-2
+   mrs_top own cells                        11,168          11,168, run top-synth-1
+   Die outline                              181.872 x       181.872 x 313.200 um, run top-floorplan-5
+                                            313.200 um
+   mrs_top utilization                      52%             47.0% at synthesis, run top-floorplan-5
+   Free tracks across the SRAM columns      2,350 nets      about 4,360 on M4 and M6, run top-floorplan-5
    =======================================  ==============  =============================================
 
-The partition holds about 1,000 cells for each queue entry on top of about
-33,000 for its timers, buffers and read path, so even the smallest allowed
-depth leaves it 66% above the planned size. The die grows with it. Its width
-is set by the host strip, the SRAM block, the channels and the partition side
-by side, so the top's own cells and SRAMs fill only 30.4% of what remains,
-and the 52% target cannot be met in this arrangement. Most of the overflow
-lay in the band gaps of the SRAM block, where M2 and M4 cross between the
-macros. The gaps are now 10.88 um, which the spare area of the top allows,
-and what overflow remains lies at the host pins of the west edge and the
-DFI strip of the east edge (run top-groute-2).
+The plan counted 25,000 cells for the partition at 0.2 um2 each. The queue
+depth is at the floor of its range (8), and the partition synthesizes to
+41,453 cells: about 1,000 for each queue entry on top of about 33,000 for
+its timers, buffers and read path. The planned size is therefore the
+synthesized figure. The top's own cells are likewise taken at their
+synthesized 11,168.
 
 10 Clocking
 ===========

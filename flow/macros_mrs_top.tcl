@@ -1,14 +1,14 @@
 # =============================================================================
-# macros_mrs_top.tcl : partitions on the east edge, SRAM bands in the west
+# macros_mrs_top.tcl : partition stack east, SRAM columns west
 # =============================================================================
 
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
 
-# Partitions: stacked on the east edge at the outline's pitch, u_rank0
-# north, channels of at least 4 um
-set rank_y3 [snap [expr {$core_y0 + $channel}] $y_grid]
-if {$rank_y3 + 3 * $rank_pitch + $rank_height > $core_y1 - $channel} {
+# Partitions: stacked on the east edge, u_rank0 north, half a grid step
+# from the core's north and south edges
+set rank_y3 [expr {$core_y0 + $rank_gap / 2}]
+if {$rank_y3 + 3 * $rank_pitch + $rank_height > $core_y1 + 1e-6} {
   error "macros: four partitions at a pitch of $rank_pitch um do not fit the core"
 }
 set rank_boxes {}
@@ -31,13 +31,15 @@ if {[dict size $rank_boxes] != 4} {
 # Loopback second stage: its registers and the inverters on their QN go
 # into a column at the partitions' west face, from where the outputs cross
 # the partitions unbuffered on M6. Left to the placer, these cells are
-# drawn into the 3 um east strip, which cannot hold them.
+# drawn into the east strip, which cannot hold them. They fill about 125
+# um2 of the column.
+set stage_width 2.16
 set stage_x1 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 0 }]]
 set stage_y0 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 1 }]]
 set stage_y1 [tcl::mathfunc::max {*}[lmap {rank box} $rank_boxes { lindex $box 3 }]]
 set region [odb::dbRegion_create $block loopback_stage2]
 $region setRegionType EXCLUSIVE
-odb::dbBox_create $region [expr {round(($stage_x1 - 4) * $dbu)}] [expr {round($stage_y0 * $dbu)}] \
+odb::dbBox_create $region [expr {round(($stage_x1 - $stage_width) * $dbu)}] [expr {round($stage_y0 * $dbu)}] \
   [expr {round($stage_x1 * $dbu)}] [expr {round($stage_y1 * $dbu)}]
 set group [odb::dbGroup_create $region loopback_stage2]
 set stage_count 0
@@ -63,12 +65,56 @@ if {$stage_count != 256 || $crossing_count != 256} {
   error "macros: found $stage_count loopback output registers and $crossing_count drivers, expected 256 each"
 }
 
-# SRAMs: slot n of 20 runs row by row through seven bands of three, from
-# the north. Subchannel 0 fills the first ten slots. Within a subchannel the
-# two pseudo-ranks' macros of one slice take consecutive slots, so they
-# share a band or sit in adjacent bands.
-set block_x0 [expr {$core_x0 + $host_strip}]
-set block_y1 [expr {floor(($core_y0 + ($core_height + $block_height) / 2) / $y_grid) * $y_grid}]
+# No rows in the gaps between the partitions and at the stack's ends: the
+# partition pitch drifts against the M6 mesh, so most gaps get no strap,
+# and cells there would hang on 140 um of M1 and M2 rails. (Placement
+# blockages there counted against the loopback region in global placement,
+# which then diverged.)
+set stack_x0 [expr {round([lindex [dict get $rank_boxes 0] 0] * $dbu)}]
+set stack_x1 [expr {round([lindex [dict get $rank_boxes 0] 2] * $dbu)}]
+set rows_cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $stack_x1 || [$box xMax] <= $stack_x0} {
+    continue
+  }
+  set inside 0
+  foreach {rank box_um} $rank_boxes {
+    lassign $box_um x0 y0 x1 y1
+    if {[$box yMax] > round($y0 * $dbu) && [$box yMin] < round($y1 * $dbu)} {
+      set inside 1
+    }
+  }
+  if {$inside} {
+    continue
+  }
+  set site  [$row getSite]
+  set step  [$site getWidth]
+  set name  [$row getName]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y  [$box yMin]
+  odb::dbRow_destroy $row
+  if {$stack_x0 - $x0 >= $step} {
+    odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL [expr {($stack_x0 - $x0) / $step}] $step
+  }
+  if {$x1 - $stack_x1 >= $step} {
+    odb::dbRow_create $block ${name}_east $site $stack_x1 $y $orient HORIZONTAL [expr {($x1 - $stack_x1) / $step}] $step
+  }
+  incr rows_cut
+}
+puts "macros: $rows_cut rows cut at the partition stack's gaps and ends"
+
+# SRAMs: two columns of ten, mirrored to face the pin channel between
+# them. Subchannel 0 fills the northern five rows. A row holds one slice of
+# the two pseudo-ranks of its subchannel, the even rank's in the west
+# column.
+set column_x0 [snap [expr {$core_x0 + $host_strip}] $x_grid]
+set column_x1 [snap [expr {$column_x0 + $sram_width + 2 * $halo_x + $pin_channel}] $x_grid]
+set sram_pitch [expr {floor(($core_height - $sram_height) / 9 / $y_grid) * $y_grid}]
+set column_height [expr {9 * $sram_pitch + $sram_height}]
+set column_y1 [expr {$core_y1 - ($core_height - $column_height) / 2}]
 set placed 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
@@ -77,20 +123,17 @@ foreach inst [$block getInsts] {
   if {![regexp {read_fifo([0-3])\.u_slice([0-4])\.} [$inst getName] -> rank slice]} {
     error "macros: unexpected SRAM [$inst getName]"
   }
-  set subchannel [expr {$rank / 2}]
-  set slot [expr {10 * $subchannel + 2 * $slice + $rank % 2}]
-  set band [expr {$slot / 3}]
-  set column [expr {$slot % 3}]
-
-  # Mirrored, so the pins face east into the macro's own channel and on
-  # towards the top logic
-  set x [expr {ceil(($block_x0 + $column * $sram_pitch) / $x_grid) * $x_grid}]
-  set y [expr {$block_y1 - $band * $band_pitch - $sram_height}]
-  set y [expr {floor($y / $y_grid) * $y_grid}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  set row [expr {5 * ($rank / 2) + $slice}]
+  set y [expr {floor(($column_y1 - $row * $sram_pitch - $sram_height) / $y_grid) * $y_grid}]
+  if {$rank % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $column_x0 $y] -orientation MY
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $column_x1 $y] -orientation R0
+  }
   incr placed
 }
 if {$placed != 20} {
   error "macros: placed $placed SRAMs, expected 20"
 }
-
+puts [format "macros: SRAM columns at x %.3f and %.3f um, rows %.2f um apart, partitions from x %.3f um" \
+  $column_x0 $column_x1 $sram_pitch [lindex [dict get $rank_boxes 0] 0]]

@@ -18,8 +18,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set_io_pin_constraint -pin_names [dict get $edges west]  -region left:*
-set_io_pin_constraint -pin_names [dict get $edges north] -region top:*
+# Each host subchannel faces its own half of the SRAM columns and of the
+# partition stack: subchannel 0 north, subchannel 1 south
+set middle [expr {$die_height / 2}]
+set host_north [lsearch -all -inline -glob [dict get $edges west] host0_*]
+set host_south [lsearch -all -inline -glob [dict get $edges west] host1_*]
+set west_rest  [lsearch -all -inline -not -glob [dict get $edges west] host*]
+set_io_pin_constraint -pin_names $host_north -region left:$middle-*
+set_io_pin_constraint -pin_names $host_south -region left:0-$middle
+set_io_pin_constraint -pin_names $west_rest  -region left:*
+# Ring and scan pins stay west of the partition stack, over the top's own
+# region, whose logic they feed
+set north_x1 [expr {[tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 0 }]] - 1}]
+set_io_pin_constraint -pin_names [dict get $edges north] -region top:[expr {$core_x0 + 1}]-$north_x1
 foreach rank {0 1 2 3} {
   lassign [dict get $rank_boxes $rank] x0 y0 x1 y1
   set_io_pin_constraint -pin_names [dict get $edges rank$rank] -region right:[expr {$y0 + 1}]-[expr {$y1 - 1}]
@@ -28,6 +39,6 @@ set_io_pin_constraint -pin_names [dict get $edges loop_east] -region right:*
 # Two tracks between pins: at one track, the router could not reach
 # neighbouring host pins on M4 and M6 at the west edge (shorts) nor the
 # scan and ring pins on M5 at the north edge (spacing) in 57 iterations of
-# the run top-groute-3. The west edge still has about 5,900 places at two
-# tracks for its host pins.
+# the run top-groute-3. The west edge has about 5,600 places at two
+# tracks for its 1,645 pins.
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks

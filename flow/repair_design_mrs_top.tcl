@@ -2,5 +2,52 @@
 # repair_design_mrs_top.tcl : top design repair at global route
 # =============================================================================
 
-# repair_design on global-route parasitics ran for more than 25 minutes
-# over the top's 26,000 nets, so the top keeps the clock-tree stage's repair
+# repair_design over all of the top's nets ran for more than 25 minutes on
+# global-route parasitics, so it runs here on the nets that break a slew or
+# capacitance limit, with every other net held by dont_touch
+proc limit_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]]
+    }
+    if {[llength $net] == 0} {
+      stop_stage "design repair: no net for the violating pin $pin_name"
+    }
+    dict set nets [get_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+set violators [limit_violators]
+puts "repair_design: [llength $violators] nets over a slew or capacitance limit before repair"
+if {[llength $violators]} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    if {[$net getName] ni $violators} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin 20 -cap_margin 20
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_design.rpt
+  estimate_parasitics -global_routing
+  puts "repair_design: [llength [limit_violators]] nets over a slew or capacitance limit after repair"
+}
