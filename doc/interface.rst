@@ -537,8 +537,10 @@ follow before functional traffic.
 ---------------------------
 
 Requests that meet on one address or resource have the outcomes of
-Table 11. One address means the same bank group, bank, row and column. Where
-the order is free, the outcome holds for either order.
+Table 11. One address means the same bank group, bank, row and column, so
+one burst. Two frames of one subchannel reach the same DRAM only with the
+same pseudo-rank. Where the order is free, the outcome holds for either
+order.
 
 .. table:: Table 11. Requests on one address or resource
 
@@ -547,14 +549,25 @@ the order is free, the outcome holds for either order.
    ===================================  ===============================================================
    RD after WR, same pseudo-rank        The RD returns the WR's data. Column commands leave the queue
                                         in arrival order, so the WR reaches the DRAM first, and the RD
-                                        waits tWTR_L or tWTR_S after it.
+                                        waits tWTR_L or tWTR_S after it. While the WR's rows have not
+                                        both arrived, the WR waits at the head and the RD behind it.
    RD after WR, other pseudo-rank       The two frames address different DRAM devices, so neither
                                         affects the other's data. The order of the two partitions' DFI
                                         commands is free, and read bursts still leave in host order.
    WR after RD, same pseudo-rank        The RD returns the data from before the WR.
    Two WRs, same pseudo-rank            The later WR's data remains.
+   Two RDs, same pseudo-rank            Both return the data held in the DRAM, in arrival order.
+   One bank, one row                    One ACT opens the row for both accesses, and their column
+                                        commands leave in arrival order with no PRE between, because
+                                        hazard rule 1 holds back every younger precharge of the bank
+                                        while an older entry hits it.
    One bank, two rows                   The accesses are issued in arrival order. The younger one's PRE
                                         and ACT wait until the older column command has been issued.
+   Older access to another row than     The older access is served first. Its PRE closes the row that
+   a younger hit                        the younger entry hits, and the younger entry opens its row
+                                        again after the older column command has left.
+   Head command and a younger ACT or    One command is issued a cycle. The head's command goes first,
+   PRE ready in one cycle               then the oldest ready entry's ACT or PRE.
    Both pseudo-ranks return at once     Each burst is written into its own read FIFO. The merge sends
                                         them in host order, and the later one waits in its read FIFO,
                                         whose slot was reserved at acceptance.
@@ -568,6 +581,22 @@ the order is free, the outcome holds for either order.
                                         left, and then wait tRFC or tRFCsb. They can open and close
                                         other banks ahead, and their column commands follow the
                                         refresh.
+   Access younger than a REFsb,         Its ACT and PRE may be issued ahead of the REFsb. Its column
+   bank not covered                     command leaves after the REFsb, in queue order, and waits for
+                                        no refresh time.
+   Two refreshes                        They leave in arrival order. Each waits until the refresh time
+                                        of the earlier one (tRFC or tRFCsb) has passed in every bank
+                                        that it covers.
+   Two WRs on the DFI write data        WR commands are at least tCCD_S apart, and their bursts follow
+                                        each other on dfi_wrdata. tCCD_S must be at least 4, or the
+                                        bursts of two WRs overlap there.
+   Both subchannels return at once      Each subchannel has its own credits, host-order FIFO, read
+                                        FIFOs and merge, so both host ports carry bursts in the same
+                                        cycle. No order holds between the subchannels, and a credit
+                                        at zero in one never holds the other's ready low.
+   Read FIFO row written and read in    Never happens. The merge reads a burst's rows only from the
+   one cycle                            cycle after its second row was written, and a slot is written
+                                        again only after its read slot has returned to the host.
    Ring commit in mid-traffic           The copies change at one core_clk edge (section 5.3). Timers
                                         keep their remaining time, and every later command loads the
                                         new values.
@@ -605,6 +634,15 @@ Table 12.
    ===================================  ===============================================================
    Core reset in mid-traffic            As Table 9. Accepted frames and reads are dropped without
                                         response, and a burst on the host port can lose its second row.
+   Transfer as a core reset starts      Frames and rows in cycles 0 and 1 after core_rst_n falls are
+                                        dropped with the traffic before them. DFI commands and write
+                                        beats go on to cycle 4, so the DRAM can see a write burst cut
+                                        short.
+   Core reset shorter than 3 cycles     Not allowed. The top leaves reset while the partition still
+                                        sends the credit pulses and read beats of dropped traffic, and
+                                        counts a queue credit that the partition does not hold.
+   Row after a core reset for a frame   Taken as a row of the first WR accepted after the reset, or
+   accepted before it                   dropped if none waits. The host must not send it.
    First cycle after a core reset       A frame is not taken in cycles 1 and 2 after core_rst_n rises,
                                         and is taken in cycle 3. Its RD or WR waits in the queue for
                                         PREab and the quiet period, and its write rows may follow from
@@ -613,6 +651,14 @@ Table 12.
                                         outstanding reads return as error bursts in host order.
    First cycle after read-clock reset   Beats in that cycle are discarded, because recovery is still
                                         active. Queued reads of partition r wait for recovery to end.
+   Read beat as a read-clock reset      A beat in cycle 0 of the fall is written into the dual-clock
+   starts                               FIFO, and later beats are not. A read whose burst was cut
+                                        reaches the host as an error burst, like every later
+                                        outstanding read. A burst that was complete by cycle 0 returns
+                                        its data if the core side takes it before recovery starts, and
+                                        is an error burst otherwise, so either outcome is allowed.
+   RD granted as a fault is seen        It is issued on the DFI port and returned as an error burst
+                                        with the other outstanding reads.
    Ring reset in mid-traffic            As Table 10. Core traffic goes on with the current copies.
    First cycle after a ring reset       A packet that starts in cycle 0, 1 or 2 after ring_rst_n rises
                                         is lost whole. A packet that starts in cycle 3 is answered.
@@ -625,4 +671,6 @@ Table 12.
                                         cleared. Neither reset alone changes them.
    Loopback in every reset              loopback_out is loopback_in two cycles earlier through every
                                         reset, as long as core_clk runs.
+   Shift mode in mid-traffic            Functional state is lost, and the power-up reset sequence must
+                                        follow before functional traffic.
    ===================================  ===============================================================
