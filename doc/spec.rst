@@ -420,8 +420,8 @@ The depths of the queues and buffers are listed in Table 6.
    ========================  =================  ====================================================
    Store                     Depth              Reason
    ========================  =================  ====================================================
-   Command queue             QUEUE_DEPTH = 8    the allowed depth nearest the planned 25,000
-                                                cells of mrs_rank (section 9.4)
+   Command queue             QUEUE_DEPTH = 8    the smallest allowed depth, which sets the
+                                                partition's planned size (section 9.4)
    Write buffers             2 bursts           required
    Outstanding reads         8                  one read every four cycles while RDWIN is at most
                                                 29 (section 7.2)
