@@ -55,6 +55,24 @@ proc read_physical {} {
   }
 }
 
+# Repair's utilization limit, given for the rows that the macros leave
+# free. The resizer counts the macros into its figure, and at the top the
+# partitions and SRAMs alone cover 83% of the core.
+proc max_utilization {percent} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / ($dbu * $dbu)}]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
+    }
+  }
+  expr {100.0 * ($macro_area + $percent / 100.0 * ($core_area - $macro_area)) / $core_area}
+}
+
 # The flow's own hard stops end the stage with an error. The database goes
 # aside for diagnosis, never under the stage's own name.
 proc stop_stage {message} {

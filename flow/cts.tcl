@@ -174,16 +174,16 @@ if {[catch {detailed_placement} message]} {
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization [max_utilization 80]
 # At the top, hold buffers may be the kit's delay cells, whose delay for
 # their area is larger than a buffer's: the DFI read data must wait out the
 # partition's read-clock tree. Setup repair never uses them.
 if {$level eq "mrs_top"} {
   unset_dont_use [get_lib_cells HB*]
-  repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -max_utilization 85
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -max_utilization [max_utilization 85]
   set_dont_use [get_lib_cells HB*]
 } else {
-  repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -max_utilization 85
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 20 -max_utilization [max_utilization 85]
 }
 if {[catch {detailed_placement} message]} {
   stop_stage "detailed placement after repair: $message"

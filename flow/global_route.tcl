@@ -80,13 +80,13 @@ write_db $build/global_route_unrepaired.odb
 # wires (run rank-route-2), so repair keeps a margin of 30 ps
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization 85
+repair_timing -setup -setup_margin 30 -repair_tns 100 -max_utilization [max_utilization 85]
 if {$level eq "mrs_top"} {
   unset_dont_use [get_lib_cells HB*]
 }
 # Hold margin of 15 ps: a scan input missed hold by 11 ps at sign-off with
 # a margin of 8 (run signoff-rank-1)
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization 88
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization [max_utilization 88]
 
 # Reports in the flow's mode, before the shift session below changes the
 # constraints for good: its port budgets and lifted reset exceptions can't
@@ -163,7 +163,7 @@ if {[llength $reset_ports]} {
 estimate_parasitics -global_routing
 puts "global_route: shift [slack_ps max] ps setup, [slack_ps min] ps hold before repair"
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization 88
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization [max_utilization 88]
 puts "global_route: shift [slack_ps max] ps setup, [slack_ps min] ps hold after repair"
 set_case_analysis 0 [get_ports scan_mode]
 set_dont_use [get_lib_cells HB*]

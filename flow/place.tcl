@@ -78,7 +78,7 @@ if {[catch {detailed_placement -max_displacement $displacement} message]} {
 }
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 80
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization [max_utilization 80]
 if {[catch {detailed_placement -max_displacement $displacement} message]} {
   stop_stage "detailed placement after repair_timing: $message"
 }
