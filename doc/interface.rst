@@ -304,7 +304,8 @@ fault, which the partition answers by read recovery
 
 A partition takes one frame a cycle on cmd_valid and cmd_frame. The sender
 must hold a queue credit for it, because a frame that finds the queue full is
-dropped. cmd_credit pulses once for every entry that leaves the queue, that
+dropped, unless the head entry leaves in the same cycle, which frees the slot
+that the frame then takes. cmd_credit pulses once for every entry that leaves the queue, that
 is for every RD, WR, REFab or REFsb granted.
 
 Write rows arrive on wdata with wdata_valid high, two for each WR, in the
