@@ -655,28 +655,42 @@ standard-cell area in a partition and 10% in the top.
 The trees are built from BUFx4, BUFx8 and BUFx12 (LVT) with clock wires on
 M5. Before the trees are built, each clock mux becomes the x2 LVT cell of
 its function, because the synthesized x1 cell took 107 ps to drive the root
-buffer. Levels are balanced across clock gates.
+buffer, and each mux gets its own inverter and AND gate of scan_mode and
+scan_clk beside it, in place of the pair that synthesis shared between the
+two muxes. The partition is hardened first, and the top is implemented on
+the partition's timing views after its clock tree and signed off on the
+views of the routed partition.
 
-The partition is hardened first. Its timing views after the clock tree give
-the insertion delay of each of its clock pins, and the top's tree builder
-balances the top's registers against the four partitions' registers through
-them, delaying the register tree after the top's clock mux. The top is
-implemented on these views and signed off on the views of the routed
-partition.
+At the top, the tree builder builds only the register trees below the core
+and ring muxes. The core_clk trunk is built by the clock-tree stage from the
+placed database. The port drives a BUFx12 root buffer, and a line of BUFx12
+repeaters, one for every 120 um, carries the clock to a hub at the centre of
+the four partitions' clock pins. From the hub, a tree halved along the pins'
+longer spread, with a BUFx12 at the centre of each half and one for each
+pair of pins, gives the four pins equal arrival. The hub also feeds the core
+mux through a line of delay buffers.
 
-The SRAMs are taken off the tree while it is built. Each is then clocked
-through a BUFx12 of its own beside its clock pins, from the nearest tree net
-two levels above the leaf buffers, which clocks it ahead of the registers of
-its branch. Its write inputs need 50 ps of hold, which the earlier clock
-provides, and its read path gains the same time. The SRAM clock pins stay
-within the skew target, so the block has no scheduled offsets, and the
+A partition's registers are clocked at its clock pin's arrival plus the
+clock-tree delay inside the partition. The timing view gives that delay
+without derates as its min_clock_tree_path and max_clock_tree_path, and the
+late derate of the constraints turns it into the late arrival that skew
+counts. The delay line ahead of the core mux holds as many buffers as bring
+the midpoint of the top's register arrivals to the midpoint of the
+partitions' register arrivals at the slow corner. Each clock gate of a read
+FIFO gets a delay line of its own, so that its pack registers meet the free
+registers. The SRAMs get a balanced tree of their own from the core mux and
+are clocked with the registers, so no scheduled offset is used and the
 offset lists of both levels are empty.
+
+scan_clk has a trunk of the same shape to the partitions' scan clock pins,
+and a line of buffers to the AND gate at each mux. A delay line at each mux
+brings scan_clk there with the functional clock, less the AND gate's delay,
+so that both modes see the same balance.
 
 DFI read data enters the top from its port and meets the partition's
 capture registers behind the partition's read-clock tree. The top therefore
-delays it by hold buffers, which may be the kit's delay
-cells (HB*), so that it never arrives before the partition's registers are
-clocked.
+delays it by hold buffers, which may be the kit's delay cells (HB*), so that
+it never arrives before the partition's registers are clocked.
 
 10.4 Repair at global route and after routing
 ---------------------------------------------

@@ -172,9 +172,12 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1
 	MRS_STAGE=place SIGNOFF_MODE=func $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/report.tcl > $(TOP_BUILD)/logs/report_place.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/cts.digest,$(TOP_BUILD)/place.odb $(COMMON_TCL) flow/cts.tcl constraints/mrs_top.sdc))
+# The top builds its own trunks and reads the partition's insertion from
+# its views
+$(eval $(call digest,$(TOP_BUILD)/cts.digest,$(TOP_BUILD)/place.odb $(COMMON_TCL) flow/cts_mrs_top.tcl \
+  scripts/targets/clock_sinks.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
-	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/cts.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/cts_mrs_top.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
 
 $(eval $(call digest,$(TOP_BUILD)/global_route.digest,$(TOP_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl \
   flow/repair_design_mrs_top.tcl constraints/mrs_top.sdc))

@@ -15,7 +15,7 @@ FAULT_TOP_ODB   ?= $(TOP_TARGET_ODB)
 RANK_TARGET_SPEF ?= $(wildcard $(RANK_BUILD)/final.spef)
 TOP_TARGET_SPEF  ?= $(wildcard $(TOP_BUILD)/final.spef)
 
-.PHONY: rank-targets top-targets flat-timing targets-fault
+.PHONY: rank-targets top-targets flat-timing targets-fault offsets-fault
 
 # $(1) level, $(2) database, $(3) parasitics, $(4) offset list
 target_check = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(abspath $(TARGETS_BUILD)) \
@@ -103,3 +103,12 @@ targets-fault:
 	$(call expect_failure,mrs_top,channels,$(FAULT_BUILD)/mrs_top/channel.odb,,channel,plain_channel_um)
 	$(call expect_failure,mrs_top,clock_tree,$(FAULT_BUILD)/mrs_top/clock.odb,constraints/mrs_top.offsets.tsv,clock,core_clk_skew_ps core_clk_insertion_ps)
 	$(call expect_failure,mrs_top,clock_tree,$(FAULT_TOP_ODB),$(FAULT_BUILD)/mrs_top/offsets.tsv,offsets,offset_bound_ps offset_reasons)
+
+# The top's own offset list with one SRAM clock pin listed 150 ps early
+# must fail the offset bound
+offsets-fault:
+	mkdir -p $(FAULT_BUILD)
+	cp constraints/mrs_top.offsets.tsv $(FAULT_BUILD)/mrs_top_offsets_bound.tsv
+	printf 'core_clk\tu_read_fifo0.u_slice0.u_macro/rclk\t-150\tSRAM read to the host read register\tread path time\n' \
+	  >> $(FAULT_BUILD)/mrs_top_offsets_bound.tsv
+	$(call expect_failure,mrs_top,clock_tree,$(TOP_TARGET_ODB),$(FAULT_BUILD)/mrs_top_offsets_bound.tsv,offsets_bound,offset_bound_ps)

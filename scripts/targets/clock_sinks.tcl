@@ -37,6 +37,83 @@ proc pin_latency {pin clock edge} {
   list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
 }
 
+# Clock-tree delay from each clock pin of the partition to its registers,
+# from its timing view: {pin {min max}} in ps, for a rising pin, since
+# every register and SRAM inside takes the rising edge. The view holds the
+# delays without derates (OpenSTA on the partition's own database reads its
+# early arrivals 0.95 and its late ones 1.05 times these).
+proc internal_latency {view} {
+  if {![file readable $view]} {
+    error "partition timing view $view cannot be read"
+  }
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
+    error "$view is not in ps"
+  }
+  set found {}
+  set pin ""
+  set side ""
+  set transition ""
+  foreach line [split [string map [list "\\\n" ""] $text] \n] {
+    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set pin $name
+      set side ""
+    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
+      set side ""
+    } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side]} {
+    } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> transition]} {
+    } elseif {$side ne "" && $transition eq "rise" && [regexp {values\s*\((.*)\)} $line -> numbers]} {
+      foreach value [regexp -all -inline {[-+0-9.eE]+} $numbers] {
+        if {![dict exists $found $pin $side]} {
+          dict set found $pin $side $value
+        } else {
+          dict set found $pin $side [tcl::mathfunc::$side [dict get $found $pin $side] $value]
+        }
+      }
+    }
+  }
+  # A view written before the partition's tree, or with its tree delays
+  # zeroed, would hide the inside of every partition
+  set longest 0.0
+  dict for {pin sides} $found {
+    if {![dict exists $sides min] || ![dict exists $sides max]} {
+      error "$view gives $pin only a [dict keys $sides] clock tree path"
+    }
+    set longest [expr {max($longest, [dict get $sides max])}]
+  }
+  if {$longest <= 0} {
+    error "$view has no clock tree delay behind any clock pin"
+  }
+  dict map {pin sides} $found {
+    list [dict get $sides min] [dict get $sides max]
+  }
+}
+
+# The early and late derates that the loaded constraints put on every cell
+# and net. OpenSTA has no query for them, so they are read back from the
+# constraints as the timer writes them.
+proc timing_derates {} {
+  close [file tempfile file .sdc]
+  write_sdc $file
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  file delete $file
+  if {[regexp -line {^set_timing_derate -(cell|net)_delay -(early|late) [0-9.]+$} $text]} {
+    error "the constraints set a derate for cells or nets alone"
+  }
+  set derates {}
+  foreach side {early late} {
+    if {![regexp -line "^set_timing_derate -$side (\[0-9.\]+)\$" $text -> value]} {
+      error "the constraints set no $side derate on every cell and net"
+    }
+    lappend derates $value
+  }
+  return $derates
+}
+
 # {clock {sink {early late}}} over the clock pins of registers and SRAMs.
 # A clock gate passes the clock on and is no sink, and a partition's
 # timing view stands for sinks that the caller adds.

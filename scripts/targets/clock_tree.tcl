@@ -10,56 +10,6 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
 }
 set mode $::env(SIGNOFF_MODE)
 
-# Clock-tree delay from each clock pin of the partition to its registers,
-# from its timing view: {pin {min max}} in ps, for a rising pin, since
-# every register and SRAM inside takes the rising edge
-proc internal_latency {view} {
-  require_file $view "partition timing view"
-  set channel [open $view]
-  set text [read $channel]
-  close $channel
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} {
-    error "$view is not in ps"
-  }
-  set found {}
-  set pin ""
-  set side ""
-  set transition ""
-  foreach line [split [string map [list "\\\n" ""] $text] \n] {
-    if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
-      set pin $name
-      set side ""
-    } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
-      set side ""
-    } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side]} {
-    } elseif {[regexp {^\s*cell_(rise|fall)\s*\(} $line -> transition]} {
-    } elseif {$side ne "" && $transition eq "rise" && [regexp {values\s*\((.*)\)} $line -> numbers]} {
-      foreach value [regexp -all -inline {[-+0-9.eE]+} $numbers] {
-        if {![dict exists $found $pin $side]} {
-          dict set found $pin $side $value
-        } else {
-          dict set found $pin $side [tcl::mathfunc::$side [dict get $found $pin $side] $value]
-        }
-      }
-    }
-  }
-  # A view written before the partition's tree, or with its tree delays
-  # zeroed, would hide the inside of every partition
-  set longest 0.0
-  dict for {pin sides} $found {
-    if {![dict exists $sides min] || ![dict exists $sides max]} {
-      error "$view gives $pin only a [dict keys $sides] clock tree path"
-    }
-    set longest [expr {max($longest, [dict get $sides max])}]
-  }
-  if {$longest <= 0} {
-    error "$view has no clock tree delay behind any clock pin"
-  }
-  dict map {pin sides} $found {
-    list [dict get $sides min] [dict get $sides max]
-  }
-}
-
 run_checks {
   source $root/flow/common.tcl
   read_libraries slow
@@ -88,9 +38,12 @@ run_checks {
   set sinks [register_sinks $clocks]
 
   # Each partition clock pin stands for the partition's registers behind
-  # it: its own arrival plus the least and the most tree delay inside
+  # it: its own arrival plus the least and the most tree delay inside. The
+  # view gives that delay without derates, so it takes the constraints'
+  # derates here, as the partition's cells take them in flat timing.
   if {$level eq "mrs_top"} {
     set internal [internal_latency $rank_views/mrs_rank_slow.lib]
+    lassign [timing_derates] early_derate late_derate
     foreach inst [get_cells -filter "ref_name == mrs_rank"] {
       dict for {port delays} $internal {
         if {$mode eq "func" && $port eq "scan_clk"} {
@@ -105,9 +58,9 @@ run_checks {
           }
           lassign $latency early late
           dict set sinks $name "[get_full_name $pin] (nearest inside)" \
-            [list [expr {$early + $inside_min}] [expr {$late + $inside_min}]]
+            [list [expr {$early + $early_derate * $inside_min}] [expr {$late + $late_derate * $inside_min}]]
           dict set sinks $name "[get_full_name $pin] (farthest inside)" \
-            [list [expr {$early + $inside_max}] [expr {$late + $inside_max}]]
+            [list [expr {$early + $early_derate * $inside_max}] [expr {$late + $late_derate * $inside_max}]]
         }
       }
     }

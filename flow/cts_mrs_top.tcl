@@ -1,0 +1,650 @@
+# =============================================================================
+# cts_mrs_top.tcl : top clock trunks and trees, then repair
+# =============================================================================
+
+source $::env(MRS_ROOT)/flow/common.tcl
+source $::env(MRS_ROOT)/scripts/targets/clock_sinks.tcl
+
+read_libraries
+read_db $build/place.odb
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+read_constraints
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# =============================================================================
+# Placement helpers
+# =============================================================================
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    stop_stage "no cell $name"
+  }
+  return $found
+}
+
+proc pin_point {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+proc centre {points} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}] \
+       [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+}
+
+# A point inside a partition or an SRAM moves 1 um past its nearest edge,
+# so that legalisation moves the buffer no further than that
+proc free_point {point} {
+  global block dbu
+  lassign $point x y
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] / double($dbu)}]
+    set y0 [expr {[$box yMin] / double($dbu)}]
+    set x1 [expr {[$box xMax] / double($dbu)}]
+    set y1 [expr {[$box yMax] / double($dbu)}]
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+      continue
+    }
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - 1}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 1}] $y] \
+                    [list [expr {$y - $y0}] $x [expr {$y0 - 1}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 1}]]]
+    lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+  }
+  set die [$block getCoreArea]
+  set x [expr {max([$die xMin] / double($dbu) + 1, min([$die xMax] / double($dbu) - 1, $x))}]
+  set y [expr {max([$die yMin] / double($dbu) + 1, min([$die yMax] / double($dbu) - 1, $y))}]
+  list $x $y
+}
+
+# A clock buffer at a point, from a net, with a new clock net of its own
+proc clock_buffer {name cell point input} {
+  global block dbu
+  set inst [odb::dbInst_create $block [master $cell] $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lassign [free_point $point] x y
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Buffers every 120 um from a point to another, x first; the last net
+proc clock_line {name cell from to input} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(0, int(ceil($length / 120.0)) - 1)}]
+  set net $input
+  for {set index 1} {$index <= $count} {incr index} {
+    set walked [expr {$length * $index / ($count + 1)}]
+    if {$walked <= abs($x1 - $x0)} {
+      set point [list [expr {$x0 + ($x1 > $x0 ? 1 : -1) * $walked}] $y0]
+    } else {
+      set point [list $x1 [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($walked - abs($x1 - $x0))}]]
+    }
+    set net [clock_buffer ${name}_$index $cell $point $net]
+  }
+  return $net
+}
+
+# Balanced tree over pins by halving along the longer side, a buffer at
+# the centre of each group and one buffer to every pair of pins
+proc clock_fork {name pins input} {
+  set points [lmap iterm $pins { pin_point $iterm }]
+  set net [clock_buffer $name BUFx12_ASAP7_75t_L [centre $points] $input]
+  if {[llength $pins] <= 2} {
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    return $net
+  }
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
+  set half [expr {[llength $pins] / 2}]
+  clock_fork ${name}_0 [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $pins $index }] $net
+  clock_fork ${name}_1 [lmap index [lrange $order $half end] { lindex $pins $index }] $net
+  return $net
+}
+
+proc remove_buffers {names} {
+  global block
+  foreach name $names {
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# =============================================================================
+# Timing helpers
+# =============================================================================
+
+# Late arrival of a rising clock at a pin at the slow corner, in ps
+proc arrival {pin} {
+  get_property $pin arrival_max_rise
+}
+
+# Clock pins of the top's own registers on a clock: SRAMs, partitions and
+# clock gates aside
+proc top_register_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
+    set inst [$pin instance]
+    if {[[$inst cell] name] in {mrs_rank fakeregfile_64x64}} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gate 1
+      }
+    }
+    if {!$gate} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc midpoint {values} {
+  expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc refresh_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# =============================================================================
+# Sinks off the port nets
+# =============================================================================
+
+# The tree builder would hang the partitions on a macro tree of its own and
+# delay the registers to them. Their clock pins are taken off here, and the
+# trunks to them are built after the register trees.
+set partitions [lsort [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "mrs_rank" ? [$inst getName] : [continue]}
+}]]
+set partition_pins {}
+foreach port {core_clk scan_clk} {
+  dict set partition_pins $port [lmap name $partitions { [$block findInst $name] findITerm $port }]
+  foreach iterm [dict get $partition_pins $port] {
+    $iterm disconnect
+  }
+}
+
+# =============================================================================
+# Clock muxes
+# =============================================================================
+
+# Synthesis shares one inverter and one AND gate of scan_mode and scan_clk
+# between both muxes, and their long wires reached 710 ps of slew at the
+# core mux (run signoff-top-1). Each mux gets copies of its own beside it.
+# The muxes come from synthesis as AO21x1, which took 107 ps to drive the
+# root buffer, and become strong LVT cells.
+set muxes {}
+set shared {}
+foreach {name port} {core_clock core_clk ring_clock ring_clk} {
+  set net [$block findNet $name]
+  set mux ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set mux [$iterm getInst]
+    }
+  }
+  if {$mux eq ""} {
+    stop_stage "no driver of $name"
+  }
+  regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$mux getMaster] getName] {x2_ASAP7_75t_L} strong
+  $mux swapMaster [master $strong]
+  set functional ""
+  foreach iterm [$mux getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $port} {
+      set functional [[$iterm getMTerm] getName]
+    }
+  }
+  dict set muxes $name [list $mux $port $functional]
+
+  foreach iterm [$mux getITerms] {
+    set input [$iterm getNet]
+    if {![$iterm isInputSignal] || $input eq "NULL" || [$input getName] eq $port} {
+      continue
+    }
+    set driver ""
+    foreach term [$input getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] ${name}_select_[[$iterm getMTerm] getName]]
+    set output [odb::dbNet_create $block ${name}_select_[[$iterm getMTerm] getName]]
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      } elseif {[$term isOutputSignal]} {
+        [$copy findITerm [[$term getMTerm] getName]] connect $output
+      }
+    }
+    $iterm disconnect
+    $iterm connect $output
+    lassign [$mux getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    dict set shared [$driver getName] $driver
+  }
+}
+dict for {name driver} $shared {
+  set output ""
+  foreach term [$driver getITerms] {
+    if {[$term isOutputSignal]} {
+      set output [$term getNet]
+    }
+  }
+  if {$output ne "" && [llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $output
+  }
+}
+
+# scan_clk now reaches the partitions and one AND gate at each mux
+set scan_gates {}
+foreach iterm [[$block findNet scan_clk] getITerms] {
+  lappend scan_gates $iterm
+  $iterm disconnect
+}
+
+# =============================================================================
+# SRAMs and host input registers
+# =============================================================================
+
+# The SRAMs get a tree of their own once the register tree is built
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
+    continue
+  }
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend sram_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# Registers that capture the host and loopback inputs through buffers alone
+set host_registers {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(host[0-9]_(cmd_valid|cmd_frame|wdata_valid|wdata)|loopback_in)} [$bterm getName]]} {
+    continue
+  }
+  set queue [list [$bterm getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+        dict set host_registers [$inst getName] [$inst findITerm CLK]
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Register trees
+# =============================================================================
+
+# BUFx12 on M5 wires keeps the insertion delay low
+repair_clock_inverters
+clock_tree_synthesis \
+  -balance_levels \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 40 \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Nets below a root that reach a cell of a kind, found through buffers, so
+# that gated branches stay out. The tree builder's dummy loads are
+# inverters.
+proc find_leaves {root pattern} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [[$inst getMaster] getName]
+      if {[string match BUF* $cell]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp $pattern $cell]} {
+        dict set leaves [$net getName] $net
+      }
+    }
+  }
+  return $leaves
+}
+
+# =============================================================================
+# Trunk to the partitions
+# =============================================================================
+
+# The port drives one root buffer, and a line of buffers takes the clock to
+# a hub at the centre of the four partition clock pins. From the hub, a
+# balanced tree gives the pins equal arrival, and a line of delay buffers
+# feeds the mux, sized below so that the top's registers meet the
+# partitions' registers.
+lassign [dict get $muxes core_clock] core_mux port functional
+set core_port [[$block findBTerm core_clk] getNet]
+set mux_input [$core_mux findITerm $functional]
+set net [$mux_input getNet]
+$mux_input disconnect
+
+# Buffers that the tree builder left between the port and the mux go
+while {$net ne $core_port && [llength [$net getITerms]] == 1} {
+  set driver [[lindex [$net getITerms] 0] getInst]
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $input
+}
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+set port_point [list [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}]]
+set hub_point [centre [lmap iterm [dict get $partition_pins core_clk] { pin_point $iterm }]]
+set port_root [clock_buffer core_clk_root BUFx12_ASAP7_75t_L $port_point $core_port]
+set line [clock_line core_clk_trunk BUFx12_ASAP7_75t_L $port_point $hub_point $port_root]
+set hub [clock_fork core_clk_hub [dict get $partition_pins core_clk] $line]
+$mux_input connect $hub
+
+# =============================================================================
+# Scan clock tree
+# =============================================================================
+
+# The same trunk shape for scan_clk, to the partitions' scan clock pins,
+# and a line to the AND gate at each mux. A line of delay buffers at each
+# mux, sized below, lets scan_clk arrive there with the functional clock.
+set scan_port [[$block findBTerm scan_clk] getNet]
+lassign [[$block findBTerm scan_clk] getFirstPinLocation] found x y
+set scan_point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+set scan_root [clock_buffer scan_clk_root BUFx12_ASAP7_75t_L $scan_point $scan_port]
+set scan_centre [centre [lmap iterm [dict get $partition_pins scan_clk] { pin_point $iterm }]]
+set line [clock_line scan_clk_trunk BUFx12_ASAP7_75t_L $scan_point $scan_centre $scan_root]
+clock_fork scan_clk_hub [dict get $partition_pins scan_clk] $line
+set scan_branches {}
+foreach iterm $scan_gates {
+  if {[[[$iterm getInst] getMaster] getName] eq "mrs_rank"} {
+    continue
+  }
+  set name [[$iterm getInst] getName]
+  set point [pin_point $iterm]
+  set net [clock_line ${name}_scan BUFx12_ASAP7_75t_L $scan_point $point $scan_root]
+  $iterm connect $net
+  lappend scan_branches [list $iterm $net $point]
+}
+
+
+# =============================================================================
+# Netlist helpers
+# =============================================================================
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# =============================================================================
+# Delay lines
+# =============================================================================
+
+# Delay buffers between a net and one load, spread between two points, as
+# many as bring the extra delay that a measure asks for nearest zero
+proc delay_line {name input load from to measure} {
+  set names {}
+  set step 20.0
+  set last {}
+  for {set round 1} {$round <= 5} {incr round} {
+    refresh_timing
+    set wanted [uplevel #0 $measure]
+    if {[llength $last]} {
+      lassign $last last_count last_wanted
+      if {[llength $names] != $last_count} {
+        set step [expr {max(5.0, ($last_wanted - $wanted) / ([llength $names] - $last_count))}]
+      }
+    }
+    set count [expr {max(0, [llength $names] + round($wanted / $step))}]
+    puts [format "cts: %s round %d, %d buffers, %.1f ps to add" $name $round [llength $names] $wanted]
+    if {$count == [llength $names]} {
+      break
+    }
+    set last [list [llength $names] $wanted]
+    remove_buffers $names
+    set names {}
+    $load disconnect
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set net $input
+    for {set index 1} {$index <= $count} {incr index} {
+      set fraction [expr {double($index) / ($count + 1)}]
+      lappend names ${name}_$index
+      set net [clock_buffer ${name}_$index BUFx4_ASAP7_75t_L \
+        [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]] $net]
+    }
+    $load connect $net
+  }
+  return [llength $names]
+}
+
+# Each partition's registers arrive at its clock pin plus the delay inside,
+# which its timing view gives without derates. The late derate turns it
+# into the late arrival that skew counts.
+set inside [dict get [internal_latency $rank_views/mrs_rank_slow.lib] core_clk]
+set derate [lindex [timing_derates] 1]
+proc partition_span {} {
+  global partitions inside derate
+  set early {}
+  set late {}
+  foreach name $partitions {
+    set pin [arrival [get_pins $name/core_clk]]
+    lappend early [expr {$pin + $derate * [lindex $inside 0]}]
+    lappend late  [expr {$pin + $derate * [lindex $inside 1]}]
+  }
+  list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+proc balanced_span {} {
+  set values [lmap pin [top_register_pins core_clk] { arrival $pin }]
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+proc register_gap {} {
+  set registers [balanced_span]
+  set inside [partition_span]
+  puts [format "cts: top registers %.1f to %.1f ps, partition registers %.1f to %.1f ps" {*}$registers {*}$inside]
+  expr {[midpoint $inside] - [midpoint $registers]}
+}
+
+# Registers behind each clock gate of the read FIFOs, whose subtree the
+# tree builder did not balance against the free tree (they came about
+# 100 ps early), meet the free registers by a line of delay buffers ahead
+# of the gate
+proc gated_pins {gate} {
+  set pins {}
+  set queue [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend pins [sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+proc gated_gap {name} {
+  global block gates
+  set free {}
+  set gated {}
+  dict for {other pins} $gates {
+    foreach pin $pins {
+      lappend gated [arrival $pin]
+    }
+  }
+  foreach pin [top_register_pins core_clk] {
+    lappend free [arrival $pin]
+  }
+  set free [lmap value $free { expr {$value in $gated ? [continue] : $value} }]
+  set own [lmap pin [dict get $gates $name] { arrival $pin }]
+  expr {[midpoint $free] - [midpoint $own]}
+}
+set gates {}
+dict for {name leaf} [find_leaves [$block findNet core_clock] {^ICG}] {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      dict set gates [[$iterm getInst] getName] [gated_pins [$iterm getInst]]
+    }
+  }
+}
+dict for {name pins} $gates {
+  if {![llength $pins]} {
+    continue
+  }
+  set gate [$block findInst $name]
+  set clock [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  set point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  delay_line ${name}_delay [$clock getNet] $clock $point $point [list gated_gap $name]
+}
+
+# The midpoint of the top's balanced registers meets the midpoint of the
+# partitions' registers
+set mux_point [list [expr {[lindex [$core_mux getLocation] 0] / double($dbu)}] [expr {[lindex [$core_mux getLocation] 1] / double($dbu)}]]
+set count [delay_line core_clock_delay $hub $mux_input $hub_point $mux_point register_gap]
+if {[register_gap] < -20} {
+  stop_stage "the top's registers arrive after the partitions' without delay"
+}
+
+# The SRAMs get a balanced tree of their own from the mux. Hung on the
+# register tree, they had loaded its upper nets and spread its registers
+# by 70 ps.
+clock_fork core_clock_sram $sram_pins [$block findNet core_clock]
+
+# scan_clk meets the functional clock at each mux, less the AND gate
+foreach branch $scan_branches {
+  lassign $branch iterm net point
+  regexp {^(.*)_select_} [[$iterm getInst] getName] -> name
+  lassign [dict get $muxes $name] mux port functional
+  set measure [format {expr {[arrival [get_pins {%s}]] - [arrival [get_pins {%s}]] - 15.0}} \
+    "[$mux getName]/$functional" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  delay_line ${name}_scan_delay $net $iterm $point $point $measure
+}
+
+# =============================================================================
+# Trees built
+# =============================================================================
+
+set_propagated_clock [all_clocks]
+refresh_timing
+report_clock_skew -digits 1
+set balanced [lmap pin [top_register_pins core_clk] { arrival $pin }]
+set reference [mean $balanced]
+puts [format "cts: balanced registers %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$balanced] [tcl::mathfunc::max {*}$balanced] $reference]
+puts [format "cts: partition registers %.1f to %.1f ps" {*}[partition_span]]
+set host_offsets [lmap name [dict keys $host_registers] { expr {[arrival [get_pins "$name/CLK"]] - $reference} }]
+puts [format "cts: host input registers %.1f to %.1f ps from the mean" [tcl::mathfunc::min {*}$host_offsets] [tcl::mathfunc::max {*}$host_offsets]]
+foreach pin [lmap iterm $sram_pins { sta_pin $iterm }] {
+  puts [format "cts: offset %s %.1f" [get_full_name $pin] [expr {[arrival $pin] - $reference}]]
+}
+write_db $build/cts_tree.odb
+if {[info exists ::env(MRS_TREE_ONLY)]} {
+  report_clock_latency -digits 1
+  exit
+}
+
+# Port budgets again, now from the tree's mean arrival
+read_constraints 1
+set_propagated_clock [all_clocks]
+
+if {[catch {detailed_placement} message]} {
+  stop_stage "detailed placement after the clock tree: $message"
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+# Hold buffers may be the kit's delay cells, whose delay for their area is
+# larger than a buffer's: the DFI read data must wait out the partition's
+# read-clock tree. Setup repair never uses them.
+# The resizer leaves nets under case analysis alone, and scan_mode, held at
+# 0, runs from the north edge to both muxes and every partition. It is
+# lifted for the design repair alone, so that scan_mode gets its buffers.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_mode]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization [max_utilization 80]
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -max_utilization [max_utilization 85]
+set_dont_use [get_lib_cells HB*]
+if {[catch {detailed_placement} message]} {
+  stop_stage "detailed placement after repair: $message"
+}
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  stop_stage "check_placement: $message"
+}
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $build/cts.odb
