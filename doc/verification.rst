@@ -222,7 +222,8 @@ row. It is recorded only for bursts at the head of host order with the merge
 idle, that is when the previous burst of the subchannel had left the host
 port before the first beat arrived. For every other burst the wait from its
 first beat until the burst ahead of it had left is recorded as a host-order
-wait.
+wait. A read latency above the 14 cycles of the block specification
+(section 11.4) fails the run.
 
 5 Ring driver
 =============
@@ -242,8 +243,14 @@ must change no register.
 The runs are listed in Table 5. Each is named by its plusargs, receives
 +period_ns last, ends with BENCH PASS or BENCH FAIL, and has a watchdog on its
 cycle count. The review cases are those of the design review record. The
-wall times were measured on RTL with one thread, 7.0 s for all twelve
-runs.
+wall times were measured on RTL with one thread, 7.0 s for all twelve runs
+before the latency sweep and the cases of section 8.3 were added. The
+latency and cases runs now take 13,557 and 46,064 cycles against 9,596 and
+31,444, so their wall times are scaled from that measurement by the cycle
+counts, about 8.0 s for all twelve runs. Run bench-dev-1 is the bench check
+of this revision, made by the sign-off command as part of run
+mutants-dev-rank-1 (section 8.2). Every run passed, in 10.8 s for all
+twelve on a machine loaded by other jobs.
 
 .. table:: Table 5. Runs
 
@@ -254,8 +261,10 @@ runs.
                          bank groups interleaved with row hits, a 1000-cycle window
                          in steady state; sustained writes; reads after writes;
                          isolated reads; host-order waits
-   +test=latency         eight read-clock phase settings, each partition at its own  R9, R11       0.6 s
-                         phase, read latencies of 17, 22 and 30 cycles
+   +test=latency         every read-clock phase (section 7.1) on every partition,    R9, R11       0.9 s
+                         one isolated read each; then eight phase settings, each
+                         partition at its own phase, read latencies of 17, 22 and
+                         30 cycles
    +test=core_reset      core resets in mid-traffic with a read and a write from     R2, S4        0.4 s
                          the first cycle after release; PREab time with tRFC, tRAS,
                          tRTP and tWR each the longest precharge time; first RD and
@@ -282,7 +291,7 @@ runs.
                          of a waiting REFsb, every bank after each kind of refresh
                          at two sets of refresh times
    +test=loopback        random loopback data every cycle, through a core reset                    0.1 s
-   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7        1.5 s
+   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7        2.2 s
                          on every partition, ACT ten cycles and REFab just before a
                          core reset, beats returning in the quiet period, a WR
                          whose second row comes 40 cycles late, two rows in turn on
@@ -293,7 +302,8 @@ runs.
                          four-cycle core reset before a RD and before its burst); a
                          frame arriving inside a long tRP, same-row frames arriving
                          as the head leaves, RD and WR turnarounds with tRTW and
-                         tCCD_S binding at rank level; RDWIN at zero, then restored
+                         tCCD_S binding at rank level; the queue cases of section
+                         8.3; RDWIN at zero, then restored
    +test=random +seed=1  random parameters, phases and frames, NOP and dropped                     0.4 s
                          opcodes, reserved bits, gaps, stray write rows
    +test=random +seed=2  as above with another seed                                                0.4 s
@@ -311,12 +321,43 @@ Table 6 lists the figures measured on RTL with the run that made them.
    ===============================  =====  ======  ==========================
    read_bursts_per_1000_cycles      500    500     workload (slower subchannel)
    write_bursts_per_1000_cycles     99     none    workload
-   read_latency_cycles              11     14      every run, all phases
+   read_latency_cycles              11     14      every run, latency at every phase
    read_order_wait_cycles           43     none    workload
    ===============================  =====  ======  ==========================
 
 The workload prints steady_start_ns and steady_end_ns around its read window
 for the power analysis.
+
+7.1 Read latency by phase
+-------------------------
+
+In a simulation without delays the read latency depends on the read clock's
+phase only through the order of its edges against those of core_clk. The
+latency run therefore sets 44 phases of the read-clock rising edge after the
+core_clk rising edge: 0 to 975 ps in steps of 25 ps, and 1, 499, 501 and
+999 ps, which lie either side of both core_clk edges. Each partition meets
+every phase once, in a different order, with one isolated read, and the run
+fails if a phase records no latency. The worst latency of each phase is
+printed as a line of the run's log. Table 7 gives the figures of bench run
+bench-dev-1.
+
+.. table:: Table 7. Worst read latency by read-clock phase
+
+   ============================  ========  ======  =============
+   Phase                         Settings  Bursts  Worst latency
+   ============================  ========  ======  =============
+   0 ps, on the rising edge      1         4       11 cycles
+   1 ps                          1         4       11 cycles
+   25 to 475 ps, 25 ps apart     19        76      11 cycles
+   499 ps                        1         4       11 cycles
+   500 ps, on the falling edge   1         4       11 cycles
+   501 ps                        1         4       11 cycles
+   525 to 975 ps, 25 ps apart    19        76      11 cycles
+   999 ps                        1         4       11 cycles
+   ============================  ========  ======  =============
+
+The limit is 14 cycles. With the limit set to 10 in a copy of the bench, the
+latency run fails at its first read, so the check is seen to act.
 
 8 Coverage and mutants
 ======================
@@ -326,14 +367,14 @@ for the power analysis.
 
 Coverage was measured at both levels with the sign-off command (signoff run
 CONFIG --only lock,design,bench,coverage), which takes about four minutes a
-level at four threads. Table 7 gives the figures before and after the
+level at four threads. Table 8 gives the figures before and after the
 directed sequences of the ring, rd_reset and core_reset runs that follow the
 collision and reset cases of the interface specification (two packets
 without a gap, a second read-clock reset while recovery ends, and column
 counters restarting from their maxima). The limit is 90% of lines and of
 branches.
 
-.. table:: Table 7. Coverage
+.. table:: Table 8. Coverage
 
    ========  ==================  ==================  ==================  ==================
    Level     Lines before        Lines after         Branches before     Branches after
@@ -343,9 +384,9 @@ branches.
    ========  ==================  ==================  ==================  ==================
 
 The three branches left at both levels cannot be reached by a functional
-run. Table 8 lists them with the reason given for their exclusion.
+run. Table 9 lists them with the reason given for their exclusion.
 
-.. table:: Table 8. Branches not reached
+.. table:: Table 9. Branches not reached
 
    ===============================  ===========  ==================================================
    Module and line                  Arm          Reason
@@ -362,10 +403,10 @@ run. Table 8 lists them with the reason given for their exclusion.
 -----------
 
 Mutants were run at both levels with the sign-off command (signoff run
-CONFIG --only design,bench,mutants), one level at a time. Table 9 compares
+CONFIG --only design,bench,mutants), one level at a time. Table 10 compares
 the CI run of commit 140eaaf with the run on the bench of this revision.
 
-.. table:: Table 9. Mutants caught
+.. table:: Table 10. Mutants caught
 
    ========  ==============  ==============  ================  ================  ========
    Level     All, before     All, after      Control, before   Control, after    Run time
@@ -374,41 +415,92 @@ the CI run of commit 140eaaf with the run on the bench of this revision.
    mrs_rank  27 of 30        26 of 30        18 of 20          18 of 20          5.3 min
    ========  ==============  ==============  ================  ================  ========
 
-The surviving mutants are listed in Table 10. The mrs_rank mutant that was
-caught before and survives now is the entry_subbank bit of queue slot 4 for
-bank 2. Run on the bench of commit 140eaaf it fails the ring run through the
-idle-check fault of section 9 after a commit window, so its earlier catch
-rested on a faulty check. It keeps a REFsb in slot 4 from issuing PREsb.
-No run has a directed case for it yet, such as a REFsb queued fifth, with
-bank 2 open, behind a WR that waits for its second row. The mutant of the FIFO's read-reset
-synchronizer, caught before only by some random pointer positions, is now
-caught by the 16 pointer offsets of the rd_reset run.
+The survivors of the sign-off runs signoff-rank-5 and signoff-top-1 are
+listed in Table 11. Each survivor that a case can reach now has a directed
+case in the cases run (section 8.3). To show that a case catches it, each
+survivor was applied by hand to a copy of the RTL, in the partition instance
+that the sign-off draw names (u_rank0 for the partition's own draw), and
+the cases run of this revision was run on it (run mutants-dev-1). Every such
+run fails with the error given in Table 11, and the same copy passes with the
+survivor switched off. The sign-off command's own mutant check on this bench
+(signoff run CONFIG --only lock,design,bench,mutants -j 1, runs
+mutants-dev-rank-1 and mutants-dev-top-1) had not finished when this table
+was written, so the catch counts of Table 10 are still those of the earlier
+runs.
 
-.. table:: Table 10. Surviving mutants
+.. table:: Table 11. Survivors of signoff-rank-5 and signoff-top-1
 
-   ========  ==========================================================  ===================================
-   Level     Mutant                                                      Reason
-   ========  ==========================================================  ===================================
-   mrs_top   bit 3 of a load term of the bank 17 ACT counter of u_rank0  no run ends an ACT time in exactly
-             (mrs_rank_timer)                                            that bank with that bit binding
-   mrs_top   '!burst_written' stuck at 0 in the error flag of a read     a partition marks the rest of a cut
-             FIFO slot (mrs_top_read_fifo)                               burst as error beats, so the flag
-                                                                         never differs at the host port
-   mrs_top   open-row shift bit of u_rank1 queue slot 0                  not yet found
-             (mrs_rank_queue)
-   mrs_rank  same-bank refresh term of the arrival overlap               the refresh run holds a REFsb at
-             (mrs_rank_queue, new_overlap)                               the head, but not with an arrival
-                                                                         on that slot
-   mrs_rank  entry_subbank bit of slot 4, bank 2, stuck at 0             no run queues a REFsb fifth with
-             (mrs_rank_queue)                                            bank 2 open and the head blocked
-   mrs_rank  constant of the same-row shift (mrs_rank_queue)             not yet found
-   mrs_rank  arriving entry's ACT flag stuck at 1 (mrs_rank_queue,       the directed arrival inside tRP
-             act_ready)                                                  catches a hand copy, but not this
-                                                                         draw's slot
-   mrs_rank  RD load term of the rank WR counter (mrs_rank_timer)        not yet found
-   mrs_rank  bit 5 of a bank column counter's reset value                every ACT reloads the counter
-             (mrs_rank_timer)                                            before a column command
-   ========  ==========================================================  ===================================
+   ========  ===========================================  ==========  ============================================
+   Level     Mutant                                       Status      Error in run mutants-dev-1
+   ========  ===========================================  ==========  ============================================
+   mrs_top   bit 3 of the tRC load term of the bank 17    caught      ACT bg4 ba1 7 cycles early (tRC), bank
+             ACT counter of u_rank0 (mrs_rank_timer)                  sweep with tRC binding
+   mrs_top   '!burst_written' stuck at 0 in the error     open        not reached by any case, see below
+             flag of a read slot (mrs_top_read_fifo)
+   mrs_top   write_shift of slot 0 inverted in the open   caught      ACT bg1 ba0 to an open bank, refresh
+             flag of u_rank1's queue (mrs_rank_queue)                 behind a waiting WR
+   mrs_rank  is_refsb of slot 6 stuck at 0 in the         caught      ACT bg3 ba2 to a bank that an older
+             arrival overlap (mrs_rank_queue,                         refresh covers, refresh behind a waiting
+             new_overlap)                                             WR
+   mrs_rank  entry_subbank bit 2 of slot 4 stuck at 0     caught      no command for 3 cycles while PREsb ba2
+             (mrs_rank_queue)                                         was allowed, refresh behind a waiting WR
+   mrs_rank  constant of the same-row shift inverted,     caught      no command for 3 cycles while PRE bg0
+             so slot pair 0 and 6 takes the arrival's                 ba1 was allowed, same-bank read behind a
+             compare on every dequeue (mrs_rank_queue)                waiting WR
+   mrs_rank  arriving entry's ACT flag stuck at 1 when    caught      ACT bg6 ba3 26 cycles early (tRP),
+             it enters slot 6 as the head leaves                      arrival as the WR leaves
+             (mrs_rank_queue, act_ready)
+   mrs_rank  RD load term of the rank WR counter stuck    caught      WR two cycles after RD with tRTW at 1,
+             at 0 (mrs_rank_timer, loaded_allowed)                    turnarounds in the next cycle
+   mrs_rank  bit 5 of the bank 11 column counter's        caught      RD 28 cycles after its ACT, tRCD 16,
+             reset value inverted (mrs_rank_timer)                    first read after a core reset
+   ========  ===========================================  ==========  ============================================
+
+The read FIFO's error flag ORs the error bits of a burst's four beats. The
+survivor keeps only the fourth beat's bit, so it differs at the host port
+only if a partition sends an error beat followed by a good beat within one
+read. The partition interface requires the rest of a cut read to be error
+beats, and read recovery leaves only once no read is outstanding, so no
+case of the bench reaches it. It is not shown equivalent: a bounded model
+check of the partition's read check and recovery, with the read-clock side
+of the flush handshake modelled from mrs_rank_read_capture, finds a 27-cycle
+trace in which a read-clock reset arrives as a flush completes, a stale
+acknowledge then ends the next recovery at once, and a RD granted in the
+cycle of the fault is left outstanding with one error beat. Whether the
+partition can reach this trace is open.
+
+8.3 Queue and column cases
+--------------------------
+
+The cases of Table 12 were added to the cases run for the survivors of
+Table 11. They follow the scheduling rules and timers of the block
+specification, section 4, and the resets of the interface specification,
+section 6.2. A WR at the head whose second row is sent 40 cycles after its
+frame holds the queue, so that frames behind it reach known slots.
+
+.. table:: Table 12. Queue and column cases
+
+   ====================================  ===================================================
+   Case                                  Required
+   ====================================  ===================================================
+   RD then WR and WR then RD in other    the second column command one cycle after the first
+   bank groups, tRTW and tWTR_S at 1
+   REFsb queued 2nd to 7th behind the    PREsb issued ahead while the WR waits, and no ACT
+   waiting WR with a covered bank open,  of a covered bank before the refresh has left
+   then a read to a covered bank in
+   another bank group
+   read to the WR's bank on another row  PRE and ACT of the read's own row once the WR has
+   behind the waiting WR, then a REFsb   left, and no ACT to the open bank
+   naming a closed bank, or five reads
+   and a read to the WR's row
+   seven frames queued, then a read      no ACT inside the tRP of 60 cycles started by the
+   sent 0 to 3 cycles ahead of the WR's  read before it
+   second row, to a bank in tRP
+   first read of each bank after a core  RD exactly tRCD after its ACT, with every other
+   reset                                 time at 1 and a read latency of 8
+   first rows of one bank in every       the second ACT of each bank at tRC, where tRC binds
+   group ahead of the second rows
+   ====================================  ===================================================
 
 9 Bench faults found with other seeds
 =====================================
@@ -443,9 +535,9 @@ run held one read-clock reset low for two cycles, less than the four that the
 interface specification requires, and now holds it for four. No RTL was
 changed.
 
-Table 11 gives the failing seeds before and after the fixes.
+Table 13 gives the failing seeds before and after the fixes.
 
-.. table:: Table 11. Runs failing with Verilator seeds 1 to 12
+.. table:: Table 13. Runs failing with Verilator seeds 1 to 12
 
    ===================  ==========================  =====
    Run                  Before                      After
