@@ -126,8 +126,8 @@ floorplan picture, the crossing-track report and the floorplan scripts.
    ===  ========  ==================================================  ==================================================  ==================================================
    F1   high      The region of 14,098 um2 reaches 52% only at a      The width is sized at a growth of 1.35, and the     Utilization target (make top-targets) on the
                   growth of 1.40 from synthesis, which the run        loopback column narrowed from 4 to 2.16 um. The     routed top. Run top-floorplan-5 for the outline.
-                  records did not derive; rounding the width took it  die is 181.872 x 313.200 um (section 9.1).
-                  to 51.9%.
+                  records did not derive; rounding the width took it  die was 181.872 um wide, and 184.032 um once the
+                  to 51.9%.                                           east strip grew (run top-groute-4, section 9.1).
    F2   medium    Partitions placed on the 0.054 um site grid sit     Not a fault of the scripts: macros and outlines go  Run top-floorplan-5 (partitions at x 39.312 um,
                   half an M5 track off the top's tracks.              on the 0.432 um grid, which holds both the site     910 x 0.432).
                                                                       and the 0.048 um M4 and M5 pitch.

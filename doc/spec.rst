@@ -463,12 +463,13 @@ analysis (section 12).
 9.1 Outline
 -----------
 
-The die is 181.872 x 313.200 um (56,962 um2), 1.72:1 and taller than wide.
+The die is 184.032 x 313.200 um (57,639 um2), 1.70:1 and taller than wide.
 The plan's 1.6:1 would need 61,309 um2 at the stack's height, over the
 61,000 um2 limit, and a partition of another shape would redo its layout,
 so the ratio stays as the stack sets it.
 Its height is the partition stack and its width the partitions plus the
-region that the top's own area needs at 52% utilization:
+west and east regions, which need slightly more than the top's own area at
+52% utilization:
 
 - The partition is 138.672 x 75.600 um (run outline-1). Four of them with a
   2.16 um gap between neighbours and 1.08 um at either end of the stack make
@@ -480,7 +481,11 @@ region that the top's own area needs at 52% utilization:
   tree of section 10.3 avoids. Taps add about 1% of the region. At 52% that
   area needs a region of 13,898 um2 beside the partitions' 41,934 um2,
   which gives a core 179.50 um wide.
-- The regions of Table 7 need at least 175.65 um, so the area sets the width.
+- The regions of Table 7 need 181.67 um, with the top logic at 9 um and the
+  east strip at 5.6 um. At 2.8 um the east strip overflowed global routing
+  by 1,166 (run top-groute-4). The regions therefore set the width, and
+  the top's own area fills about 53% of its region after the clock trees
+  (run top-route-3).
 
 Utilization is the top's own cells, taps and SRAMs over the core less the
 partitions' footprints. The outline is written into the floorplan database
@@ -503,12 +508,13 @@ The regions are listed in Table 7, from west to east.
    Pin channel         4.32 um of rows               SRAM address, data and clock buffers, 2:1 read
                                                      select of each slice
    East SRAM column    8.36 um, ten macros           the odd pseudo-rank's macros, pins facing west
-   Top logic           about 9.6 um to the stack     frame decode, credits, write steering, read
+   Top logic           8.7 um to the stack           frame decode, credits, write steering, read
                                                      packing, loopback second stage (a 2.16 um column
                                                      at the partitions' west face), core_clk trunk
    Partitions          138.672 x 75.600 um each      u_rank0 (north) to u_rank3 (south), stacked along
                                                      the east edge, 2.16 um apart
-   East port strip     2.808 um wide                 a buffer at each DFI, read clock and loopback port
+   East port strip     5.832 um wide                 a buffer at each DFI, read clock and loopback port,
+                                                     hold buffers of the DFI read data
    ==================  ============================  ====================================================
 
 Each column holds ten SRAMs at a pitch of 30.24 um, 300.16 um in all, centred
@@ -580,9 +586,9 @@ Table 8.
    mrs_rank utilization                     58%             57.8% at the floorplan, 58.0% placed, runs
                                                             outline-1 and rank-place-2
    mrs_top own cells                        11,168          11,168, run top-synth-1
-   Die outline                              181.872 x       181.872 x 313.200 um, run top-floorplan-5
+   Die outline                              184.032 x       184.032 x 313.200 um, run top-route-3
                                             313.200 um
-   mrs_top utilization                      52%             47.0% at synthesis, run top-floorplan-5
+   mrs_top utilization                      52%             44.9% at synthesis, run top-route-3
    Free tracks across the SRAM columns      2,350 nets      about 4,360 on M4 and M6, run top-floorplan-5
    =======================================  ==============  =============================================
 
