@@ -21,31 +21,46 @@ step() {
   return $rc
 }
 
-# Function and the reset simulation run beside the flow
-function_steps() {
-  step top_function  signoff run signoff/mrs_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function
-  step rank_function signoff run signoff/mrs_rank.toml --only lock,design,bench,coverage,mutants --out build/ci/rank_function
+# =============================================================================
+# Function and reset simulation
+# =============================================================================
+
+# signoff takes every core by default, and two such runs starve the
+# partition's synthesis and placement, which set the length of CI. The cores
+# are shared out so that CI stays near eight at once.
+step top_function  signoff run -j 5 signoff/mrs_top.toml  --only lock,design,bench,coverage,mutants --out build/ci/top_function &
+step rank_function signoff run -j 3 signoff/mrs_rank.toml --only lock,design,bench,coverage,mutants --out build/ci/rank_function &
+step reset_xcheck  make xcheck &
+step xcheck_fault  make xcheck-fault &
+
+# =============================================================================
+# Top through synthesis
+# =============================================================================
+
+top_steps() {
+  step top_synth make top-synth || return
+  step top_early signoff run -j 2 signoff/mrs_top.toml --early build/mrs_top/synth.v --out build/ci/top_early
 }
 
-reset_steps() {
-  step reset_xcheck  make xcheck
-  step xcheck_fault  make xcheck-fault
+# =============================================================================
+# Partition through global placement
+# =============================================================================
+
+# The scan simulation runs beside the floorplan check and the early run.
+# Each make names the placed database as old, so that no two of them rewrite
+# the stage digests at the same time, and a failed placement leaves them
+# unrun.
+rank_steps() {
+  step rank_place make rank-place || return
+  local placed=build/mrs_rank/place.odb
+  step rank_scan make -o "$placed" rank-scan &
+  step rank_check make -o "$placed" rank-check
+  step rank_early signoff run -j 3 signoff/mrs_rank.toml --early "$placed" --out build/ci/rank_early
+  wait
 }
 
-# Partition through global placement with its scan chains flushed, top
-# through synthesis
-flow_steps() {
-  step rank_place    make rank-place
-  step rank_early    signoff run signoff/mrs_rank.toml --early build/mrs_rank/place.odb --out build/ci/rank_early
-  step rank_check    make rank-check
-  step rank_scan     make rank-scan
-  step top_synth     make top-synth
-  step top_early     signoff run signoff/mrs_top.toml --early build/mrs_top/synth.v --out build/ci/top_early
-}
-
-function_steps &
-reset_steps &
-flow_steps &
+top_steps &
+rank_steps &
 wait
 
 # Verdicts, in a fixed order
