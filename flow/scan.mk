@@ -16,16 +16,21 @@ scan_break = SCAN_DB=$(1) SCAN_FAULT=$(2) SCAN_BROKEN=$(3) openroad -no_init -th
 
 # A tied scan input breaks the chain in the netlist, and a scan enable held
 # low breaks it only in simulation
-rank-scan: $(SCAN_RANK_DB)
+# The pass run and the two fault runs are independent targets, so that
+# make -j3 rank-scan runs them side by side
+.PHONY: rank-scan-pass rank-scan-tie rank-scan-enable
+rank-scan: rank-scan-pass rank-scan-tie rank-scan-enable
+
+rank-scan-pass: $(SCAN_RANK_DB)
 	scripts/scan_shift.sh mrs_rank $(SCAN_RANK_DB) $(SCAN_BUILD)/mrs_rank
-	for fault in tie enable; do \
-	  $(call scan_break,$(SCAN_RANK_DB),$$fault,$(SCAN_BUILD)/mrs_rank_$$fault.odb) \
-	    > $(SCAN_BUILD)/mrs_rank_$$fault.log 2>&1 || exit 1; \
-	  ! scripts/scan_shift.sh mrs_rank $(SCAN_BUILD)/mrs_rank_$$fault.odb $(SCAN_BUILD)/mrs_rank_$$fault \
-	    >> $(SCAN_BUILD)/mrs_rank_$$fault.log 2>&1 || exit 1; \
-	  grep -q '^SCAN FAIL' $(SCAN_BUILD)/mrs_rank_$$fault/simulation.log || exit 1; \
-	  echo "scan: mrs_rank with fault $$fault fails as it must"; \
-	done
+
+rank-scan-tie rank-scan-enable: rank-scan-%: $(SCAN_RANK_DB)
+	mkdir -p $(SCAN_BUILD)
+	$(call scan_break,$(SCAN_RANK_DB),$*,$(SCAN_BUILD)/mrs_rank_$*.odb) > $(SCAN_BUILD)/mrs_rank_$*.log 2>&1
+	! scripts/scan_shift.sh mrs_rank $(SCAN_BUILD)/mrs_rank_$*.odb $(SCAN_BUILD)/mrs_rank_$* \
+	  >> $(SCAN_BUILD)/mrs_rank_$*.log 2>&1
+	grep -q '^SCAN FAIL' $(SCAN_BUILD)/mrs_rank_$*/simulation.log
+	@echo "scan: mrs_rank with fault $* fails as it must"
 
 # Two chains of the top's own cells swap halves
 top-scan: $(SCAN_TOP_DB) $(SCAN_RANK_DB)

@@ -53,7 +53,7 @@ top_steps() {
 rank_steps() {
   step rank_place make rank-place || return
   local placed=build/mrs_rank/place.odb
-  step rank_scan make -o "$placed" rank-scan &
+  step rank_scan make -j3 -o "$placed" rank-scan &
   step rank_check make -o "$placed" rank-check
   step rank_early signoff run -j 3 signoff/mrs_rank.toml --early "$placed" --out build/ci/rank_early
   wait
