@@ -100,6 +100,22 @@ handoff-fault:
 	grep -q '^FAIL mrs_top_lib_func_slow ' $(HANDOFF_FAULT).log
 
 # =============================================================================
+# Pin tables of the integration notes
+# =============================================================================
+
+# PIN_TOP_RUN and PIN_RANK_RUN name the runs whose final databases they are
+PIN_TOP_RUN  ?= top-route-2
+PIN_RANK_RUN ?= rank-route-4
+pin_table = openroad -no_init -threads 1 -exit scripts/pin_table.tcl
+
+.PHONY: pin-tables
+pin-tables: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.odb
+	PIN_ODB=$(TOP_BUILD)/final.odb PIN_OUT=doc/pins_mrs_top.inc PIN_RUN=$(PIN_TOP_RUN) \
+	  PIN_TABLES="2 10" $(pin_table)
+	PIN_ODB=$(RANK_BUILD)/final.odb PIN_OUT=doc/pins_mrs_rank.inc PIN_RUN=$(PIN_RANK_RUN) \
+	  PIN_TABLES="3 4" $(pin_table)
+
+# =============================================================================
 # Sign-off
 # =============================================================================
 
