@@ -647,4 +647,16 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# No non-default rules on the clock nets: global routing could not clear
+# its overflow at the top and dropped the rules one net at a time, each
+# drop restarting its 30 congestion iterations (run top-route-3)
+set rules_removed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules_removed
+  }
+}
+puts "cts: non-default rules removed from $rules_removed nets"
+
 write_db $build/cts.odb
