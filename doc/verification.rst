@@ -247,10 +247,9 @@ wall times were measured on RTL with one thread, 7.0 s for all twelve runs
 before the latency sweep and the cases of section 8.3 were added. The
 latency and cases runs now take 13,557 and 46,064 cycles against 9,596 and
 31,444, so their wall times are scaled from that measurement by the cycle
-counts, about 8.0 s for all twelve runs. Run bench-dev-1 is the bench check
-of this revision, made by the sign-off command as part of run
-mutants-dev-rank-1 (section 8.2). Every run passed, in 10.8 s for all
-twelve on a machine loaded by other jobs.
+counts, about 8.0 s for all twelve runs. The bench check of this revision
+was made by the sign-off command as part of run signoff-rank-6, where every
+run passed.
 
 .. table:: Table 5. Runs
 
@@ -338,8 +337,8 @@ core_clk rising edge: 0 to 975 ps in steps of 25 ps, and 1, 499, 501 and
 999 ps, which lie either side of both core_clk edges. Each partition meets
 every phase once, in a different order, with one isolated read, and the run
 fails if a phase records no latency. The worst latency of each phase is
-printed as a line of the run's log. Table 7 gives the figures of bench run
-bench-dev-1.
+printed as a line of the run's log. Table 7 gives the figures of the latency
+run in the bench check of run signoff-rank-6.
 
 .. table:: Table 7. Worst read latency by read-clock phase
 
@@ -423,10 +422,11 @@ that the sign-off draw names (u_rank0 for the partition's own draw), and
 the cases run of this revision was run on it (run mutants-dev-1). Every such
 run fails with the error given in Table 11, and the same copy passes with the
 survivor switched off. The sign-off command's own mutant check on this bench
-(signoff run CONFIG --only lock,design,bench,mutants -j 1, runs
-mutants-dev-rank-1 and mutants-dev-top-1) had not finished when this table
-was written, so the catch counts of Table 10 are still those of the earlier
-runs.
+caught all 30 mutants of the partition's draw and all 20 in control logic,
+one of them shown equivalent (u_queue.write_shift[1] inverted in the logic
+of rd_ready), in run signoff-rank-6. The top's mutant check has not been run
+on this bench, so its catch counts in Table 10 are those of run
+signoff-top-1. The read FIFO's error-flag survivor of the top stays open.
 
 .. table:: Table 11. Survivors of signoff-rank-5 and signoff-top-1
 

@@ -45,8 +45,12 @@ if {[llength $violators]} {
   foreach net $held {
     $net setDoNotTouch 0
   }
+  # Buffers that repair drops over a partition must reach rows beside it,
+  # up to half a partition away, as in placement (displacements in um).
+  # At the default limit four of them found no site (DPL-0036, run
+  # top-route-3).
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {80 45}
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_design.rpt
   estimate_parasitics -global_routing
   puts "repair_design: [llength [limit_violators]] nets over a slew or capacitance limit after repair"

@@ -68,6 +68,16 @@ any hold repair. A dash means that the stage did not reach the figure.
    top-route-2   mrs_top   detailed route and     +46.0    0        +6.5     \-        0      2,889.7     22,333  top-route-2
                            ECO; shift hold
                            -26.9
+   rank-route-5  mrs_rank  global route           +30.5    0        +15.0    0         \-     \-          \-      rank-route-5
+   rank-route-5  mrs_rank  detailed route and     +7.2     0        +10.9    \-        0      6,199.7     \-      rank-route-5
+                           ECO
+   top-groute-4  mrs_top   global route, 2.8 um   +14.2    0        \-       1,949     \-     2,338.1     17,243  top-groute-4
+                           east strip, 3
+                           iterations
+   top-route-3   mrs_top   clock trees of its     +5.9     0        +11.4    \-        \-     2,821.3     21,588  top-route-3
+                           own, repair
+   top-route-3   mrs_top   global route, stopped  \-       \-       \-       457       \-     \-          \-      top-route-3
+                           in design repair
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -80,8 +90,8 @@ DRC column counts the detailed router's violations. The top's global-route
 row gives its setup before repair, since that run was stopped.
 
 The partition's sign-off runs are recorded as runs signoff-rank-1,
-signoff-rank-2 and signoff-rank-3 (which also records runs signoff-rank-4
-and signoff-rank-5), the top's as run signoff-top-1.
+signoff-rank-2, signoff-rank-3 (which also records runs signoff-rank-4
+and signoff-rank-5) and signoff-rank-6, the top's as run signoff-top-1.
 
 The placed levels are shown below: the partition first, then the top with
 its four partitions (dark, east), the SRAM block (west) and its registers
