@@ -71,6 +71,26 @@ The design repair at global route (flow/repair_design_mrs_top.tcl) buffered
 48 of those nets, and its detailed placement then failed (DPL-0036) on four
 long-wire buffers that it had dropped over the partitions, at the default
 displacement limit of 500 sites. The repair's placement now takes the
-displacement limits of the placement stage for the top (80 um by 45 um),
-and the stage is being run again on the same clock-tree database. No
-detailed route of the redrawn top has been made yet.
+displacement limits of the placement stage for the top (80 um by 45 um).
+
+5 Global route again
+====================
+
+Run again on the same clock-tree database (7 threads), the stage placed
+the repair's buffers and went on. Design repair left 198 of the 226 nets
+over a limit, and setup repair ended at -214.8 ps (TNS -551.2 ps), all of it
+on the chain inputs of the partitions in func::
+
+   u_rank3/scan_in[1] (mrs_rank)        1389.2 1604.0 -214.8 (VIOLATED)
+   u_rank3/scan_in[2] (mrs_rank)        1380.9 1500.5 -119.6 (VIOLATED)
+   u_rank3/scan_in[0] (mrs_rank)        1308.2 1409.9 -101.7 (VIOLATED)
+   u_rank1/scan_in[3] (mrs_rank)        1380.3 1422.3  -42.1 (VIOLATED)
+
+The scan pins stand on the north edge, and the southern partition's chain
+inputs cross the whole stack, about 300 um, inside the half core period
+that func gives a chain port. The shift session found 604 hold endpoints
+(-97.4 ps) before its repair. The run was stopped there, to give the
+machine to the partition's slew ECO; no detailed route of the redrawn top
+has been made. The chain inputs need either pins beside their partitions
+or, since scan_en at 0 deselects SI at every scan cell in func, a func
+exception on them with that proof; neither is made yet.
