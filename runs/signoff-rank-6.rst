@@ -44,10 +44,23 @@ route of run rank-route-5 came out longer than that of run rank-route-4
 compares: the figures of a rebuilt layout are recorded by a run with
 --record.
 
-4 Fix
-=====
+4 Fix attempted
+===============
 
-Not yet made: the two drivers need a stronger cell or a split load, which
-is a placement change and an incremental route on the routed partition,
-and no threshold swap of the ECO reaches it. The partition's sign-off
-stands at SIGNOFF FAIL until then (signoff/pending).
+A slew ECO on the routed partition, run in a build folder of its own,
+found the three nets over the limit on the routed parasitics (net5411,
+net5792 and net5787), replaced each driver by BUFx16f of its flavour and
+placed it in the nearest free stretch of row (66.258, 41.58 um and two near
+90, 34 to 39 um), so that no other cell moved, and rerouted their six nets.
+
+- Design repair on placement estimates, the first try, saw none of these
+  nets over the limit and changed nothing.
+- Legalizing the larger drivers in place moved about 30 neighbours.
+- In every try the detailed router stopped at the end of its first pass
+  with DRT-1231 on u_queue.is_wr[0][0]/SE, a cell that the ECO had not
+  touched. With that cell's nets unrouted and the route started again in
+  the same session, the router took every net as unrouted (21,328
+  violations after its first pass), and the try was stopped.
+
+The script was not added to the flow. The partition's sign-off stands at
+SIGNOFF FAIL until a slew repair routes (signoff/pending).
