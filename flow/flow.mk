@@ -219,17 +219,10 @@ flow-clean:
 # Pictures of the levels for the run records
 # =============================================================================
 
-.PHONY: pictures rank-picture top-picture
-pictures: $(RANK_BUILD)/place.odb $(TOP_BUILD)/place.odb rank-picture top-picture
+.PHONY: pictures
+pictures: $(RANK_BUILD)/place.odb $(TOP_BUILD)/place.odb
 	openroad -python flow/picture.py $(RANK_BUILD)/place.odb runs/mrs_rank_place.png
 	openroad -python flow/picture.py $(TOP_BUILD)/place.odb runs/mrs_top_place.png
-
-# Pictures of the GDS of each level
-rank-picture: $(RANK_BUILD)/final.gds
-	$${PYTHON_EXE:-/opt/eda/bin/python} flow/gds_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/mrs_rank_final.png 1600
-
-top-picture: $(TOP_BUILD)/final.gds
-	$${PYTHON_EXE:-/opt/eda/bin/python} flow/gds_picture.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/mrs_top_final.png 1000
 
 # =============================================================================
 # Floorplan and scan check of the placed levels

@@ -93,23 +93,24 @@ The partition's sign-off runs are recorded as runs signoff-rank-1,
 signoff-rank-2, signoff-rank-3 (which also records runs signoff-rank-4
 and signoff-rank-5) and signoff-rank-6, the top's as run signoff-top-1.
 
-The placed levels are shown below: the partition first, then the top with
-its four partitions (dark, east), the SRAM block (west) and its registers
-coloured by unit.
+The levels are shown below, drawn by ``flow/layout_picture.py`` (make
+layout-pictures) with the cells shaded by unit, the partitions and SRAMs
+outlined and named, and the power straps drawn. The routed partition comes
+from run rank-route-5. The redrawn top has not been routed yet, so its
+picture shows the database after its clock trees (run top-route-3).
 
-.. image:: mrs_rank_place.png
+.. image:: mrs_rank_units.png
 
-.. image:: mrs_top_place.png
+.. image:: mrs_top_units.png
 
-The routed partition's GDS is shown below, then the routed top's.
+Global-route congestion, usage over capacity by gcell with blockages and
+straps counted as used, is shown for the partition of run rank-route-5 and
+for the redrawn top's first global route with its 2.8 um east strip (run
+top-groute-4), whose overflow at the DFI faces led to the wider strip.
 
-.. image:: mrs_rank_final.png
+.. image:: mrs_rank_congestion.png
 
-.. image:: mrs_top_final.png
+.. image:: mrs_top_congestion.png
 
-The pictures are generated files, written by ``flow/picture.py`` from
-build/mrs_rank/place.odb and build/mrs_top/place.odb, and by
-``flow/gds_picture.py`` from build/mrs_rank/final.gds and
-build/mrs_top/final.gds, through ``make pictures``, ``make rank-picture``
-and ``make top-picture``; the top's comes from run top-route-2. The placement pictures come from the
-databases of commit c854837.
+The pictures are generated files. The README's small picture
+(mrs_top_small.png) is the top's at 300 pixels.
