@@ -270,4 +270,22 @@ if {$func} {
     }
   }
   set_false_path -to [get_ports $partition_chain_ends]
+
+  # The partitions' chain inputs cross the stack from the north edge, about
+  # 300 um to the southern partition, and a half core period outside and
+  # the partition's own budget inside leave that wire about 50 ps (setup
+  # -214.8 ps at u_rank3/scan_in[1], run top-route-3). Outside shift these
+  # paths are false: func holds scan_en at 0, and every load of a chain
+  # input, through buffers and inverters, is the SI pin of a scan cell or a
+  # partition's scan_in pin whose SE or scan_en pin scan_en drives at its
+  # own polarity, so SI is deselected everywhere (make rank-scan-select and
+  # top-scan-select prove this on each level's database). In shift,
+  # scan_clk times them end to end.
+  set partition_chain_starts {}
+  foreach rank $ranks {
+    foreach chain {0 1 2 3 4 5 6} {
+      lappend partition_chain_starts "scan_in\[[expr {8 * $rank + 8 + $chain}]\]"
+    }
+  }
+  set_false_path -from [get_ports $partition_chain_starts]
 }

@@ -102,9 +102,21 @@ $(RANK_BUILD)/eco.odb: $(RANK_BUILD)/eco.digest
 	MRS_ECO_MODE=shift SIGNOFF_MODE=shift $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco.tcl > $(RANK_BUILD)/logs/eco_shift.log 2>&1
 
 # Final database, netlist, DEF, parasitics and GDS
-$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
+# Drivers of the nets that the routed wires take over a slew or
+# capacitance limit become the strongest buffer, with an incremental route
+$(eval $(call digest,$(RANK_BUILD)/eco_slew.digest,$(RANK_BUILD)/eco.odb $(COMMON_TCL) flow/eco_slew.tcl constraints/mrs_rank.sdc))
+$(RANK_BUILD)/eco_slew.odb: $(RANK_BUILD)/eco_slew.digest
+	rm -f $(RANK_BUILD)/eco_slew_clear.txt
+	for attempt in 1 2 3 4; do \
+	  $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco_slew.tcl > $(RANK_BUILD)/logs/eco_slew_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  grep -q 'recorded for the next session' $(RANK_BUILD)/logs/eco_slew_$$attempt.log || exit 1; \
+	done; exit 1
+
+$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/eco_slew.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/final.odb: $(RANK_BUILD)/final.digest
-	MRS_SOURCE=eco $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco_slew $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
 $(RANK_BUILD)/final.def $(RANK_BUILD)/final.v $(RANK_BUILD)/final.spef: $(RANK_BUILD)/final.odb
 
 $(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
@@ -124,9 +136,9 @@ define rank_views
 $(eval $(call digest,$(2).digest,$(RANK_BUILD)/$(1).odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
 $(2)/mrs_rank.lef: $(2).digest
 	for corner in slow fast typical; do \
-	  MRS_CORNER=$$$$corner MRS_VIEW_STAGE=$(1) MRS_VIEW_DIR=$(abspath $(2)) \
+	  MRS_CORNER=$$corner MRS_VIEW_STAGE=$(1) MRS_VIEW_DIR=$(abspath $(2)) \
 	    $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/views.tcl \
-	    > $(RANK_BUILD)/logs/views_$(1)_$$$$corner.log 2>&1 || exit 1; \
+	    > $(RANK_BUILD)/logs/views_$(1)_$$corner.log 2>&1 || exit 1; \
 	done
 $(2)/mrs_rank_slow.lib $(2)/mrs_rank_fast.lib $(2)/mrs_rank_typical.lib: $(2)/mrs_rank.lef
 endef
@@ -195,9 +207,21 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco.log 2>&1
 	MRS_ECO_MODE=shift SIGNOFF_MODE=shift $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco_shift.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+# Drivers of the nets that the routed wires take over a slew or
+# capacitance limit become the strongest buffer, with an incremental route
+$(eval $(call digest,$(TOP_BUILD)/eco_slew.digest,$(TOP_BUILD)/eco.odb $(COMMON_TCL) flow/eco_slew.tcl constraints/mrs_top.sdc))
+$(TOP_BUILD)/eco_slew.odb: $(TOP_BUILD)/eco_slew.digest
+	rm -f $(TOP_BUILD)/eco_slew_clear.txt
+	for attempt in 1 2 3 4; do \
+	  $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco_slew.tcl > $(TOP_BUILD)/logs/eco_slew_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  grep -q 'recorded for the next session' $(TOP_BUILD)/logs/eco_slew_$$attempt.log || exit 1; \
+	done; exit 1
+
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_slew.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	MRS_SOURCE=eco $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco_slew $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh

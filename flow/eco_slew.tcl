@@ -1,0 +1,232 @@
+# =============================================================================
+# eco_slew.tcl : slew and capacitance repair on the routed database
+# =============================================================================
+
+source $::env(MRS_ROOT)/flow/common.tcl
+
+read_libraries
+read_db $build/eco.odb
+set block [ord::get_db_block]
+read_constraints 1
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+
+# Parasitics of the routed wires; the ECO before swapped flavours only
+read_spef $build/route.spef
+
+proc limit_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [utl::teeStringEnd]
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]]
+    }
+    if {[llength $net] == 0} {
+      stop_stage "slew ECO: no net for the violating pin $pin_name"
+    }
+    dict set nets [get_name $net] 1
+  }
+  return [dict keys $nets]
+}
+
+set violators [limit_violators]
+puts "eco_slew: [llength $violators] nets over a slew or capacitance limit on the routed wires: [lrange $violators 0 9]"
+if {[llength $violators] == 0} {
+  write_db $build/eco_slew.odb
+  exit
+}
+
+# =============================================================================
+# Repair of the violating nets alone
+# =============================================================================
+
+# Each violating net's driver becomes the kit's strongest buffer, moved to
+# the nearest free stretch of row that holds it, so that no other cell
+# moves. Design repair on placement estimates saw none of these nets over
+# the limit, as the routed wires are longer than the estimates (366 ps
+# routed where global route had met 320 ps with a 20% margin, run
+# signoff-rank-6). Legalizing the larger cells in place moved 30 neighbours
+# and left one of their pins without an access point (DRT-1231).
+proc free_spot {inst master} {
+  global block
+  set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+  set width [expr {[$master getWidth] + 2 * $site}]
+  lassign [$inst getLocation] x0 y0
+  set window [expr {20 * [$block getDbUnitsPerMicron]}]
+  set boxes {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} {
+      continue
+    }
+    set box [$other getBBox]
+    if {[$box xMax] < $x0 - $window || [$box xMin] > $x0 + $window ||
+        [$box yMax] < $y0 - $window || [$box yMin] > $y0 + $window} {
+      continue
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set best {}
+  set best_distance 1e30
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    if {abs($y - $y0) > $window} {
+      continue
+    }
+    for {set x [$row_box xMin]} {$x + $width <= [$row_box xMax]} {incr x $site} {
+      set distance [expr {abs($x + $site - $x0) + abs($y - $y0)}]
+      if {$distance >= $best_distance || abs($x - $x0) > $window} {
+        continue
+      }
+      set free 1
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $x + $width && $bx1 > $x && $by0 < [$row_box yMax] && $by1 > $y} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        set best [list [expr {$x + $site}] $y [$row getOrient]]
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+remove_fillers
+global_route -start_incremental
+set touched {}
+set not_resized 0
+foreach name $violators {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    stop_stage "slew ECO: $name has no driving cell"
+  }
+  set master [[$driver getMaster] getName]
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    # Only buffers are resized here; the net stays over its limit, and
+    # sign-off's electrical check reports it
+    puts "eco_slew: $name is driven by [$driver getName] ($master), which this ECO does not resize"
+    incr not_resized
+    continue
+  }
+  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+  set spot [free_spot $driver $strong]
+  if {$spot eq ""} {
+    stop_stage "slew ECO: no free row within 20 um of [$driver getName]"
+  }
+  lassign $spot x y orient
+  $driver setPlacementStatus PLACED
+  $driver swapMaster $strong
+  $driver setOrient $orient
+  $driver setLocation $x $y
+  puts "eco_slew: [$driver getName] $master to [$strong getName] on $name, at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  foreach iterm [$driver getITerms] {
+    set driver_net [$iterm getNet]
+    if {$driver_net ne "NULL" && [$driver_net getSigType] eq "SIGNAL"} {
+      dict set touched [$driver_net getName] $driver_net
+    }
+  }
+}
+puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets not driven by a buffer"
+if {[dict size $touched] == 0} {
+  global_route -end_incremental -allow_congestion
+  filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                    FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+  global_connect
+  write_db $build/eco_slew.odb
+  exit
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_slew_congestion.rpt
+
+# The router can stop on a pin of an untouched cell that it finds without
+# an access point (DRT-1231, u_queue.is_wr[0][0]/SE, on the partition of run
+# rank-route-5), and a second route in the same session then rerouted every
+# net. So the stage records that cell and stops; the make rule starts a new
+# session, in which the nets of every recorded cell lose their wires too
+# before the route.
+set clear_file $build/eco_slew_clear.txt
+if {[file exists $clear_file]} {
+  set handle [open $clear_file]
+  set cleared [split [string trim [read $handle]] "\n"]
+  close $handle
+  global_route -start_incremental
+  foreach inst_name $cleared {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      stop_stage "slew ECO: recorded cell $inst_name is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        puts "eco_slew: [$net getName] loses its wire, a net of $inst_name"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_slew_congestion.rpt
+}
+
+file mkdir $build/reports
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/reports/eco_slew_drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {
+    stop_stage "slew ECO: detailed route: $message"
+  }
+  regexp {^(.*)/[^/]+$} $pin_name -> inst_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    stop_stage "slew ECO: no cell $inst_name for the pin without access: $message"
+  }
+  set handle [open $clear_file a]
+  puts $handle [$inst getName]
+  close $handle
+  puts "eco_slew: no access point at $pin_name, recorded for the next session"
+  exit 3
+}
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+global_connect
+if {[catch {check_placement -verbose} message]} {
+  stop_stage "check_placement: $message"
+}
+
+write_db $build/eco_slew.odb
+
+# Limits on the new wires, extracted after the database is written, since
+# extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_slew.spef
+read_spef $build/eco_slew.spef
+puts "eco_slew: [llength [limit_violators]] nets over a slew or capacitance limit after the repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
