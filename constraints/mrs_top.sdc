@@ -280,12 +280,13 @@ if {$func} {
   # partition's scan_in pin whose SE or scan_en pin scan_en drives at its
   # own polarity, so SI is deselected everywhere (make rank-scan-select and
   # top-scan-select prove this on each level's database). In shift,
-  # scan_clk times them end to end.
+  # scan_clk times them end to end. Hold stays timed, so that each
+  # partition pin remains a constrained endpoint in func.
   set partition_chain_starts {}
   foreach rank $ranks {
     foreach chain {0 1 2 3 4 5 6} {
       lappend partition_chain_starts "scan_in\[[expr {8 * $rank + 8 + $chain}]\]"
     }
   }
-  set_false_path -from [get_ports $partition_chain_starts]
+  set_false_path -setup -from [get_ports $partition_chain_starts]
 }
