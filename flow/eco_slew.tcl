@@ -38,8 +38,13 @@ proc limit_violators {} {
   return [dict keys $nets]
 }
 
+# Nets within 20 ps of the cells' 320 ps slew limit are repaired with the
+# violators: the route around the new cells moved two untouched nets of
+# 300 to 320 ps to 321.3 and 320.1 ps (partition, first try of this stage)
+set_max_transition 300 [current_design]
 set violators [limit_violators]
-puts "eco_slew: [llength $violators] nets over a slew or capacitance limit on the routed wires: [lrange $violators 0 9]"
+set_max_transition 320 [current_design]
+puts "eco_slew: [llength $violators] nets within 20 ps of the slew limit or over a capacitance limit on the routed wires: [lrange $violators 0 9]"
 if {[llength $violators] == 0} {
   write_db $build/eco_slew.odb
   exit
