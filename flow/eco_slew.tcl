@@ -87,15 +87,24 @@ proc free_spot {inst master} {
     if {abs($y - $y0) > $window} {
       continue
     }
-    for {set x [$row_box xMin]} {$x + $width <= [$row_box xMax]} {incr x $site} {
+    set row_boxes {}
+    foreach box $boxes {
+      if {[lindex $box 1] < [$row_box yMax] && [lindex $box 3] > $y} {
+        lappend row_boxes $box
+      }
+    }
+    # Sites of the row within the window alone
+    set first [expr {[$row_box xMin] + max(0, ($x0 - $window - [$row_box xMin]) / $site) * $site}]
+    set last  [expr {min([$row_box xMax] - $width, $x0 + $window)}]
+    for {set x $first} {$x <= $last} {incr x $site} {
       set distance [expr {abs($x + $site - $x0) + abs($y - $y0)}]
-      if {$distance >= $best_distance || abs($x - $x0) > $window} {
+      if {$distance >= $best_distance} {
         continue
       }
       set free 1
-      foreach box $boxes {
+      foreach box $row_boxes {
         lassign $box bx0 by0 bx1 by1
-        if {$bx0 < $x + $width && $bx1 > $x && $by0 < [$row_box yMax] && $by1 > $y} {
+        if {$bx0 < $x + $width && $bx1 > $x} {
           set free 0
           break
         }
