@@ -765,6 +765,14 @@ buffers and the register's own clock to output or setup.
    Reset ports to their synchronizer       async       none      1000 ps
    ======================================  ==========  ========  ===========
 
+Outside shift a chain port carries no data, and is given half the period of
+its chain's functional clock so that no endpoint is unconstrained. At the
+top, the inputs of the partitions' chains 0 to 6 are cut for setup in func
+and their outputs in full: scan_en at 0 deselects SI at every load of a
+chain input, and a chain's output is read only in shift. The wire from the
+north edge to the southern partition does not fit in what half a period
+leaves after the partition's own budget (setup -214.8 ps, run top-route-3).
+
 The DFI budget at the partition is the 450 ps at the top port plus 50 ps for
 the east strip buffer and its wire. The loopback output crosses the
 partitions from its second stage at their west face, unbuffered on M6.
