@@ -118,6 +118,43 @@ proc free_spot {inst master} {
   return $best
 }
 
+# The strongest variant of a driver: a buffer becomes BUFx16f of its
+# flavour; another logic cell the strongest drive of its own function and
+# flavour that the flow may use. Registers and clock cells keep theirs.
+proc strongest_master {master} {
+  global dont_use
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    return [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
+  }
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILL|TAP|DECAP)} $master]} {
+    return NULL
+  }
+  if {![regexp {^(.+)x([0-9]+)(f?)_ASAP7_75t_(L|R|SL)$} $master -> base drive fast flavour]} {
+    return NULL
+  }
+  set best NULL
+  set best_drive $drive
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set candidate_name [$candidate getName]
+      if {![regexp "^[string map {. \\.} $base]x(\[0-9\]+)f?_ASAP7_75t_${flavour}\$" $candidate_name -> candidate_drive]} {
+        continue
+      }
+      set allowed 1
+      foreach pattern $dont_use {
+        if {[string match $pattern $candidate_name]} {
+          set allowed 0
+        }
+      }
+      if {$allowed && $candidate_drive > $best_drive} {
+        set best $candidate
+        set best_drive $candidate_drive
+      }
+    }
+  }
+  return $best
+}
+
 remove_fillers
 global_route -start_incremental
 set touched {}
@@ -134,14 +171,14 @@ foreach name $violators {
     stop_stage "slew ECO: $name has no driving cell"
   }
   set master [[$driver getMaster] getName]
-  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
-    # Only buffers are resized here; the net stays over its limit, and
-    # sign-off's electrical check reports it
+  set strong [strongest_master $master]
+  if {$strong eq "NULL"} {
+    # A macro, a register or a cell without a stronger variant: the net
+    # stays over its limit, and sign-off's electrical check reports it
     puts "eco_slew: $name is driven by [$driver getName] ($master), which this ECO does not resize"
     incr not_resized
     continue
   }
-  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
   set spot [free_spot $driver $strong]
   if {$spot eq ""} {
     stop_stage "slew ECO: no free row within 20 um of [$driver getName]"
@@ -159,7 +196,7 @@ foreach name $violators {
     }
   }
 }
-puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets not driven by a buffer"
+puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver has no stronger variant"
 if {[dict size $touched] == 0} {
   global_route -end_incremental -allow_congestion
   filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
@@ -201,7 +238,9 @@ if {[file exists $clear_file]} {
       }
     }
   }
-  global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_slew_congestion.rpt
+  # Without a report: this second report of the session was written to
+  # the working folder under a garbled name
+  global_route -end_incremental -allow_congestion
 }
 
 file mkdir $build/reports
