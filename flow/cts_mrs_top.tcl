@@ -100,9 +100,13 @@ proc clock_line {name cell from to input} {
 
 # Balanced tree over pins by halving along the longer side, a buffer at
 # the centre of each group and one buffer to every pair of pins
-proc clock_fork {name pins input} {
+proc clock_fork {name pins input {spine_x ""}} {
   set points [lmap iterm $pins { pin_point $iterm }]
-  set net [clock_buffer $name BUFx12_ASAP7_75t_L [centre $points] $input]
+  set point [centre $points]
+  if {$spine_x ne "" && [llength $pins] > 2} {
+    set point [list $spine_x [lindex $point 1]]
+  }
+  set net [clock_buffer $name BUFx12_ASAP7_75t_L $point $input]
   if {[llength $pins] <= 2} {
     foreach iterm $pins {
       $iterm connect $net
@@ -114,8 +118,8 @@ proc clock_fork {name pins input} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
   set half [expr {[llength $pins] / 2}]
-  clock_fork ${name}_0 [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $pins $index }] $net
-  clock_fork ${name}_1 [lmap index [lrange $order $half end] { lindex $pins $index }] $net
+  clock_fork ${name}_0 [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $pins $index }] $net $spine_x
+  clock_fork ${name}_1 [lmap index [lrange $order $half end] { lindex $pins $index }] $net $spine_x
   return $net
 }
 
@@ -573,7 +577,18 @@ if {[register_gap] < -20} {
 # The SRAMs get a balanced tree of their own from the mux. Hung on the
 # register tree, they had loaded its upper nets and spread its registers
 # by 70 ps.
-clock_fork core_clock_sram $sram_pins [$block findNet core_clock]
+#
+# Its trunk, every fork above the leaves, stands in a spine 1 um east of the
+# eastern SRAM column, and each leaf beside its SRAM's clock pins. With the
+# trunk in the pin channel between the columns, where the SRAMs' pins take
+# the layers, global route detoured its 75 um nets by some 500 um, and the
+# SRAMs clocked about 540 ps late (hold -421.6 ps at their write data, run
+# top-route-4).
+set sram_east 0
+foreach iterm $sram_pins {
+  set sram_east [expr {max($sram_east, [[[$iterm getInst] getBBox] xMax] / double($dbu))}]
+}
+clock_fork core_clock_sram $sram_pins [$block findNet core_clock] [expr {$sram_east + 1.0}]
 
 # scan_clk meets the functional clock at each mux, less the AND gate
 foreach branch $scan_branches {
