@@ -103,7 +103,7 @@ $(RANK_BUILD)/eco.odb: $(RANK_BUILD)/eco.digest
 
 # Final database, netlist, DEF, parasitics and GDS
 # Drivers of the nets that the routed wires take over a slew or
-# capacitance limit become the strongest buffer, with an incremental route
+# capacitance limit become their strongest variant, with an incremental route
 $(eval $(call digest,$(RANK_BUILD)/eco_slew.digest,$(RANK_BUILD)/eco.odb $(COMMON_TCL) flow/eco_slew.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/eco_slew.odb: $(RANK_BUILD)/eco_slew.digest
 	rm -f $(RANK_BUILD)/eco_slew_clear.txt
@@ -136,9 +136,9 @@ define rank_views
 $(eval $(call digest,$(2).digest,$(RANK_BUILD)/$(1).odb $(COMMON_TCL) flow/views.tcl constraints/mrs_rank.sdc))
 $(2)/mrs_rank.lef: $(2).digest
 	for corner in slow fast typical; do \
-	  MRS_CORNER=$$corner MRS_VIEW_STAGE=$(1) MRS_VIEW_DIR=$(abspath $(2)) \
+	  MRS_CORNER=$$$$corner MRS_VIEW_STAGE=$(1) MRS_VIEW_DIR=$(abspath $(2)) \
 	    $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/views.tcl \
-	    > $(RANK_BUILD)/logs/views_$(1)_$$corner.log 2>&1 || exit 1; \
+	    > $(RANK_BUILD)/logs/views_$(1)_$$$$corner.log 2>&1 || exit 1; \
 	done
 $(2)/mrs_rank_slow.lib $(2)/mrs_rank_fast.lib $(2)/mrs_rank_typical.lib: $(2)/mrs_rank.lef
 endef
@@ -208,7 +208,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.digest
 	MRS_ECO_MODE=shift SIGNOFF_MODE=shift $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco.tcl > $(TOP_BUILD)/logs/eco_shift.log 2>&1
 
 # Drivers of the nets that the routed wires take over a slew or
-# capacitance limit become the strongest buffer, with an incremental route
+# capacitance limit become their strongest variant, with an incremental route
 $(eval $(call digest,$(TOP_BUILD)/eco_slew.digest,$(TOP_BUILD)/eco.odb $(COMMON_TCL) flow/eco_slew.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/eco_slew.odb: $(TOP_BUILD)/eco_slew.digest
 	rm -f $(TOP_BUILD)/eco_slew_clear.txt
