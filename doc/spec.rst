@@ -686,7 +686,11 @@ partitions' register arrivals at the slow corner. Each clock gate of a read
 FIFO gets a delay line of its own, so that its pack registers meet the free
 registers. The SRAMs get a balanced tree of their own from the core mux and
 are clocked with the registers, so no scheduled offset is used and the
-offset lists of both levels are empty.
+offset lists of both levels are empty. That tree's forks above its leaves
+stand in a spine 1 um east of the eastern SRAM column, and each leaf beside
+its SRAM's clock pins. The pin channel between the columns carries the
+SRAMs' pins on every layer up to M5, and a trunk placed there was routed
+around the die (run top-route-4).
 
 scan_clk has a trunk of the same shape to the partitions' scan clock pins,
 and a line of buffers to the AND gate at each mux. A delay line at each mux
