@@ -211,7 +211,9 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_slew_congestion.rpt
+# No congestion report file: named in one incremental route, the router
+# wrote the next route's report to the working folder under a garbled name
+global_route -end_incremental -allow_congestion
 
 # The router can stop on a pin of an untouched cell that it finds without
 # an access point (DRT-1231, u_queue.is_wr[0][0]/SE, on the partition of run
@@ -238,8 +240,6 @@ if {[file exists $clear_file]} {
       }
     }
   }
-  # Without a report: this second report of the session was written to
-  # the working folder under a garbled name
   global_route -end_incremental -allow_congestion
 }
 
