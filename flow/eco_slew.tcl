@@ -12,8 +12,13 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Parasitics of the routed wires; the ECO before swapped flavours only
-read_spef $build/route.spef
+# Parasitics of the routed wires, for each corner: read once, they annotate
+# the slow corner alone, and the fast corner's slews went unseen (346.5 ps
+# at FF in sign-off where the flow read none over, run rank-route-6). The
+# ECO before swapped flavours only.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/route.spef
+}
 
 proc limit_violators {} {
   utl::teeStringBegin
@@ -196,7 +201,91 @@ foreach name $violators {
     }
   }
 }
-puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver has no stronger variant"
+
+# A net that its strongest driver still leaves over the margin, on its
+# routed wires, is split: a copy of the driver, on the same inputs, takes
+# the half of the loads farther from the driver along the net's longer
+# axis. net5411 of the partition, 57 loads, stayed at 346.5 ps at FF with
+# BUFx16f (run rank-route-6).
+proc split_net {net driver} {
+  global block touched
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] < 4} {
+    return 0
+  }
+  set points [lmap iterm $loads { lrange [$iterm getAvgXY] 1 2 }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  lassign [$driver getLocation] dx dy
+  set origin [expr {$axis == 0 ? $dx : $dy}]
+  set order [lsort -real -indices [lmap point $points { expr {abs([lindex $point $axis] - $origin)} }]]
+  set far [lmap index [lrange $order [expr {[llength $loads] / 2}] end] { lindex $loads $index }]
+  set far_xs [lmap iterm $far { lindex [$iterm getAvgXY] 1 }]
+  set far_ys [lmap iterm $far { lindex [$iterm getAvgXY] 2 }]
+  set cx [expr {round(([tcl::mathfunc::min {*}$far_xs] + [tcl::mathfunc::max {*}$far_xs]) / 2.0)}]
+  set cy [expr {round(([tcl::mathfunc::min {*}$far_ys] + [tcl::mathfunc::max {*}$far_ys]) / 2.0)}]
+  set master [$driver getMaster]
+  set copy [odb::dbInst_create $block $master [$driver getName]_split]
+  $copy setLocation $cx $cy
+  set spot [free_spot $copy $master]
+  if {$spot eq ""} {
+    stop_stage "slew ECO: no free row within 20 um of the loads' centre of [$net getName]"
+  }
+  lassign $spot x y orient
+  $copy setOrient $orient
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block [$net getName]_split]
+  foreach iterm [$driver getITerms] {
+    set pin_net [$iterm getNet]
+    set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
+    if {[$iterm isOutputSignal]} {
+      $copy_iterm connect $new_net
+    } elseif {$pin_net ne "NULL"} {
+      $copy_iterm connect $pin_net
+      if {[$pin_net getSigType] eq "SIGNAL"} {
+        dict set touched [$pin_net getName] $pin_net
+      }
+    }
+  }
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  dict set touched [$net getName] $net
+  dict set touched [$new_net getName] $new_net
+  puts "eco_slew: [$net getName] split, [llength $far] of [llength $loads] loads to [$copy getName] ([$master getName]) at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  return 1
+}
+
+set split 0
+set_max_transition 300 [current_design]
+foreach name [limit_violators] {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set master_name [[$driver getMaster] getName]
+  set strong [strongest_master $master_name]
+  if {![regexp {^(BUF|INV)} $master_name] || $strong eq "NULL" || [$strong getName] ne $master_name} {
+    continue
+  }
+  incr split [split_net $net $driver]
+}
+set_max_transition 320 [current_design]
+puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver has no stronger variant, $split nets split"
 if {[dict size $touched] == 0} {
   global_route -end_incremental -allow_congestion
   filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
@@ -279,7 +368,9 @@ write_db $build/eco_slew.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/eco_slew.spef
-read_spef $build/eco_slew.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_slew.spef
+}
 puts "eco_slew: [llength [limit_violators]] nets over a slew or capacitance limit after the repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
