@@ -78,6 +78,20 @@ any hold repair. A dash means that the stage did not reach the figure.
                            own, repair
    top-route-3   mrs_top   global route, stopped  \-       \-       \-       457       \-     \-          \-      top-route-3
                            in design repair
+   rank-route-6  mrs_rank  slew ECO on            +6.7     0        +10.9    \-        0      \-          \-      rank-route-6
+                           rank-route-5
+   top-route-4   mrs_top   placement, stopped     \-       \-       \-       \-        \-     \-          \-      top-route-4
+                           by check_setup
+   top-route-4   mrs_top   placement              +168.3   0        -36.7    \-        \-     \-          \-      top-route-4
+   top-route-4   mrs_top   clock trees, repair    +25.4    0        +10.6    \-        \-     \-          \-      top-route-4
+   top-route-4   mrs_top   global route, stopped  -7.3     \-       -421.6   446       \-     \-          \-      top-route-4
+                           in hold repair
+   top-groute-5  mrs_top   global route, SRAM     +16.3    \-       -25.2    2,114     \-     \-          \-      top-route-4
+                           spine, 3 iterations
+   top-route-5   mrs_top   clock trees, SRAM      +25.6    0        +11.4    \-        \-     \-          \-      top-route-5
+                           spine, repair
+   top-route-5   mrs_top   global route, stopped  -13.8    \-       -162.2   489       \-     \-          \-      top-route-5
+                           in hold repair
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -91,7 +105,8 @@ row gives its setup before repair, since that run was stopped.
 
 The partition's sign-off runs are recorded as runs signoff-rank-1,
 signoff-rank-2, signoff-rank-3 (which also records runs signoff-rank-4
-and signoff-rank-5) and signoff-rank-6, the top's as run signoff-top-1.
+and signoff-rank-5), signoff-rank-6, and signoff-rank-7 and signoff-rank-8
+(recorded with run rank-route-6), the top's as run signoff-top-1.
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
