@@ -80,6 +80,8 @@ any hold repair. A dash means that the stage did not reach the figure.
                            in design repair
    rank-route-6  mrs_rank  slew ECO on            +6.7     0        +10.9    \-        0      \-          \-      rank-route-6
                            rank-route-5
+   rank-route-7  mrs_rank  slew ECO with net      +4.9     0        +12.0    \-        0      6,202.3     \-      rank-route-7
+                           splits
    top-route-4   mrs_top   placement, stopped     \-       \-       \-       \-        \-     \-          \-      top-route-4
                            by check_setup
    top-route-4   mrs_top   placement              +168.3   0        -36.7    \-        \-     \-          \-      top-route-4
@@ -105,8 +107,9 @@ row gives its setup before repair, since that run was stopped.
 
 The partition's sign-off runs are recorded as runs signoff-rank-1,
 signoff-rank-2, signoff-rank-3 (which also records runs signoff-rank-4
-and signoff-rank-5), signoff-rank-6, and signoff-rank-7 and signoff-rank-8
-(recorded with run rank-route-6), the top's as run signoff-top-1.
+and signoff-rank-5), signoff-rank-6, signoff-rank-7 and signoff-rank-8 (recorded with run
+rank-route-6) and signoff-rank-9 (SIGNOFF PASS, recorded with run
+rank-route-7), the top's as run signoff-top-1.
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
