@@ -233,7 +233,7 @@ port carries one burst every two cycles.
 host{s}_rdata_error is high on both rows of an error burst. The data of an
 error burst is not defined, because beats that arrived before a fault are
 kept. The only RD frames that are never answered are those dropped by a core
-reset (section 6.2). The bound on read latency is given in Lukmanier-MRS
+reset (section 7.2). The bound on read latency is given in Lukmanier-MRS
 block specification, section 11.4.
 
 3 DFI ports
@@ -424,10 +424,346 @@ changed only while the partition has no RD or WR outstanding on the DFI
 port, because reads and writes in flight keep the old delays while their
 read window and write beats follow the new ones.
 
-6 Resets
+6 Requests on one address or resource
+=====================================
+
+Two requests meet on one address when they name the same pseudo-rank, bank
+group, bank, row and column, which is one burst of one DRAM device. The block
+keeps no copy of DRAM data. No read is answered from a write buffer. Its data
+always comes from the DRAM, and every outcome that depends on data therefore
+follows from the order of the column commands on the DFI port. Frames for the
+two pseudo-ranks of a subchannel reach different devices and meet only in the
+credits, the write steering and the read merge of their subchannel.
+
+Each case is given with the rule that decides it, the result at the ports and
+its bound. Bounds are in core cycles unless another clock is named, use the
+parameters of Table 8, and give the least spacing unless they are called
+exact. Where the order is free, either order is correct.
+
+6.1 One bank or one burst
+-------------------------
+
+Within one partition, RD, WR, REFab and REFsb leave the queue in arrival
+order, and ACT and PRE are issued ahead under the three hazard rules of
+Lukmanier-MRS block specification, section 4.1. Each RD, WR, REFab and REFsb
+returns its queue credit as it leaves (section 2.2), and read bursts return
+on host{s}_rdata in the order of the RD frames. Two accesses that meet on one
+bank have the outcomes of Table 9, where A is the older access and B the
+younger, on rows X and Y of that bank when their rows differ.
+
+.. table:: Table 9. Two accesses on one bank or burst
+
+   ========================  ===================================  ===================================  ======================
+   Case                      Rule                                 Result at the ports                  Bound
+   ========================  ===================================  ===================================  ======================
+   RD after WR, one burst    Arrival order. The WR leaves the     WR, then RD. The RD returns the      RD at least
+                             head only with both of its rows in   WR's data, read from the DRAM.       max(tWTR_L, tWTR_S)
+                             a write buffer, and the RD waits                                          after the WR
+                             behind it. No data is forwarded.
+   WR after RD, one burst    Arrival order.                       RD, then WR. The RD returns the      WR at least tRTW after
+                                                                  data from before the WR.             the RD
+   WR after WR, one burst    Arrival order. The rows fill the     Both WRs and their bursts in         second WR at least
+                             two write buffers in turn, and the   arrival order. The later WR's data   max(tCCD_L_WR, tCCD_S)
+                             bursts leave them in WR order.       remains in the DRAM.                 after the first
+   RD after RD, one burst    Arrival order.                       Both RDs return the DRAM's data, in  second RD at least
+                                                                  arrival order.                       max(tCCD_L, tCCD_S, 4)
+                                                                                                       after the first
+   Two accesses, one row     An entry records a hit when its row  ACT unless the row is open, then A   A at least tRCD after
+                             is open as it arrives or when an     and B with no PRE of the bank        the ACT, and B after A
+                             ACT to that row is granted for any   between them, provided no access to  as in the rows above
+                             entry, and one ACT serves both.      another row of the bank lies
+                             Hazard rule 1 holds back every PRE   between them in the queue.
+                             of the bank by a younger entry
+                             while an older one hits.
+   Rows X, Y, X in order     Arrival order. Hazard rule 1         ACT X unless row X is open, then A,  each step as for two
+                             protects only the hits of older      PRE, ACT Y, the access to row Y,     rows with X open
+                             entries. The access to row Y         PRE, ACT X and B.
+                             therefore closes row X although the
+                             third access hits it.
+   Two rows, none or X open  Hazard rule 2 holds B's ACT while A  ACT X unless row X is open, then A,  PRE at least tRTP
+                             needs row X, and hazard rule 1       PRE, ACT Y and B.                    after a RD or tWR
+                             holds B's PRE while A hits.                                               after a WR, and tRAS
+                                                                                                       after ACT X. ACT Y at
+                                                                                                       least tRP after the
+                                                                                                       PRE and tRC after ACT
+                                                                                                       X. B at least tRCD
+                                                                                                       after ACT Y.
+   Two rows, third row open  Either entry's PRE may close the     PRE, then as for two rows with none  each step as for two
+                             third row. The order is free,        open.                                rows with X open
+                             because both are the same command
+                             at the port.
+   Two rows, row Y open      Hazard rule 1 protects only older    PRE, ACT X, A, PRE, ACT Y and B.     each step as for two
+                             hits, and A's PRE closes the row                                          rows with X open
+                             that B hits.
+   Frame meets ACT or PRE    An arriving entry takes its bank     An entry that arrives as its row is  none
+                             state and open row with every grant  opened issues no second ACT. One
+                             up to its own cycle applied.         that arrives as its bank is closed
+                                                                  issues no column command before a
+                                                                  new ACT.
+   Head beside ACT or PRE    One command is issued a cycle. The   The head's command first.            the other one cycle
+                             head's RD, WR or refresh takes the                                        later at the earliest
+                             cycle when its timers allow it, and
+                             otherwise the oldest entry whose
+                             ACT or PRE is allowed.
+   Other pseudo-rank         Frames with the same bank group,     Neither affects the other's data.    none
+                             bank, row and column for the two     The order of the two partitions'
+                             pseudo-ranks go to different         DFI commands is free, and read
+                             partitions and devices.              bursts still return in host order.
+   ========================  ===================================  ===================================  ======================
+
+6.2 Refresh
+-----------
+
+The partition issues no refresh of its own. REFab and REFsb frames queue like
+accesses, and a refresh covers every bank (REFab) or bank b of every bank
+group (REFsb with bank b). A refresh meets other commands of its partition as
+in Table 10.
+
+.. table:: Table 10. Refresh beside other commands
+
+   ========================  ===================================  ===================================  ======================
+   Case                      Rule                                 Result at the ports                  Bound
+   ========================  ===================================  ===================================  ======================
+   Refresh, banks closed     A refresh at the head needs every    REFab or REFsb with no precharge.    at least tRP after a
+                             covered bank closed and its ACT                                           PRE and tRC after an
+                             counter expired.                                                          ACT of a covered bank
+   Refresh behind access     Arrival order. The refresh's PREab   The access, then PREab or PREsb if   PREab or PREsb at
+                             or PREsb waits while an older entry  a covered bank is open, then the     least tRTP or tWR
+                             hits a covered bank, and needs the   refresh.                             after the access, and
+                             PRE counter of every covered bank                                         the refresh at least
+                             expired, closed banks included.                                           tRP after it
+   Open row, covered bank    The refresh's PREab or PREsb closes  PREab or PREsb, the refresh, then    as for an access
+                             every open covered bank, also one    an ACT of the row again for the      behind a refresh
+                             that a younger entry hits. A         younger access.
+                             younger entry may also close a
+                             covered bank with its own PRE ahead
+                             of the refresh.
+   Access behind refresh     Hazard rule 3 holds the ACT of a     The refresh, ACT, then the access.   ACT at least tRFC
+                             covered bank until the refresh has                                        after a REFab or
+                             left the queue, and the column                                            tRFCsb after a REFsb
+                             command follows the refresh in
+                             queue order.
+   Bank not covered, REFsb   The access's ACT and PRE may be      REFsb, then the access. Its ACT may  no refresh time
+                             issued ahead of the REFsb, and its   come before or after the REFsb, and
+                             column command follows the REFsb in  that order is free.
+                             queue order.
+   Two refreshes             Arrival order. The later one needs   Both, in arrival order.              the later at least
+                             its covered banks closed and their                                        tRFC or tRFCsb after
+                             ACT counters expired.                                                     the earlier if they
+                                                                                                       share a bank, and no
+                                                                                                       refresh time between
+                                                                                                       them otherwise
+   ========================  ===================================  ===================================  ======================
+
+6.3 Host ports, credits and write data
+--------------------------------------
+
+Frames, credits and write rows of one subchannel meet as in Table 11. The two
+subchannels share none of them.
+
+.. table:: Table 11. Frames, credits and write data
+
+   ========================  ===================================  ===================================  ======================
+   Case                      Rule                                 Result at the ports                  Bound
+   ========================  ===================================  ===================================  ======================
+   Credits at zero           host{s}_cmd_ready needs every count  Every frame of the subchannel        as section 2.2
+                             of both partitions of the            waits, also one for the other
+                             subchannel at one or more (section   pseudo-rank. No frame, row or burst
+                             2.2).                                is lost.
+   Take and return at once   A count takes the accepted frame     Both are counted.                    none
+                             and adds the return in the same
+                             cycle.
+   Frame while ready low     It is not transferred.               The frame has no effect. The host    none
+                                                                  may hold, change or withdraw it.
+   Rows of two pseudo-ranks  Each row goes to the partition of    Rows reach the partitions in frame   none
+                             the oldest WR frame of the           order, two for each WR.
+                             subchannel whose data is not
+                             complete.
+   Row in or before frame    Rows are matched to WR frames by     The row is taken for an older WR     none
+                             order only.                          that still waits for data, or
+                                                                  dropped if none waits. The host
+                                                                  must not do this, because every
+                                                                  later row of the subchannel then
+                                                                  goes to the wrong WR.
+   Row with no WR waiting    Rows are matched to WR frames by     Dropped.                             none
+                             order only.
+   WR waiting for its rows   Rows may follow their frame with     No RD, WR or refresh of that         WR on the DFI port at
+                             any gap. The WR waits at the head    partition leaves before the rows.    least 4 cycles after
+                             until both have arrived, and every   Only a core reset clears a WR whose  its second row on
+                             younger column command and refresh   rows never come.                     host{s}_wdata
+                             of the partition waits behind it.
+                             ACT and PRE of younger entries go
+                             on under the hazard rules.
+   Two WRs on dfi_wrdata     WR commands are at least tCCD_S      Bursts in WR order, back to back     second burst at least
+                             apart, and each burst starts         when the WRs are four cycles apart.  tCCD_S after the first
+                             exactly WL cycles after its WR       tCCD_S must be at least 4, or two
+                             (section 3.2).                       bursts overlap on dfi_wrdata.
+   Buffer reused             The rows of a WR need a              No row replaces data that has not    none
+                             write-buffer credit, which returns   left on dfi_wrdata.
+                             only after the last beat of the
+                             burst that held the buffer.
+   ========================  ===================================  ===================================  ======================
+
+6.4 Read return
+---------------
+
+Read bursts meet in the read FIFOs and the merge of their subchannel as in
+Table 12. The merge sends bursts in the order in which the subchannel
+accepted its RD frames.
+
+.. table:: Table 12. Read bursts
+
+   ========================  ===================================  ===================================  ======================
+   Case                      Rule                                 Result at the ports                  Bound
+   ========================  ===================================  ===================================  ======================
+   Two pseudo-ranks at once  Each partition writes its own read   The older burst first, then the      the younger's first
+                             FIFO, in a slot reserved at          younger, with no idle cycle between  row exactly two cycles
+                             acceptance. The merge takes the      them once both are complete.         after the older's
+                             burst at the head of host order.                                          first row
+   Younger burst first       The younger burst waits in its read  Host order holds, and                none for the wait
+                             FIFO for every older burst of the    host{s}_rdata_error marks only the
+                             other pseudo-rank. A failed read is  rows of the failed read.
+                             answered by an error burst in its
+                             own place.
+   Two subchannels at once   Each subchannel has its own          Both host ports can carry rows in    none
+                             credits, host-order FIFO, read       the same cycle. No order holds
+                             FIFOs and merge, and nothing is      between the subchannels, and no
+                             arbitrated between them.             fairness applies because neither
+                                                                  waits for the other. A credit at
+                                                                  zero in one does not hold the
+                                                                  other's host{s}_cmd_ready low.
+   FIFO row write and read   The merge reads a burst's rows only  It cannot occur.                     none
+                             from the cycle after its second row
+                             was written, and a slot is written
+                             again only after its read slot has
+                             returned.
+   ========================  ===================================  ===================================  ======================
+
+6.5 Ring and parameter copies
+-----------------------------
+
+The core logic uses only the parameter copies, which change only at a commit
+(section 5.3). Ring packets and commits meet the traffic as in Table 13.
+
+.. table:: Table 13. Ring packets and commits
+
+   ========================  ===================================  ===================================  ======================
+   Case                      Rule                                 Result at the ports                  Bound
+   ========================  ===================================  ===================================  ======================
+   Ring write in traffic     A write changes only the node's      No effect at the DFI or host ports   none
+                             register.                            until the next commit of that
+                                                                  partition.
+   Commit in traffic         The copies change at one core_clk    Later commands follow the new        copy edge as section
+                             edge. A running timer keeps its      timings. The other partitions keep   5.3
+                             remaining time, and each command     theirs until their own commits.
+                             granted after that edge loads the
+                             new values.
+   WL, RDEN or RDWIN commit  Allowed only while the partition     Otherwise reads and writes in        none
+                             has no RD or WR outstanding on the   flight keep the old delays while
+                             DFI port.                            their read window and write beats
+                                                                  follow the new ones.
+   Write during a commit     Refused while the commit request is  The response carries the unchanged   STATUS bit 0 set for
+                             high.                                value.                               at most eight ring_clk
+                                                                                                       cycles
+   Commit during a commit    A new commit starts only after       The response is 0, and there is no   none
+                             STATUS bit 0 has cleared.            other effect.
+   Packets without a gap     A node finds the start of a packet   The second packet is taken for       six ring_clk cycles
+                             only after a cycle with              trailing bytes of the first,         after it entered
+                             ring_in_valid low.                   forwarded unchanged by every node,
+                                                                  and leaves on ring_out as sent.
+   ========================  ===================================  ===================================  ======================
+
+6.6 Resets beside traffic
+-------------------------
+
+A reset of one domain meets transfers and commands in flight as in Table 14.
+Cycles are counted in the clock of the reset from the edge of its port, and
+the cycles in which each reset acts are those of section 7.
+
+.. table:: Table 14. Resets beside traffic
+
+   ========================  ===================================  ===================================  ======================
+   Case                      Rule                                 Result at the ports                  Bound
+   ========================  ===================================  ===================================  ======================
+   Frame or row at reset     The top acts on a core reset two     A frame or row transferred in cycle  as Table 15
+                             cycles after core_rst_n falls, and   0 or 1 after the fall is dropped
+                             the partitions two cycles after the  with every frame accepted before
+                             top.                                 the reset. No RD accepted before
+                                                                  the reset is answered, neither with
+                                                                  data nor with an error burst.
+   Host burst at core reset  The merge is cleared with the top.   A burst whose first row is in cycle  as Table 15
+                                                                  2 loses its second row, and no
+                                                                  later row follows.
+   DFI traffic, core reset   A partition goes on issuing until    Commands and write beats go on to    as Table 15
+                             its own reset acts.                  cycle 4. A WR on the port then
+                                                                  loses the beats due from cycle 5
+                                                                  on, and the DRAM can see its burst
+                                                                  cut short or missing.
+   Read beats, core reset    The reset starts the read flush of   Beats that arrive after the          none
+                             Lukmanier-MRS block specification,   partition's reset has acted are
+                             section 5.4.                         discarded, and no beat of a read
+                                                                  accepted before the reset reaches
+                                                                  the host.
+   Access after core reset   host{s}_cmd_ready rises in cycle 3   The frame is taken in cycle 3, not   as Table 15
+                             after core_rst_n rises. A RD or WR   in cycle 1 or 2, and its rows may
+                             taken then waits in the queue for    follow from cycle 4.
+                             PREab and the quiet period.
+   Old row after core reset  Rows are matched to WR frames by     A row of a frame accepted before     none
+                             order only.                          the reset is taken for the first WR
+                                                                  accepted after it, or dropped if
+                                                                  none waits. The host must not send
+                                                                  it.
+   Short core reset          Not allowed (section 7.1).           The top would count a queue credit   at least four cycles
+                                                                  that the partition does not hold.
+   Reads, read-clock reset   Partition r alone enters read        Every read outstanding at dfi{r}     none
+                             recovery (section 7.3).              returns as an error burst in host
+                                                                  order. Other commands of partition
+                                                                  r and the other partitions go on.
+   Beat at read-clock reset  A beat in cycle 0 after rd_rst{r}_n  A read whose burst was cut returns   none
+                             falls is written into the            as an error burst. A burst complete
+                             dual-clock FIFO, and later beats     by cycle 0 returns its data if the
+                             are not.                             core side takes it before recovery
+                                                                  starts, and an error burst
+                                                                  otherwise. Either outcome is
+                                                                  allowed.
+   RD granted at a fault     A granted RD is not withdrawn.       The RD is issued on the DFI port     none
+                                                                  and returned as an error burst with
+                                                                  the other outstanding reads.
+   After read-clock reset    Recovery is still active, and the    Beats in the first cycle after       as section 7.3
+                             writer then takes only whole         rd_rst{r}_n rises are discarded,
+                             bursts.                              and queued reads of partition r
+                                                                  wait for recovery to end.
+   Traffic, ring reset       The core-side parameter copies keep  Core traffic goes on unchanged.      as Table 16
+                             their values.                        Packets on the ring are lost.
+   Packet after ring reset   A packet cut by the reset is taken   A packet is lost whole or answered   as Table 16
+                             as a tail and dropped. A node        whole, not taken in part.
+                             frames packets again once it has
+                             left reset.
+   Commit, core reset        The core side takes a request that   A commit pending through a core      none
+                             is high after its reset as a new     reset takes effect after it, with
+                             one.                                 the staged values.
+   Commit, ring reset        The ring reset clears the request,   A pending commit completes with the  none
+                             and masks the copy before it         staged values or has no effect. The
+                             changes the ring-side registers.     copies do not take the reset
+                                                                  values.
+   Core and ring reset       A core reset that sees the ring      The parameter copies return to the   none
+                             reset loads the reset values into    reset values of Table 8.
+                             the copies.
+   Core, read-clock resets   Each side of the dual-clock FIFO     Both pointers of that partition's    none
+                             clears its Gray pointer only while   FIFO are cleared, and neither reset
+                             it also sees the other side's        alone changes them. If a short
+                             reset.                               overlap clears one pointer alone,
+                                                                  the partition is in read recovery
+                                                                  and discards every beat until the
+                                                                  pointers agree.
+   Loopback at a reset       The loopback stages have no reset.   loopback_out follows loopback_in as  none
+                                                                  in section 8.
+   ========================  ===================================  ===================================  ======================
+
+7 Resets
 ========
 
-6.1 Power-up and pulse width
+7.1 Power-up and pulse width
 ----------------------------
 
 At power-up every reset must be asserted together for at least 8 cycles of
@@ -441,16 +777,16 @@ sends the credit pulses and read beats of the traffic that it is dropping.
 The top would then count a queue credit that the partition does not hold.
 The same power-up sequence is needed after shift mode.
 
-6.2 Core reset
+7.2 Core reset
 --------------
 
 A core reset clears every queue, credit count, timer, merge, host-order FIFO
 and write buffer. Every frame accepted before it is dropped, and no read that
 was accepted before it is answered, neither with data nor with an error
 burst. A core reset alone leaves the parameter copies and the ring as they
-are. The cycles of Table 9 are counted in core_clk.
+are. The cycles of Table 15 are counted in core_clk.
 
-.. table:: Table 9. Core reset at the ports
+.. table:: Table 15. Core reset at the ports
 
    ============  ===========================================================================
    Cycle         Effect
@@ -482,7 +818,7 @@ reset are discarded until the partition's read path has been flushed. The
 host must not send, after core_rst_n rises, a row of a frame accepted before
 it fell.
 
-6.3 Read-clock reset
+7.3 Read-clock reset
 --------------------
 
 A reset on rd_rst{r}_n acts on partition r alone. A beat on dfi{r}_rddata
@@ -498,12 +834,12 @@ rd_clk{r} must run for the handshake to complete. Reads then resume, and
 their beats are taken only as whole bursts that follow a cycle with
 dfi{r}_rddata_valid low.
 
-6.4 Ring reset
+7.4 Ring reset
 --------------
 
-The cycles of Table 10 are counted in ring_clk.
+The cycles of Table 16 are counted in ring_clk.
 
-.. table:: Table 10. Ring reset at the ports
+.. table:: Table 16. Ring reset at the ports
 
    ============  ===========================================================================
    Cycle         Effect
@@ -520,7 +856,7 @@ The cycles of Table 10 are counted in ring_clk.
 The core-side parameter copies keep their values through a ring reset, and
 the core logic goes on with them.
 
-7 Loopback and scan
+8 Loopback and scan
 ===================
 
 loopback_out equals loopback_in delayed by exactly two core_clk cycles. The
@@ -530,148 +866,3 @@ core_clk runs. In shift mode both stages shift as scan registers.
 In shift mode scan_mode and scan_en are both 1, and every register shifts on
 scan_clk. Functional state is lost, so the power-up reset sequence must
 follow before functional traffic.
-
-8 Collisions
-============
-
-8.1 One address or resource
----------------------------
-
-Requests that meet on one address or resource have the outcomes of
-Table 11. One address means the same bank group, bank, row and column, so
-one burst. Two frames of one subchannel reach the same DRAM only with the
-same pseudo-rank. Where the order is free, the outcome holds for either
-order.
-
-.. table:: Table 11. Requests on one address or resource
-
-   ===================================  ===============================================================
-   Case                                 Outcome
-   ===================================  ===============================================================
-   RD after WR, same pseudo-rank        The RD returns the WR's data. Column commands leave the queue
-                                        in arrival order, so the WR reaches the DRAM first, and the RD
-                                        waits tWTR_L or tWTR_S after it. While the WR's rows have not
-                                        both arrived, the WR waits at the head and the RD behind it.
-   RD after WR, other pseudo-rank       The two frames address different DRAM devices, so neither
-                                        affects the other's data. The order of the two partitions' DFI
-                                        commands is free, and read bursts still leave in host order.
-   WR after RD, same pseudo-rank        The RD returns the data from before the WR.
-   Two WRs, same pseudo-rank            The later WR's data remains.
-   Two RDs, same pseudo-rank            Both return the data held in the DRAM, in arrival order.
-   One bank, one row                    One ACT opens the row for both accesses, and their column
-                                        commands leave in arrival order with no PRE between, because
-                                        hazard rule 1 holds back every younger precharge of the bank
-                                        while an older entry hits it.
-   One bank, two rows                   The accesses are issued in arrival order. The younger one's PRE
-                                        and ACT wait until the older column command has been issued.
-   Older access to another row than     The older access is served first. Its PRE closes the row that
-   a younger hit                        the younger entry hits, and the younger entry opens its row
-                                        again after the older column command has left.
-   Head command and a younger ACT or    One command is issued a cycle. The head's command goes first,
-   PRE ready in one cycle               then the oldest ready entry's ACT or PRE.
-   Both pseudo-ranks return at once     Each burst is written into its own read FIFO. The merge sends
-                                        them in host order, and the later one waits in its read FIFO,
-                                        whose slot was reserved at acceptance.
-   Younger burst before an older one    The younger burst waits for the older one of the other
-                                        pseudo-rank. If the older read fails, an error burst takes its
-                                        place in host order, and the younger burst follows.
-   Refresh behind queued commands       Older column commands are issued first. The refresh leaves from
-                                        the head, and its PREab or PREsb can be issued ahead once no
-                                        older entry needs an open row in a covered bank. Younger
-                                        entries never activate a covered bank before the refresh has
-                                        left, and then wait tRFC or tRFCsb. They can open and close
-                                        other banks ahead, and their column commands follow the
-                                        refresh.
-   Access younger than a REFsb,         Its ACT and PRE may be issued ahead of the REFsb. Its column
-   bank not covered                     command leaves after the REFsb, in queue order, and waits for
-                                        no refresh time.
-   Two refreshes                        They leave in arrival order. Each waits until the refresh time
-                                        of the earlier one (tRFC or tRFCsb) has passed in every bank
-                                        that it covers.
-   Two WRs on the DFI write data        WR commands are at least tCCD_S apart, and their bursts follow
-                                        each other on dfi_wrdata. tCCD_S must be at least 4, or the
-                                        bursts of two WRs overlap there.
-   Both subchannels return at once      Each subchannel has its own credits, host-order FIFO, read
-                                        FIFOs and merge, so both host ports carry bursts in the same
-                                        cycle. No order holds between the subchannels, and a credit
-                                        at zero in one never holds the other's ready low.
-   Read FIFO row written and read in    Never happens. The merge reads a burst's rows only from the
-   one cycle                            cycle after its second row was written, and a slot is written
-                                        again only after its read slot has returned to the host.
-   Ring commit in mid-traffic           The copies change at one core_clk edge (section 5.3). Timers
-                                        keep their remaining time, and every later command loads the
-                                        new values.
-   Ring write during a commit           Refused, and its response carries the unchanged value.
-   Commit during a commit               Its response is 0, and it has no other effect.
-   Two packets without a gap            The second packet is taken for trailing bytes of the first. It
-                                        is forwarded unchanged by every node and leaves on ring_out as
-                                        sent.
-   Credits at zero                      host{s}_cmd_ready is low and every frame of the subchannel
-                                        waits, including frames for the other pseudo-rank. No frame,
-                                        row or burst is lost.
-   Credit taken and returned at once    Both are counted.
-   Host frame while ready is low        It is not transferred and has no effect. The host may hold,
-                                        change or withdraw it.
-   Write row in or before its frame     It is taken as a row of an older WR that still waits for data,
-                                        or dropped if none waits. Every later row of the subchannel is
-                                        then assigned to the wrong WR, so the host must never do this.
-   Write row after its frame            Taken, with any gap. The WR waits at the head of its queue
-                                        until both rows have arrived, and younger column commands of
-                                        that partition wait behind it. If the rows never arrive, only a
-                                        core reset clears the WR.
-   Write row with no WR waiting         Dropped.
-   ===================================  ===============================================================
-
-8.2 Resets
-----------
-
-The outcome of each reset alone, and of resets that overlap, is given in
-Table 12.
-
-.. table:: Table 12. Resets
-
-   ===================================  ===============================================================
-   Case                                 Outcome
-   ===================================  ===============================================================
-   Core reset in mid-traffic            As Table 9. Accepted frames and reads are dropped without
-                                        response, and a burst on the host port can lose its second row.
-   Transfer as a core reset starts      Frames and rows in cycles 0 and 1 after core_rst_n falls are
-                                        dropped with the traffic before them. DFI commands and write
-                                        beats go on to cycle 4, so the DRAM can see a write burst cut
-                                        short.
-   Core reset shorter than 3 cycles     Not allowed. The top leaves reset while the partition still
-                                        sends the credit pulses and read beats of dropped traffic, and
-                                        counts a queue credit that the partition does not hold.
-   Row after a core reset for a frame   Taken as a row of the first WR accepted after the reset, or
-   accepted before it                   dropped if none waits. The host must not send it.
-   First cycle after a core reset       A frame is not taken in cycles 1 and 2 after core_rst_n rises,
-                                        and is taken in cycle 3. Its RD or WR waits in the queue for
-                                        PREab and the quiet period, and its write rows may follow from
-                                        cycle 4.
-   Read-clock reset of partition r      As section 6.3. Only partition r is affected, and its
-                                        outstanding reads return as error bursts in host order.
-   First cycle after read-clock reset   Beats in that cycle are discarded, because recovery is still
-                                        active. Queued reads of partition r wait for recovery to end.
-   Read beat as a read-clock reset      A beat in cycle 0 of the fall is written into the dual-clock
-   starts                               FIFO, and later beats are not. A read whose burst was cut
-                                        reaches the host as an error burst, like every later
-                                        outstanding read. A burst that was complete by cycle 0 returns
-                                        its data if the core side takes it before recovery starts, and
-                                        is an error burst otherwise, so either outcome is allowed.
-   RD granted as a fault is seen        It is issued on the DFI port and returned as an error burst
-                                        with the other outstanding reads.
-   Ring reset in mid-traffic            As Table 10. Core traffic goes on with the current copies.
-   First cycle after a ring reset       A packet that starts in cycle 0, 1 or 2 after ring_rst_n rises
-                                        is lost whole. A packet that starts in cycle 3 is answered.
-   Core reset, commit pending           The commit takes effect after the core reset, with the staged
-                                        values.
-   Ring reset, commit pending           The commit either completes with the staged values or has no
-                                        effect. The copies never take the reset values.
-   Core and ring reset together         The parameter copies return to the reset values of Table 8.
-   Core and read-clock reset together   The Gray pointers of that partition's dual-clock FIFO are
-                                        cleared. Neither reset alone changes them.
-   Loopback in every reset              loopback_out is loopback_in two cycles earlier through every
-                                        reset, as long as core_clk runs.
-   Shift mode in mid-traffic            Functional state is lost, and the power-up reset sequence must
-                                        follow before functional traffic.
-   ===================================  ===============================================================

@@ -475,7 +475,7 @@ partition can reach this trace is open.
 The cases of Table 12 were added to the cases run for the survivors of
 Table 11. They follow the scheduling rules and timers of the block
 specification, section 4, and the resets of the interface specification,
-section 6.2. A WR at the head whose second row is sent 40 cycles after its
+section 7.2. A WR at the head whose second row is sent 40 cycles after its
 frame holds the queue, so that frames behind it reach known slots.
 
 .. table:: Table 12. Queue and column cases
