@@ -20,6 +20,8 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/route.spef
 }
 
+# Nets by their database names, which escape the brackets of a net named
+# after a top-level port
 proc limit_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -30,15 +32,17 @@ proc limit_violators {} {
       continue
     }
     set pin [get_pins -quiet $pin_name]
+    set port [get_ports -quiet $pin_name]
+    set net NULL
     if {[llength $pin]} {
-      set net [get_nets -quiet -of_objects $pin]
-    } else {
-      set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[llength $port]} {
+      set net [[sta::sta_to_db_port $port] getNet]
     }
-    if {[llength $net] == 0} {
+    if {$net eq "NULL"} {
       stop_stage "slew ECO: no net for the violating pin $pin_name"
     }
-    dict set nets [get_name $net] 1
+    dict set nets [$net getName] 1
   }
   return [dict keys $nets]
 }

@@ -46,9 +46,12 @@ $(1): $(2) FORCE
 endef
 
 # $(1) level, $(2) build folder, $(3) threads. The top is built on the
-# partition's views after its clock tree.
+# views of the routed partition, which sign-off reads: the views after the
+# partition's clock tree differ from them by up to 130 ps in an arc's
+# setup or hold at the slow corner, and the top's trees are balanced to the
+# partition's insertion that the views give.
 openroad_stage = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(2) MRS_THREADS=$(3) \
-  MRS_RANK_VIEWS=$(abspath $(RANK_EARLY_VIEWS)) openroad -no_init -threads $(3) -exit
+  MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) openroad -no_init -threads $(3) -exit
 
 # =============================================================================
 # mrs_rank
@@ -174,7 +177,7 @@ $(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.digest
 
 $(eval $(call digest,$(TOP_BUILD)/floorplan.digest,$(TOP_BUILD)/synth.v $(COMMON_TCL) $(FLOORPLAN_TCL) \
   flow/outline_mrs_top.tcl flow/macros_mrs_top.tcl flow/pins_mrs_top.tcl flow/pdn_mrs_top.tcl flow/crossing_tracks.tcl \
-  constraints/mrs_top.sdc $(RANK_EARLY_VIEWS)/mrs_rank.lef $(RANK_EARLY_VIEWS)/mrs_rank_slow.lib $(RANK_EARLY_VIEWS)/mrs_rank_fast.lib))
+  constraints/mrs_top.sdc $(RANK_VIEWS)/mrs_rank.lef $(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	mkdir -p $(TOP_BUILD)/logs
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/floorplan.tcl > $(TOP_BUILD)/logs/floorplan.log 2>&1
@@ -192,7 +195,7 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/cts_mrs_top.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
 
 $(eval $(call digest,$(TOP_BUILD)/global_route.digest,$(TOP_BUILD)/cts.odb $(COMMON_TCL) flow/global_route.tcl \
-  flow/repair_design_mrs_top.tcl constraints/mrs_top.sdc))
+  flow/first_routes.tcl flow/repair_design_mrs_top.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/global_route.tcl > $(TOP_BUILD)/logs/global_route.log 2>&1
 

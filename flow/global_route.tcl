@@ -57,9 +57,16 @@ if {$port_buffers} {
 }
 
 file mkdir $build/reports
+if {$level eq "mrs_top"} {
+  source $root/flow/first_routes.tcl
+  set first_session [start_first_routes $block]
+}
 pin_access
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $build/reports/global_route_congestion.rpt
+if {$level eq "mrs_top"} {
+  merge_first_routes $first_session $block
+}
 report_wire_length -global_route -summary
 
 # =============================================================================

@@ -4,7 +4,10 @@
 
 # repair_design over all of the top's nets ran for more than 25 minutes on
 # global-route parasitics, so it runs here on the nets that break a slew or
-# capacitance limit, with every other net held by dont_touch
+# capacitance limit, with every other net held by dont_touch. Nets go by
+# their database names: the timer names a net after its top-level port
+# (rank_wdata[69]) where the database escapes the brackets, and 102 such
+# nets were held and left at up to 728 ps (run top-route-5).
 proc limit_violators {} {
   utl::teeStringBegin
   report_check_types -max_slew -max_capacitance -violators
@@ -15,15 +18,17 @@ proc limit_violators {} {
       continue
     }
     set pin [get_pins -quiet $pin_name]
+    set port [get_ports -quiet $pin_name]
+    set net NULL
     if {[llength $pin]} {
-      set net [get_nets -quiet -of_objects $pin]
-    } else {
-      set net [get_nets -quiet -of_objects [get_ports -quiet $pin_name]]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } elseif {[llength $port]} {
+      set net [[sta::sta_to_db_port $port] getNet]
     }
-    if {[llength $net] == 0} {
+    if {$net eq "NULL"} {
       stop_stage "design repair: no net for the violating pin $pin_name"
     }
-    dict set nets [get_name $net] 1
+    dict set nets [$net getName] 1
   }
   return [dict keys $nets]
 }
