@@ -144,8 +144,8 @@ floorplan picture, the crossing-track report and the floorplan scripts.
    F5   low       If the read packing sits east of the SRAM columns,  Table 7a counts up to 2,350 nets over the east      Global-route overflow across the columns in run
                   1,280 SRAM write-data nets cross the east column,   column, 57% of its free tracks.                     top-groute-4.
                   not 640.
-   F6   low       The die is 1.72:1 against about 1.6:1. At the      Kept: the partition's outline is fixed by its       Listed as a deviation in section 9.1.
-                  stack's height a 1.6:1 die would be 61,309 um2,     routed database, and reshaping it would redo its
-                  over the 61,000 um2 limit.                          whole layout. The die stays within its area
-                                                                      limit.
+   F6   low       The die is 1.72:1 against about 1.6:1. At the       Kept: the partition's outline is fixed by its       Listed as a deviation in section 9.1.
+                  stack's height a 1.6:1 die would be 61,309 um2,      routed database, and reshaping it would redo its
+                  over the 61,000 um2 limit.                           whole layout. The die stays within its area
+                                                                       limit.
    ===  ========  ==================================================  ==================================================  ==================================================

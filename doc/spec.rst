@@ -84,7 +84,7 @@ core_rst_n and ring_rst_n from one further register, which each partition
 registers once more. A partition's core logic therefore enters and leaves
 reset two core cycles after the top's. rd_rst_n is synchronized inside the
 partition. The power-up sequence and the smallest reset pulse are given in
-Lukmanier-MRS interface specification, section 6.1.
+Lukmanier-MRS interface specification, section 7.1.
 
 2.4 Reset of one domain alone
 -----------------------------
@@ -120,8 +120,8 @@ both the core and the ring reset are asserted. Neither reset alone changes a
 Gray pointer or a parameter copy.
 
 The cycles in which each reset acts at the ports, and its outcome against
-traffic, are given in Lukmanier-MRS interface specification, sections 6
-and 8.2.
+traffic, are given in Lukmanier-MRS interface specification, sections 7
+and 6.6.
 
 3 Interfaces
 ============
@@ -141,9 +141,9 @@ Lukmanier-MRS interface specification, in the sections that Table 3 lists.
    DFI command encoding, write and read data     3
    Partition interface to the top                4
    Ring packets, registers and commit            5
-   Resets at the ports                           6
-   Loopback and scan                             7
-   Collisions on one address or resource         8
+   Requests on one address or resource           6
+   Resets at the ports                           7
+   Loopback and scan                             8
    ============================================  =======
 
 4 Scheduling in mrs_rank
@@ -503,8 +503,8 @@ The regions are listed in Table 7, from west to east.
    ==================  ============================  ====================================================
    Host strip          6.48 um wide, full height     host port buffers, host input and read registers,
                                                      subchannel 0 in the north half and 1 in the south
-   West SRAM column    8.36 um, ten macros, mirrored the even pseudo-rank's macros of each slice, pins
-                                                     facing east
+   West SRAM column    8.36 um, ten macros           the even pseudo-rank's macros of each slice,
+                                                     mirrored, pins facing east
    Pin channel         4.32 um of rows               SRAM address, data and clock buffers, 2:1 read
                                                      select of each slice
    East SRAM column    8.36 um, ten macros           the odd pseudo-rank's macros, pins facing west
@@ -663,9 +663,11 @@ M5. Before the trees are built, each clock mux becomes the x2 LVT cell of
 its function, because the synthesized x1 cell took 107 ps to drive the root
 buffer, and each mux gets its own inverter and AND gate of scan_mode and
 scan_clk beside it, in place of the pair that synthesis shared between the
-two muxes. The partition is hardened first, and the top is implemented on
-the partition's timing views after its clock tree and signed off on the
-views of the routed partition.
+two muxes. The partition is hardened first, and the top is implemented and
+signed off on the views of the routed partition. The views after the
+partition's clock tree differ from those by up to 130 ps in an arc's setup
+or hold at the slow corner, so they serve only for an early look at the
+top.
 
 At the top, the tree builder builds only the register trees below the core
 and ring muxes. The core_clk trunk is built by the clock-tree stage from the
@@ -690,7 +692,14 @@ offset lists of both levels are empty. That tree's forks above its leaves
 stand in a spine 1 um east of the eastern SRAM column, and each leaf beside
 its SRAM's clock pins. The pin channel between the columns carries the
 SRAMs' pins on every layer up to M5, and a trunk placed there was routed
-around the die (run top-route-4).
+around the die (run top-route-4). Global route's congestion iterations
+still lengthened the trunk in the spine (66.5 fF on a root net whose
+straight route takes about 37, run top-route-5), so the top's clock nets
+are routed globally first, alone, and their routes take the place of
+those of the full route (flow/first_routes.tcl), as do the loopback
+outputs that cross the partitions. Global route keeps them through its
+incremental routes, and the detailed router follows them. Hold before
+repair at global route then read +1.3 ps in func (run top-route-6).
 
 scan_clk has a trunk of the same shape to the partitions' scan clock pins,
 and a line of buffers to the AND gate at each mux. A delay line at each mux

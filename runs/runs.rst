@@ -94,6 +94,12 @@ any hold repair. A dash means that the stage did not reach the figure.
                            spine, repair
    top-route-5   mrs_top   global route, stopped  -13.8    \-       -162.2   489       \-     \-          \-      top-route-5
                            in hold repair
+   top-route-6   mrs_top   global route, clock    +11.9    \-       +2.6     \-        \-     \-          \-      top-route-6
+                           first, 3 iterations
+   top-route-6   mrs_top   clock trees, routed    +26.2    0        +11.1    \-        \-     \-          \-      top-route-6
+                           partition views
+   top-route-6   mrs_top   global route, clock    +20.4    \-       +15.0    548       \-     \-          \-      top-route-6
+                           first, repair
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -103,7 +109,9 @@ at both corners with propagated clocks: placement parasitics after the
 clock trees, global-route parasitics after global route, and the flow's
 own extraction after detailed route. Hold is after hold repair there. The
 DRC column counts the detailed router's violations. The top's global-route
-row gives its setup before repair, since that run was stopped.
+rows of the stopped runs give setup before repair, and the experiment of
+run top-route-6 (the first of its rows) gives setup and hold before
+repair.
 
 The partition's sign-off runs are recorded as runs signoff-rank-1,
 signoff-rank-2, signoff-rank-3 (which also records runs signoff-rank-4
