@@ -116,8 +116,10 @@ repair.
 The partition's sign-off runs are recorded as runs signoff-rank-1,
 signoff-rank-2, signoff-rank-3 (which also records runs signoff-rank-4
 and signoff-rank-5), signoff-rank-6, signoff-rank-7 and signoff-rank-8 (recorded with run
-rank-route-6) and signoff-rank-9 (SIGNOFF PASS, recorded with run
-rank-route-7), the top's as run signoff-top-1.
+rank-route-6), signoff-rank-9 (SIGNOFF PASS, recorded with run
+rank-route-7) and signoff-rank-10 (SIGNOFF PASS on the partition rebuilt
+by make from a clean build folder, the same figures, recorded with run
+top-route-6), the top's as run signoff-top-1.
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs

@@ -94,3 +94,19 @@ The top has still not been routed in detail nor signed off. The 690 shift
 hold buffers and the 21 nets left over a limit are to be read on the
 routed database; the hold buffers of the trees and of both repairs add to
 5,382 cells, and their area share was not measured in this run.
+
+5 Rebuild from the committed flow
+=================================
+
+After the machine was replaced, the partition and the top were rebuilt by
+make from a clean build folder with the flow of commit 3a441d2 (partition
+at 8 threads, top at 8). The partition came out as in run rank-route-7
+(setup +4.9 ps, hold +12.0 ps, the same two nets split by the slew ECO,
+0 route violations), and its sign-off run gives SIGNOFF PASS again with
+the same 20 figures (run signoff-rank-10). The top's global route, in one
+attempt with no resumed stage, repeated the figures of section 3: 548
+overflows, 643 nets routed first, 91 to 21 nets over a limit, setup +2.1
+ps before repair and +20.4 ps after, hold +15.0 ps after 487 buffers in
+func and 690 in shift from -185.6 ps. Its detailed route was still running
+when this record was written.
+
