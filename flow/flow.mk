@@ -11,8 +11,11 @@ export FLOW_HOME
 MRS_ROOT     := $(abspath .)
 BUILD_ROOT   ?= build
 RTL_DIR      ?= rtl
-RANK_THREADS ?= 4
-TOP_THREADS  ?= 4
+# Thread counts are pinned, since a route repeats exactly only at the same
+# count. The top's detailed route runs alone and takes the whole machine.
+RANK_THREADS ?= 8
+TOP_THREADS  ?= 8
+TOP_ROUTE_THREADS ?= 14
 
 RTL_FILES    = $(RTL_DIR)/mrs_pkg.sv $(filter-out $(RTL_DIR)/mrs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 # The partition's own modules; a change to the top's alone leaves it be
@@ -201,7 +204,7 @@ $(TOP_BUILD)/global_route.odb: $(TOP_BUILD)/global_route.digest
 
 $(eval $(call digest,$(TOP_BUILD)/route.digest,$(TOP_BUILD)/global_route.odb $(COMMON_TCL) flow/detail_route.tcl))
 $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.digest
-	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/detail_route.tcl > $(TOP_BUILD)/logs/detail_route.log 2>&1
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) flow/detail_route.tcl > $(TOP_BUILD)/logs/detail_route.log 2>&1
 
 # Setup repair on the routed database by threshold swaps
 $(eval $(call digest,$(TOP_BUILD)/eco.digest,$(TOP_BUILD)/route.odb $(COMMON_TCL) flow/extract.tcl flow/eco.tcl constraints/mrs_top.sdc))

@@ -38,7 +38,7 @@ step xcheck_fault  make xcheck-fault &
 # =============================================================================
 
 top_steps() {
-  step top_synth make top-synth || return
+  step top_synth make TOP_THREADS=4 top-synth || return
   step top_early signoff run -j 2 signoff/mrs_top.toml --early build/mrs_top/synth.v --out build/ci/top_early
 }
 
@@ -49,9 +49,9 @@ top_steps() {
 # The scan simulation runs beside the floorplan check and the early run.
 # Each make names the placed database as old, so that no two of them rewrite
 # the stage digests at the same time, and a failed placement leaves them
-# unrun.
+# unrun. Placement keeps four threads beside the function runs.
 rank_steps() {
-  step rank_place make rank-place || return
+  step rank_place make RANK_THREADS=4 rank-place || return
   local placed=build/mrs_rank/place.odb
   step rank_scan make -j3 -o "$placed" rank-scan &
   step rank_check make -o "$placed" rank-check
