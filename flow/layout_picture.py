@@ -3,6 +3,7 @@
 # =============================================================================
 
 # Usage: openroad -python flow/layout_picture.py units|congestion DATABASE PICTURE [WIDTH] [RUN]
+#        openroad -python flow/layout_picture.py overflow DATABASE PICTURE WIDTH RUN REPORT
 # WIDTH is the die's width in pixels. Text keeps its pixel size at every
 # width, and a name that does not fit its box is left out.
 
@@ -490,9 +491,87 @@ def congestion_picture():
     save(*size_of(box), box)
 
 
+# =============================================================================
+# Overflow
+# =============================================================================
+
+# A database that read its global route back from segments keeps no gcell
+# usage, so the overflow is drawn from the router's congestion report, which
+# gives each gcell over capacity with its direction and overflow.
+overflow_bands = [(1, "#fdae61"), (2, "#f46d43"), (99, "#a50026")]
+
+
+def overflow_picture(report_file):
+    if not os.path.isfile(report_file):
+        sys.exit("picture: %s not found" % report_file)
+    text = open(report_file).read()
+    items = text.split("violation type:")[1:]
+    if "violation type:" not in text and text.strip():
+        sys.exit("picture: %s is not a congestion report" % report_file)
+    panels = [("horizontal", "Horizontal congestion"), ("vertical", "Vertical congestion")]
+    if die.dy() >= die.dx():
+        step = kdb.Vector(die.dx() + pixels(40), 0)
+    else:
+        step = kdb.Vector(0, -die.dy() - pixels(50))
+    counts = {title: [0] * len(overflow_bands) for title, _ in panels}
+    for item in items:
+        kind_line = item.split("\n")[0].strip()
+        amount = re.search(r"overflow:(\d+)", item)
+        corner = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", item)
+        number = next((index for index, (_, name) in enumerate(panels) if name == kind_line), None)
+        if amount is None or corner is None or number is None:
+            sys.exit("picture: unparsed entry in %s: %s" % (report_file, item.strip().splitlines()[0]))
+        overflow = int(amount.group(1))
+        band = next(index for index, (limit, _) in enumerate(overflow_bands) if overflow <= limit)
+        counts[panels[number][0]][band] += 1
+        x0, y0, x1, y1 = (round(float(value) * microns) for value in corner.groups())
+        grow = pixels(1)
+        box = kdb.Box(x0 - grow, y0 - grow, x1 + grow, y1 + grow).moved(step * number)
+        layer("overflow %d" % band, overflow_bands[band][1]).insert(box)
+
+    for number, (title, _) in enumerate(panels):
+        shift = step * number
+        for inst in partitions:
+            layer("partition", "#e4e8ee").insert(box_of(inst).moved(shift))
+            outline("partition frame", box_of(inst).moved(shift), "#1f2d3d", 1.5)
+        for inst in memories:
+            outline("memory frame", box_of(inst).moved(shift), "#000000", 1.5)
+        outline("die", die_box.moved(shift), "#000000", 2)
+        label("%s congestion" % title, die.xMin() + shift.x, die.yMax() + shift.y + pixels(10), 14, centred=False)
+        for inst in partitions:
+            box = box_of(inst)
+            label(inst.getName(), box.center().x + shift.x, box.center().y + shift.y, 13)
+
+    panel_box = die_box + die_box.moved(step * (len(panels) - 1))
+    x = panel_box.right + pixels(24)
+    y = die.yMax() - pixels(8)
+    entries = [("%s  %s" % (level, os.path.basename(database_file)), None, False)]
+    if run:
+        entries.append(("run " + run, None, False))
+    entries += [("", None, False), ("Gcells over capacity", None, False), ("by tracks over", None, False)]
+    lower = 1
+    for limit, fill in overflow_bands:
+        name = "%d" % limit if limit == lower else "%d or more" % lower
+        entries.append(("%s: %s" % (name, " / ".join(str(counts[title][overflow_bands.index((limit, fill))])
+                                                     for title, _ in panels)), fill, False))
+        lower = limit + 1
+    entries += [("", None, False), ("Counts: horizontal / vertical", None, False),
+                ("Marks are enlarged by a pixel.", None, False)]
+    for title, _ in panels:
+        print("picture: %s, %d gcells over capacity" % (title, sum(counts[title])))
+    bottom = legend(entries, x, y)
+    width_px = max(text_width(text, 13) for text, _, _ in entries) + 60
+    box = kdb.Box(panel_box.left - pixels(12), min(panel_box.bottom - pixels(12), bottom), x + pixels(width_px), die.yMax() + pixels(30))
+    save(*size_of(box), box)
+
+
 if kind == "units":
     units_picture()
 elif kind == "congestion":
     congestion_picture()
+elif kind == "overflow":
+    if len(sys.argv) < 7:
+        sys.exit("picture: overflow needs a congestion report")
+    overflow_picture(sys.argv[6])
 else:
     sys.exit("picture: unknown kind %s" % kind)

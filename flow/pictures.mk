@@ -20,7 +20,7 @@ layout_picture = openroad -no_init -threads 1 -python flow/layout_picture.py
 
 .PHONY: layout-pictures
 layout-pictures: $(PICTURE_DIR)/mrs_rank_units.png $(PICTURE_DIR)/mrs_top_units.png $(PICTURE_DIR)/mrs_top_small.png \
-  $(PICTURE_DIR)/mrs_rank_congestion.png $(PICTURE_DIR)/mrs_top_congestion.png
+  $(PICTURE_DIR)/mrs_rank_congestion.png $(PICTURE_DIR)/mrs_top_congestion.png $(PICTURE_DIR)/mrs_top_overflow.png
 
 # Die widths in pixels; the small top opens the README
 $(PICTURE_DIR)/mrs_rank_units.png: $(PICTURE_RANK_DB) flow/layout_picture.py
@@ -39,3 +39,9 @@ $(PICTURE_DIR)/mrs_rank_congestion.png: $(PICTURE_RANK_ROUTE_DB) flow/layout_pic
 
 $(PICTURE_DIR)/mrs_top_congestion.png: $(PICTURE_TOP_ROUTE_DB) flow/layout_picture.py
 	$(layout_picture) congestion $< $@ 500 "$(PICTURE_RUN)"
+
+# The top reads its global route back from segments, which leaves no gcell
+# usage in its database, so its overflow is drawn from the router's report
+PICTURE_TOP_ROUTE_REPORT ?= $(TOP_BUILD)/reports/global_route_congestion.rpt
+$(PICTURE_DIR)/mrs_top_overflow.png: $(PICTURE_TOP_ROUTE_DB) $(PICTURE_TOP_ROUTE_REPORT) flow/layout_picture.py
+	$(layout_picture) overflow $< $@ 500 "$(PICTURE_RUN)" $(PICTURE_TOP_ROUTE_REPORT)
