@@ -19,14 +19,46 @@ foreach bterm [$block getBTerms] {
 }
 
 # Each host subchannel faces its own half of the SRAM columns and of the
-# partition stack: subchannel 0 north, subchannel 1 south
+# partition stack: subchannel 0 north, subchannel 1 south. Within a half,
+# bits 64k to 64k+63 of the read and write data sit beside the SRAM row of
+# slice k, which holds those bits of the read data. Left to the pin placer
+# with the cells not yet placed, the 1,300 host pins packed at two tracks
+# into 100 um about the die's middle, and the router left about 650
+# violations in one 8 x 8 um spot at their southern end (run top-route-7).
 set middle [expr {$die_height / 2}]
-set host_north [lsearch -all -inline -glob [dict get $edges west] host0_*]
-set host_south [lsearch -all -inline -glob [dict get $edges west] host1_*]
-set west_rest  [lsearch -all -inline -not -glob [dict get $edges west] host*]
-set_io_pin_constraint -pin_names $host_north -region left:$middle-*
-set_io_pin_constraint -pin_names $host_south -region left:0-$middle
-set_io_pin_constraint -pin_names $west_rest  -region left:*
+proc macro_centre_y {block name} {
+  set box [[$block findInst $name] getBBox]
+  expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}
+}
+set west_host {}
+foreach subchannel {0 1} {
+  set fifo u_read_fifo[expr {2 * $subchannel}]
+  set pitch [expr {abs([macro_centre_y $block $fifo.u_slice0.u_macro] - [macro_centre_y $block $fifo.u_slice1.u_macro])}]
+  for {set slice 0} {$slice < 5} {incr slice} {
+    set centre [macro_centre_y $block $fifo.u_slice$slice.u_macro]
+    set y0 [expr {max($centre - $pitch / 2, 0)}]
+    set y1 [expr {min($centre + $pitch / 2, $die_height)}]
+    set names {}
+    for {set bit [expr {64 * $slice}]} {$bit < 64 * ($slice + 1)} {incr bit} {
+      lappend names host${subchannel}_rdata\[$bit\] host${subchannel}_wdata\[$bit\]
+    }
+    set_io_pin_constraint -pin_names $names -region left:$y0-$y1
+    lappend west_host {*}$names
+  }
+}
+set host_control {}
+foreach name [lsearch -all -inline -glob [dict get $edges west] host*] {
+  if {$name ni $west_host} {
+    lappend host_control $name
+  }
+}
+set control_north [lsearch -all -inline -glob $host_control host0_*]
+set control_south [lsearch -all -inline -glob $host_control host1_*]
+set west_rest [lsearch -all -inline -not -glob [dict get $edges west] host*]
+set_io_pin_constraint -pin_names $control_north -region left:$middle-*
+set_io_pin_constraint -pin_names $control_south -region left:0-$middle
+set_io_pin_constraint -pin_names $west_rest     -region left:*
+
 # Ring and scan pins stay west of the partition stack, over the top's own
 # region, whose logic they feed
 set north_x1 [expr {[tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 0 }]] - 1}]
