@@ -533,7 +533,14 @@ no strap.
 --------------------
 
 Host pins sit on the west edge on M4 and M6, subchannel 0 in the north half
-and subchannel 1 in the south half, two tracks apart. DFI pins sit on the
+and subchannel 1 in the south half, two tracks apart. Within a half, bits
+64k to 64k+63 of the read and write data sit beside the SRAM row of slice
+k, which holds those bits of the read data, so that about 130 pins share
+each 30 um row. The command frame and the valid, ready and error pins may
+sit anywhere in their half. Placed by the pin placer alone, before the
+cells, the host pins packed into 100 um about the die's middle, and the
+detailed route kept about 650 violations at one end of that group (run
+top-route-7). DFI pins sit on the
 east edge beside their own partition, and ring, scan and their clocks on the
 north edge on M5, west of the partition stack. Each partition has its top
 interface on its west face, its DFI pins on its east face, and its ring and
