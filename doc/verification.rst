@@ -209,6 +209,8 @@ can inject.
                            previous one, so its remaining beats and the next
                            read's first beat form four consecutive beats
    Stray burst             four beats with no read outstanding
+   Lone beat and burst     one beat, one idle cycle and four beats, with no read
+                           outstanding
    ======================  =========================================================
 
 In a sustained read stream the bench checks for each fault that the reads
@@ -466,8 +468,13 @@ check of the partition's read check and recovery, with the read-clock side
 of the flush handshake modelled from mrs_rank_read_capture, finds a 27-cycle
 trace in which a read-clock reset arrives as a flush completes, a stale
 acknowledge then ends the next recovery at once, and a RD granted in the
-cycle of the fault is left outstanding with one error beat. Whether the
-partition can reach this trace is open.
+cycle of the fault is left outstanding with one error beat. The run
++test=error_tail, which the bench runs leave out, tries to reach it at the
+ports: a second read-clock reset of partition 2 0 to 8 cycles after the
+first, a lone beat, one idle cycle and a stray burst 0 to 24 cycles after
+it, and a RD that waits through both recoveries, at four read-clock phases.
+Of its 900 trials 452 end in an error burst, and none of these carries a
+nonzero beat after a zero one, so the trace was not reached.
 
 8.3 Queue and column cases
 --------------------------
@@ -500,6 +507,15 @@ frame holds the queue, so that frames behind it reach known slots.
    reset                                 time at 1 and a read latency of 8
    first rows of one bank in every       the second ACT of each bank at tRC, where tRC binds
    group ahead of the second rows
+   three WRs to one pseudo-rank, bank    the first WR on the DFI port exactly 6 cycles after
+   open, the third waiting for a write   its frame, and the third frame taken exactly WL + 13
+   buffer                                cycles after the first
+   a commit sent during a core reset,    the first RD after the quiet period exactly the
+   tRCD raised to 40                     staged tRCD after its ACT
+   eight frames behind a waiting WR and  the ninth frame taken exactly 2 cycles after the WR
+   a ninth at the host port              is on the DFI port
+   REFsb to bank 0 and bank 1, every     the second REFsb in the cycle after the first
+   bank closed
    ====================================  ===================================================
 
 9 Bench faults found with other seeds
