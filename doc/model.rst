@@ -166,9 +166,12 @@ decided for the models.
 - A refresh entry keeps no row and no state bits, so only RD and WR entries
   can block a precharge under hazard rule 1. A PREab or PREsb is granted
   only while one of its banks is open, and it closes every bank it covers.
-- A frame needs a free queue entry at the start of its cycle. A frame that
-  arrives while the head leaves does not use the freed entry, because the
-  credit returns a cycle later.
+- A frame needs a free queue entry at the start of its cycle. The
+  partition itself gives a frame that arrives while the head leaves the
+  freed entry (Lukmanier-MRS interface specification, section 4), but
+  behind the top this never happens, because the top sends a frame only
+  against a queue credit, which returns after the entry is freed. The model
+  leaves the case out.
 - Frames reach a partition only with no core reset active. Ready is low
   during the top's reset and in the first cycle after it, and a frame needs
   four more cycles to reach the partition, which leaves reset two cycles

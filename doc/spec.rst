@@ -391,16 +391,18 @@ queue wait, one credit goes around the loop of Table 5.
    ===========================================  =======  ==================================================
    Step                                         Cycles   Registers passed
    ===========================================  =======  ==================================================
-   Frame accepted to WR on the DFI port         5        top frame, partition command, partition frame,
-                                                         queue entry (granted), command stage
+   Frame accepted to WR on the DFI port         6        top frame, partition command, partition frame,
+                                                         queue entry (granted), command stage, DFI
+                                                         port
    WR command to last write beat                WL + 3
    Last beat to wbuf_credit                     1
    wbuf_credit to host{s}_cmd_ready high        3        credit sample, credit count, ready
-   Next frame accepted                          1
    Total                                        WL + 13
    ===========================================  =======  ==================================================
 
 Both rows arrive while the frame travels to the queue, so they add nothing.
+The next frame is taken in the cycle in which ready is high, so it adds no
+cycle of its own.
 Each partition has two buffers and each subchannel two partitions, so the
 sustained write rate of a subchannel is at most 4 / (WL + 13) bursts a cycle.
 At the default WL of 17 this is 133 bursts per 1000 cycles, and a stream to
