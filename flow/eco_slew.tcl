@@ -70,12 +70,12 @@ if {[llength $violators] == 0} {
 # routed where global route had met 320 ps with a 20% margin, run
 # signoff-rank-6). Legalizing the larger cells in place moved 30 neighbours
 # and left one of their pins without an access point (DRT-1231).
-proc free_spot {inst master} {
+proc free_spot {inst master {window_um 20}} {
   global block
   set site  [[[lindex [$block getRows] 0] getSite] getWidth]
   set width [expr {[$master getWidth] + 2 * $site}]
   lassign [$inst getLocation] x0 y0
-  set window [expr {20 * [$block getDbUnitsPerMicron]}]
+  set window [expr {$window_um * [$block getDbUnitsPerMicron]}]
   set boxes {}
   foreach other [$block getInsts] {
     if {$other eq $inst} {
@@ -88,6 +88,21 @@ proc free_spot {inst master} {
     }
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  # A member of a region stays inside it, and every other cell stays out
+  # of an exclusive region: the loopback's second-stage inverters, grown to
+  # INVx13 at the edge of their 2.16 um strip, left it (run top-route-8)
+  set group [$inst getGroup]
+  set own_region [expr {$group eq "NULL" ? "NULL" : [$group getRegion]}]
+  set inside {}
+  foreach region [$block getRegions] {
+    set region_boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    if {$region eq $own_region} {
+      set inside $region_boxes
+    } elseif {[$region getRegionType] eq "EXCLUSIVE"} {
+      lappend boxes {*}$region_boxes
+    }
+  }
+
   set best {}
   set best_distance 1e30
   foreach row [$block getRows] {
@@ -110,7 +125,13 @@ proc free_spot {inst master} {
       if {$distance >= $best_distance} {
         continue
       }
-      set free 1
+      set free [expr {[llength $inside] == 0}]
+      foreach box $inside {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 <= $x + $site && $x + $width - $site <= $bx1 && $by0 <= $y && $y < $by1} {
+          set free 1
+        }
+      }
       foreach box $row_boxes {
         lassign $box bx0 by0 bx1 by1
         if {$bx0 < $x + $width && $bx1 > $x} {
@@ -190,7 +211,11 @@ foreach name $violators {
   }
   set spot [free_spot $driver $strong]
   if {$spot eq ""} {
-    stop_stage "slew ECO: no free row within 20 um of [$driver getName]"
+    # A full region keeps the driver as it is, and sign-off's electrical
+    # check reports the net
+    puts "eco_slew: $name is driven by [$driver getName] ($master), which has no free row for [$strong getName] within 20 um inside its region"
+    incr not_resized
+    continue
   }
   lassign $spot x y orient
   $driver setPlacementStatus PLACED
@@ -237,9 +262,17 @@ proc split_net {net driver} {
   set master [$driver getMaster]
   set copy [odb::dbInst_create $block $master [$driver getName]_split]
   $copy setLocation $cx $cy
-  set spot [free_spot $copy $master]
+  # The far loads of a net that spans the top's partition stack can centre
+  # over a partition, with no row within 20 um (scan_mode to the four
+  # partitions, run top-route-8), so the window widens to the channels
+  foreach window_um {20 40 80} {
+    set spot [free_spot $copy $master $window_um]
+    if {$spot ne ""} {
+      break
+    }
+  }
   if {$spot eq ""} {
-    stop_stage "slew ECO: no free row within 20 um of the loads' centre of [$net getName]"
+    stop_stage "slew ECO: no free row within $window_um um of the loads' centre of [$net getName]"
   }
   lassign $spot x y orient
   $copy setOrient $orient
@@ -289,7 +322,7 @@ foreach name [limit_violators] {
   incr split [split_net $net $driver]
 }
 set_max_transition 320 [current_design]
-puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver has no stronger variant, $split nets split"
+puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver is not resized, $split nets split"
 if {[dict size $touched] == 0} {
   global_route -end_incremental -allow_congestion
   filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
