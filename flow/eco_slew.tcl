@@ -263,16 +263,14 @@ proc split_net {net driver} {
   set copy [odb::dbInst_create $block $master [$driver getName]_split]
   $copy setLocation $cx $cy
   # The far loads of a net that spans the top's partition stack can centre
-  # over a partition, with no row within 20 um (scan_mode to the four
-  # partitions, run top-route-8), so the window widens to the channels
-  foreach window_um {20 40 80} {
-    set spot [free_spot $copy $master $window_um]
-    if {$spot ne ""} {
-      break
-    }
-  }
+  # over a partition, with no row within 20 um. A copy placed farther away
+  # lengthened its own input net to 588 ps (scan_mode, run top-route-8), so
+  # such a net is left whole and reported.
+  set spot [free_spot $copy $master]
   if {$spot eq ""} {
-    stop_stage "slew ECO: no free row within $window_um um of the loads' centre of [$net getName]"
+    odb::dbInst_destroy $copy
+    puts "eco_slew: [$net getName] is not split, no free row within 20 um of its far loads' centre"
+    return 0
   }
   lassign $spot x y orient
   $copy setOrient $orient

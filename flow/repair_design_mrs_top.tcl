@@ -33,8 +33,14 @@ proc limit_violators {} {
   return [dict keys $nets]
 }
 
+# The top's long nets gain slew from global route to the routed wires:
+# rank_wdata nets to two partitions rose from under the limit to 400 to
+# 540 ps, and 159 nets ended within 20 ps of it or over (run top-route-8).
+# Repair therefore works to 220 ps here, and the slew limit is restored
+# after it.
+set_max_transition 220 [current_design]
 set violators [limit_violators]
-puts "repair_design: [llength $violators] nets over a slew or capacitance limit before repair"
+puts "repair_design: [llength $violators] nets over a slew of 220 ps or a capacitance limit before repair"
 if {[llength $violators]} {
   set held {}
   foreach net [$block getNets] {
@@ -58,5 +64,6 @@ if {[llength $violators]} {
   detailed_placement -max_displacement {80 45}
   global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/global_route_repair_design.rpt
   estimate_parasitics -global_routing
-  puts "repair_design: [llength [limit_violators]] nets over a slew or capacitance limit after repair"
+  puts "repair_design: [llength [limit_violators]] nets over a slew of 220 ps or a capacitance limit after repair"
 }
+set_max_transition 320 [current_design]
