@@ -65,11 +65,14 @@ proc free_point {point} {
   list $x $y
 }
 
-# A clock buffer at a point, from a net, with a new clock net of its own
+# A clock buffer at a point, from a net, with a new clock net of its own.
+# The net takes a suffix, since a Verilog module cannot hold a cell and a
+# net of one name (core_clk_hub stopped every netlist read of run
+# signoff-top-2).
 proc clock_buffer {name cell point input} {
   global block dbu
   set inst [odb::dbInst_create $block [master $cell] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -249,7 +252,7 @@ foreach {name port} {core_clock core_clk ring_clock ring_clk} {
       continue
     }
     set copy [odb::dbInst_create $block [$driver getMaster] ${name}_select_[[$iterm getMTerm] getName]]
-    set output [odb::dbNet_create $block ${name}_select_[[$iterm getMTerm] getName]]
+    set output [odb::dbNet_create $block ${name}_select_[[$iterm getMTerm] getName]_out]
     foreach term [$driver getITerms] {
       if {[$term isInputSignal]} {
         [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
