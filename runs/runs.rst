@@ -100,6 +100,15 @@ any hold repair. A dash means that the stage did not reach the figure.
                            partition views
    top-route-6   mrs_top   global route, clock    +20.4    \-       +15.0    548       \-     \-          \-      top-route-6
                            first, repair
+   top-route-7   mrs_top   global route, early    +37.4    \-       +8.0     489       \-     \-          \-      top-route-7
+                           views, repair
+   top-route-7   mrs_top   detailed route,        \-       \-       \-       \-        679    \-          \-      top-route-7
+                           stopped at iteration 7
+   top-route-8   mrs_top   clock trees, host      +85.4    0        +11.5    \-        \-     \-          \-      top-route-8
+                           pins by SRAM row
+   top-route-8   mrs_top   global route, repair   +9.2     \-       -0.4     0         \-     \-          \-      top-route-8
+   top-route-8   mrs_top   detailed route and     +18.8    0        -46.8    \-        0      2,977.4     \-      top-route-8
+                           ECO
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -119,7 +128,9 @@ and signoff-rank-5), signoff-rank-6, signoff-rank-7 and signoff-rank-8 (recorded
 rank-route-6), signoff-rank-9 (SIGNOFF PASS, recorded with run
 rank-route-7) and signoff-rank-10 (SIGNOFF PASS on the partition rebuilt
 by make from a clean build folder, the same figures, recorded with run
-top-route-6), the top's as run signoff-top-1.
+top-route-6) and signoff-rank-11 (SIGNOFF PASS on the partition rebuilt
+again, the same figures, recorded with run top-route-8), the top's as runs
+signoff-top-1 and signoff-top-2 (recorded with run top-route-8).
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
