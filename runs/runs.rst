@@ -103,7 +103,7 @@ any hold repair. A dash means that the stage did not reach the figure.
    top-route-7   mrs_top   global route, early    +37.4    \-       +8.0     489       \-     \-          \-      top-route-7
                            views, repair
    top-route-7   mrs_top   detailed route,        \-       \-       \-       \-        679    \-          \-      top-route-7
-                           stopped at iteration 7
+                           stopped, iteration 7
    top-route-8   mrs_top   clock trees, host      +85.4    0        +11.5    \-        \-     \-          \-      top-route-8
                            pins by SRAM row
    top-route-8   mrs_top   global route, repair   +9.2     \-       -0.4     0         \-     \-          \-      top-route-8

@@ -3,9 +3,9 @@
    top-route-7.rst : top detailed route held by packed host pins
    ============================================================================
 
-==================================================
+====================================================
 top-route-7: detailed route held by packed host pins
-==================================================
+====================================================
 
 1 Run
 =====

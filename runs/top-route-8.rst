@@ -3,9 +3,9 @@
    top-route-8.rst : top routed with its host pins by SRAM row
    ============================================================================
 
-====================================================
+======================================================
 top-route-8: top routed with its host pins by SRAM row
-====================================================
+======================================================
 
 1 Run
 =====
