@@ -112,3 +112,66 @@ The checks that ran give, against the old floorplan's run signoff-top-1:
 The func hold miss at scan_in[14] is the chain input whose func budget
 meets the shift repair's delay (signoff/pending, top_flat_setup), and the
 shift hold misses and the clock slew were not yet examined.
+
+6 Sign-off with the names mended
+================================
+
+To read the checks that the name clash had stopped, the nets of the final
+database that shared a cell's name (84 of them) were renamed with the
+suffix _out by a script kept outside the repository, in a copy of the build
+folder, and the final stage (netlist, parasitics) and the GDS were written
+again from it; no cell or wire was changed. Sign-off run signoff-top-3 on
+that copy, from a checkout of commit 584081a, gives SIGNOFF FAIL with 23
+checks passed, among them equivalence, gate-level simulation, DRC, LVS,
+routing, parasitics, power and the bench with its coverage and mutants.
+Its levels check failed only because that copy held no sign-off run of
+the partition, its record check because the run was not recorded, and its
+crossings check on the chain inputs, which commit 3c5f2a0 lists (the
+crossings check passes with it on the same copy).
+
+.. table:: Table 2. Sign-off run signoff-top-3
+
+   ==================================  ==========================================
+   Figure                              signoff-top-3
+   ==================================  ==========================================
+   Setup WNS, func, SS                 +10.1 ps
+   Hold WNS, func                      -46.8 ps at SS, scan_in[14] to
+                                       u_rank0/scan_in[6], one endpoint
+   Hold WNS, shift, FF                 -6.2 ps on 6 endpoints (u_ring to
+                                       u_rank0/ring_in_valid), -1.9 ps on 4
+                                       outputs (ring_out_data)
+   Pins over the 320 ps slew limit     37 at SS, 26 at TT, 25 at FF
+   Clock slew at TT                    87.9 ps against 60 ps at 10 pins
+   IR drop, static                     1.19% on VDD, 1.10% on VSS (2.55% and
+                                       2.45% in run signoff-top-1)
+   Power, workload at TT               180.3 mW
+   ==================================  ==========================================
+
+The func hold miss lies on a path that the slew ECO sped up: it grew the
+port buffer input2941 of scan_in[14] from BUFx2 to BUFx16f, and the path
+to u_rank0's read-clock chain input then arrives 46.8 ps before the
+partition view's hold time. The ECO does not check hold yet.
+
+The project's target checks on the same database (make top-targets and
+make flat-timing) give:
+
+.. table:: Table 3. Target checks of run top-route-8
+
+   ==================================  ==============  ==============
+   Target                              Limit           Measured
+   ==================================  ==============  ==============
+   Utilization                         at least 52%    54.1%
+   Hold-buffer area                    under 10%       17.53%
+   SLVT share                          at most 25%     2.81%
+   Widest plain channel                at most 12 um   8.92 um
+   core_clk skew, insertion            100, 600 ps     79.7, 575.0 ps
+   rd_clk skew, insertion              100, 600 ps     19.5, 183.6 ps
+   ring_clk skew, insertion            100, 600 ps     116.5, 452.5 ps
+   Flat setup WNS at SS                at least 0      +4.9 ps
+   Flat hold WNS at SS, FF             at least 0      +34.3, +5.5 ps
+   Flat core_clk skew                  100 ps          64.1 ps
+   Flat ring_clk skew                  100 ps          126.2 ps
+   ==================================  ==============  ==============
+
+The scan shift simulation of the routed top (make top-scan) was not run on
+this database.

@@ -78,6 +78,13 @@ from   = ["rd_rst0_n", "rd_rst1_n", "rd_rst2_n", "rd_rst3_n"]
 modes  = ["func"]
 reason = "asynchronous read-clock resets, passed by wire and buffers to each partition's own synchronizer"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_rank*.scan_in"]
+modes  = ["func"]
+reason = "chain inputs carry data only in shift, where scan_clk times them end to end; in func scan_en deselects every scan input that they reach (make top-scan-select), and each keeps a func budget on its chain's clock so that the partition pin stays a constrained endpoint"
+
 # The partitions' ports on their functional clocks. Each partition muxes
 # its clocks inside, so its timing view relates every port to its scan_clk
 # pin as well as to its functional clock pin, and the check takes the
