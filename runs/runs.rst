@@ -135,8 +135,7 @@ signoff-top-1 and signoff-top-2 (recorded with run top-route-8).
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
 outlined and named, and the power straps drawn. The routed partition comes
-from run rank-route-5. The redrawn top has not been routed yet, so its
-picture shows the database after its clock trees (run top-route-3).
+from run rank-route-7 and the routed top from run top-route-8.
 
 .. image:: mrs_rank_units.png
 
@@ -145,11 +144,16 @@ picture shows the database after its clock trees (run top-route-3).
 Global-route congestion, usage over capacity by gcell with blockages and
 straps counted as used, is shown for the partition of run rank-route-5 and
 for the redrawn top's first global route with its 2.8 um east strip (run
-top-groute-4), whose overflow at the DFI faces led to the wider strip.
+top-groute-4), whose overflow at the DFI faces led to the wider strip. The
+overflow map of run top-route-7's global route, drawn from the router's
+report, shows the band of gcells over capacity beside the packed host
+pins; run top-route-8 has none.
 
 .. image:: mrs_rank_congestion.png
 
 .. image:: mrs_top_congestion.png
+
+.. image:: mrs_top_overflow.png
 
 The pictures are generated files. The README's small picture
 (mrs_top_small.png) is the top's at 300 pixels.

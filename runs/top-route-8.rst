@@ -126,7 +126,7 @@ checks passed, among them equivalence, gate-level simulation, DRC, LVS,
 routing, parasitics, power and the bench with its coverage and mutants.
 Its levels check failed only because that copy held no sign-off run of
 the partition, its record check because the run was not recorded, and its
-crossings check on the chain inputs, which commit 3c5f2a0 lists (the
+crossings check on the chain inputs, which the sign-off configuration now lists (the
 crossings check passes with it on the same copy).
 
 .. table:: Table 2. Sign-off run signoff-top-3
