@@ -109,6 +109,10 @@ any hold repair. A dash means that the stage did not reach the figure.
    top-route-8   mrs_top   global route, repair   +9.2     \-       -0.4     0         \-     \-          \-      top-route-8
    top-route-8   mrs_top   detailed route and     +18.8    0        -46.8    \-        0      2,977.4     \-      top-route-8
                            ECO
+   top-route-9   mrs_top   global route, repair   +9.1     \-       +15.0    0         \-     \-          \-      top-route-9
+                           to 220 ps
+   top-route-9   mrs_top   detailed route and     +23.9    0        +7.6     \-        6      \-          \-      top-route-9
+                           ECO, stopped
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
