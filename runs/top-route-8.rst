@@ -173,5 +173,10 @@ make flat-timing) give:
    Flat ring_clk skew                  100 ps          126.2 ps
    ==================================  ==============  ==============
 
-The scan shift simulation of the routed top (make top-scan) was not run on
-this database.
+The scan shift simulation of the routed top (make top-scan) on the same
+database flushes all 40 chains (29,747 scan cells), and its copy with two
+chain cells swapped fails as it must. Its first attempt stopped when
+Verilator's hierarchical build failed to link the partition's library
+(undefined references to Vmrs_rank), while the machine ran two other flow
+stages; the same command, rerun from an empty scan folder, built in 74 s
+and passed. The cause of the failed link was not found.
