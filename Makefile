@@ -104,8 +104,8 @@ handoff-fault:
 # =============================================================================
 
 # PIN_TOP_RUN and PIN_RANK_RUN name the runs whose final databases they are
-PIN_TOP_RUN  ?= top-route-2
-PIN_RANK_RUN ?= rank-route-4
+PIN_TOP_RUN  ?= top-route-8
+PIN_RANK_RUN ?= rank-route-7
 pin_table = openroad -no_init -threads 1 -exit scripts/pin_table.tcl
 
 .PHONY: pin-tables
