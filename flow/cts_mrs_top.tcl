@@ -197,11 +197,29 @@ proc refresh_timing {} {
 set partitions [lsort [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "mrs_rank" ? [$inst getName] : [continue]}
 }]]
+#
+# ring_clk is taken off as well: the tree builder's H-tree over its five
+# sinks left 117 ps between u_rank0's and u_rank3's ring clock pins, with
+# up to 250 ps of slew at a pin (run top-route-8). Buffers that placement's
+# design repair had put on a net to a partition pin lose their loads with
+# it and go.
 set partition_pins {}
-foreach port {core_clk scan_clk} {
+foreach port {core_clk scan_clk ring_clk} {
   dict set partition_pins $port [lmap name $partitions { [$block findInst $name] findITerm $port }]
   foreach iterm [dict get $partition_pins $port] {
+    set net [$iterm getNet]
     $iterm disconnect
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set driver [[lindex [$net getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      puts "cts: [$driver getName] removed, its loads were the partitions' $port pins"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $input
+    }
   }
 }
 
@@ -334,15 +352,18 @@ foreach bterm [$block getBTerms] {
 # Register trees
 # =============================================================================
 
-# BUFx12 on M5 wires keeps the insertion delay low
+# BUFx12 on M5 wires keeps the insertion delay low. The tree builder
+# sizes its clusters itself: with clusters fixed at 20 sinks and 40 um, its
+# leftover clusters spanned up to 105 um (half perimeter), and a leaf net
+# of 83 um gave 87.9 ps of clock slew at typical against 60 (run
+# signoff-top-3); sized by the builder, the widest leaf spans 69 um with 6
+# sinks and no register clock pin exceeds 34 ps on placement estimates.
 repair_clock_inverters
 clock_tree_synthesis \
   -balance_levels \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 40 \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
 
@@ -403,6 +424,48 @@ set port_root [clock_buffer core_clk_root BUFx12_ASAP7_75t_L $port_point $core_p
 set line [clock_line core_clk_trunk BUFx12_ASAP7_75t_L $port_point $hub_point $port_root]
 set hub [clock_fork core_clk_hub [dict get $partition_pins core_clk] $line]
 $mux_input connect $hub
+
+# The same for ring_clk: a root at the port, a line of buffers to a hub,
+# a balanced fork to the four partition ring clock pins, and the mux fed
+# from the hub through delay buffers sized below. The pins sit mid-way
+# along the partitions' north faces, so that the centre of two of them
+# lies inside a partition: clock_fork's pair buffer, moved to the nearest
+# face, stood beside one pin and 77 um from the other, 30 ps apart at 104
+# ps of slew (first try of this tree). So every buffer of this fork stands
+# on a spine 4 um west of the stack, outside the loopback column's region:
+# the hub at the pins' centre, a buffer at the centre of each pair, and a
+# leaf at each pin's height, whose wire runs east along the gap above its
+# partition.
+lassign [dict get $muxes ring_clock] ring_mux ring_port ring_functional
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_input [$ring_mux findITerm $ring_functional]
+set net [$ring_input getNet]
+$ring_input disconnect
+while {$net ne $ring_port_net && [llength [$net getITerms]] == 1} {
+  set driver [[lindex [$net getITerms] 0] getInst]
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  set net $input
+}
+lassign [[$block findBTerm ring_clk] getFirstPinLocation] found x y
+set ring_port_point [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+set ring_spine_x [expr {[tcl::mathfunc::min {*}[lmap name $partitions { [[$block findInst $name] getBBox] xMin }]] / double($dbu) - 4.0}]
+set ring_pin_ys [lmap iterm [dict get $partition_pins ring_clk] { lindex [pin_point $iterm] 1 }]
+set ring_hub_point [list $ring_spine_x [mean $ring_pin_ys]]
+set ring_root [clock_buffer ring_clk_root BUFx12_ASAP7_75t_L $ring_port_point $ring_port_net]
+set line [clock_line ring_clk_trunk BUFx12_ASAP7_75t_L $ring_port_point $ring_hub_point $ring_root]
+set ring_hub [clock_buffer ring_clk_hub BUFx12_ASAP7_75t_L $ring_hub_point $line]
+foreach pair {{0 1} {2 3}} {
+  set pair_pins [lmap index $pair { lindex [dict get $partition_pins ring_clk] $index }]
+  set pair_y [mean [lmap index $pair { lindex $ring_pin_ys $index }]]
+  set pair_net [clock_buffer ring_clk_hub_[join $pair _] BUFx12_ASAP7_75t_L [list $ring_spine_x $pair_y] $ring_hub]
+  foreach index $pair iterm $pair_pins {
+    set leaf [clock_buffer ring_clk_leaf_$index BUFx12_ASAP7_75t_L [list $ring_spine_x [lindex $ring_pin_ys $index]] $pair_net]
+    $iterm connect $leaf
+  }
+}
+$ring_input connect $ring_hub
 
 # =============================================================================
 # Scan clock tree
@@ -501,6 +564,22 @@ proc balanced_span {} {
   set values [lmap pin [top_register_pins core_clk] { arrival $pin }]
   list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
+set ring_inside [dict get [internal_latency $rank_views/mrs_rank_slow.lib] ring_clk]
+proc ring_gap {} {
+  global partitions ring_inside derate
+  set early {}
+  set late {}
+  foreach name $partitions {
+    set pin [arrival [get_pins $name/ring_clk]]
+    lappend early [expr {$pin + $derate * [lindex $ring_inside 0]}]
+    lappend late  [expr {$pin + $derate * [lindex $ring_inside 1]}]
+  }
+  set registers [lmap pin [top_register_pins ring_clk] { arrival $pin }]
+  puts [format "cts: top ring registers %.1f to %.1f ps, partition ring registers %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+  expr {([tcl::mathfunc::min {*}$early] + [tcl::mathfunc::max {*}$late]) / 2.0 - [midpoint $registers]}
+}
 proc register_gap {} {
   set registers [balanced_span]
   set inside [partition_span]
@@ -577,6 +656,13 @@ if {[register_gap] < -20} {
   stop_stage "the top's registers arrive after the partitions' without delay"
 }
 
+# The top's ring registers meet the partitions' ring registers alike
+set ring_mux_point [list [expr {[lindex [$ring_mux getLocation] 0] / double($dbu)}] [expr {[lindex [$ring_mux getLocation] 1] / double($dbu)}]]
+delay_line ring_clock_delay $ring_hub $ring_input $ring_hub_point $ring_mux_point ring_gap
+if {[ring_gap] < -20} {
+  stop_stage "the top's ring registers arrive after the partitions' without delay"
+}
+
 # The SRAMs get a balanced tree of their own from the mux. Hung on the
 # register tree, they had loaded its upper nets and spread its registers
 # by 70 ps.
@@ -628,6 +714,34 @@ if {[info exists ::env(MRS_TREE_ONLY)]} {
 # Port budgets again, now from the tree's mean arrival
 read_constraints 1
 set_propagated_clock [all_clocks]
+
+# The loopback outputs' crossing wires, which repair leaves alone, get the
+# kit's strongest inverter, INVx13, in place of placement's INVx6: that
+# left 45 of them within 20 ps of the slew limit on the routed wires, and 20
+# found no room in the loopback column to grow there (run top-route-9). The
+# column's rows hold a register and its INVx13 side by side (see
+# flow/macros_mrs_top.tcl), and the detailed placement below makes room.
+set grown 0
+foreach bterm [$block getBTerms] {
+  if {![string match {loopback_out*} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach driver [[[[$iterm getInst] findITerm A] getNet] getITerms] {
+      if {[$driver isOutputSignal] && [regexp {^INVx[0-9]+_ASAP7_75t_} [[[$driver getInst] getMaster] getName]]} {
+        [$driver getInst] swapMaster [master INVx13_ASAP7_75t_L]
+        incr grown
+      }
+    }
+  }
+}
+if {$grown != 256} {
+  stop_stage "found $grown inverters on the 256 loopback crossing wires"
+}
+puts "cts: $grown loopback crossing inverters set to INVx13"
 
 if {[catch {detailed_placement} message]} {
   stop_stage "detailed placement after the clock tree: $message"

@@ -153,7 +153,12 @@ proc free_spot {inst master {window_um 20}} {
 # flavour that the flow may use. Registers and clock cells keep theirs.
 proc strongest_master {master} {
   global dont_use
-  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+  # A buffer of BUFx16f or more keeps its cell: BUFx24 was taken down to
+  # BUFx16f in run top-route-9
+  if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} {
+    if {$drive >= 16} {
+      return [[ord::get_db] findMaster $master]
+    }
     return [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavour]
   }
   if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE|FILL|TAP|DECAP)} $master]} {
@@ -185,6 +190,30 @@ proc strongest_master {master} {
   return $best
 }
 
+# Hold slack at a cell's outputs over both corners, in ps. A stronger or
+# nearer driver is faster: grown from BUFx2 to BUFx16f, the port buffer of
+# scan_in[14] took 46.8 ps of hold from a path that had met it (run
+# signoff-top-3). So each resize and split is undone where it leaves hold
+# at the cell's outputs under 10 ps and worse than before; the new nets,
+# still without wires, are timed as fast as they can be.
+set hold_floor 10.0
+proc output_hold_ps {inst} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || ![string is double -strict $slack]} {
+      stop_stage "slew ECO: no hold slack at [get_full_name $pin]"
+    }
+    set worst [expr {min($worst, $slack)}]
+  }
+  return $worst
+}
+set hold_undone 0
+
 remove_fillers
 global_route -start_incremental
 set touched {}
@@ -209,6 +238,11 @@ foreach name $violators {
     incr not_resized
     continue
   }
+  if {[$strong getName] eq $master} {
+    # Already the strongest: the net is split below if it can be
+    puts "eco_slew: $name is driven by [$driver getName] ($master), already the strongest of its kind"
+    continue
+  }
   set spot [free_spot $driver $strong]
   if {$spot eq ""} {
     # A full region keeps the driver as it is, and sign-off's electrical
@@ -218,10 +252,27 @@ foreach name $violators {
     continue
   }
   lassign $spot x y orient
+  set hold_before [output_hold_ps $driver]
+  set old_master [$driver getMaster]
+  set old_orient [$driver getOrient]
+  lassign [$driver getLocation] old_x old_y
+  set old_status [$driver getPlacementStatus]
   $driver setPlacementStatus PLACED
   $driver swapMaster $strong
   $driver setOrient $orient
   $driver setLocation $x $y
+  set hold_after [output_hold_ps $driver]
+  if {$hold_after < $hold_floor && $hold_after < $hold_before} {
+    $driver swapMaster $old_master
+    $driver setOrient $old_orient
+    $driver setLocation $old_x $old_y
+    $driver setPlacementStatus $old_status
+    puts [format "eco_slew: %s is driven by %s (%s), whose resize would leave hold %.1f ps (%.1f ps before): not resized" \
+      $name [$driver getName] $master $hold_after $hold_before]
+    incr not_resized
+    incr hold_undone
+    continue
+  }
   puts "eco_slew: [$driver getName] $master to [$strong getName] on $name, at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
   foreach iterm [$driver getITerms] {
     set driver_net [$iterm getNet]
@@ -237,7 +288,7 @@ foreach name $violators {
 # axis. net5411 of the partition, 57 loads, stayed at 346.5 ps at FF with
 # BUFx16f (run rank-route-6).
 proc split_net {net driver} {
-  global block touched
+  global block touched hold_floor hold_undone
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -276,7 +327,9 @@ proc split_net {net driver} {
   $copy setOrient $orient
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
+  set hold_before [output_hold_ps $driver]
   set new_net [odb::dbNet_create $block [$net getName]_split]
+  set input_nets {}
   foreach iterm [$driver getITerms] {
     set pin_net [$iterm getNet]
     set copy_iterm [$copy findITerm [[$iterm getMTerm] getName]]
@@ -285,13 +338,29 @@ proc split_net {net driver} {
     } elseif {$pin_net ne "NULL"} {
       $copy_iterm connect $pin_net
       if {[$pin_net getSigType] eq "SIGNAL"} {
-        dict set touched [$pin_net getName] $pin_net
+        lappend input_nets $pin_net
       }
     }
   }
   foreach iterm $far {
     $iterm disconnect
     $iterm connect $new_net
+  }
+  set hold_after [expr {min([output_hold_ps $driver], [output_hold_ps $copy])}]
+  if {$hold_after < $hold_floor && $hold_after < $hold_before} {
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $new_net
+    puts [format "eco_slew: %s is not split, the split would leave hold %.1f ps (%.1f ps before)" \
+      [$net getName] $hold_after $hold_before]
+    incr hold_undone
+    return 0
+  }
+  foreach pin_net $input_nets {
+    dict set touched [$pin_net getName] $pin_net
   }
   dict set touched [$net getName] $net
   dict set touched [$new_net getName] $new_net
@@ -320,7 +389,7 @@ foreach name [limit_violators] {
   incr split [split_net $net $driver]
 }
 set_max_transition 320 [current_design]
-puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver is not resized, $split nets split"
+puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver is not resized, $split nets split, $hold_undone resizes or splits undone for hold"
 if {[dict size $touched] == 0} {
   global_route -end_incremental -allow_congestion
   filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
@@ -369,7 +438,13 @@ if {[file exists $clear_file]} {
 
 file mkdir $build/reports
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $build/reports/eco_slew_drc.rpt -verbose 1} message]
+# Bounded as the top's first route is: in run top-route-9 this route kept
+# 6 to 8 violations over nine iterations and was stopped by hand
+set end_iter {}
+if {$level eq "mrs_top"} {
+  set end_iter [list -droute_end_iter 20]
+}
+set failed [catch {detailed_route {*}$end_iter -output_drc $build/reports/eco_slew_drc.rpt -verbose 1} message]
 set log [utl::teeStringEnd]
 if {$failed} {
   if {![regexp {Pin (\S+) does not have access point} $log -> pin_name]} {

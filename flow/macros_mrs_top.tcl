@@ -31,9 +31,14 @@ if {[dict size $rank_boxes] != 4} {
 # Loopback second stage: its registers and the inverters on their QN go
 # into a column at the partitions' west face, from where the outputs cross
 # the partitions unbuffered on M6. Left to the placer, these cells are
-# drawn into the east strip, which cannot hold them. They fill about 125
-# um2 of the column.
-set stage_width 2.16
+# drawn into the east strip, which cannot hold them. They fill about 150
+# um2 of the column once the inverters are INVx13. Its rows end 0.648 um
+# short of the faces (below), and each holds an endcap of 0.108 um, so that
+# a width of 3.024 um leaves 2.268 um of row, room for a register (1.35
+# um) and its INVx13 (0.81 um) side by side: at 2.16 um, one of them
+# filled a row, and legalization after the clock trees found no place
+# for an inverter (DPL-0017, first try of this floorplan).
+set stage_width 3.024
 set stage_x1 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 0 }]]
 set stage_y0 [tcl::mathfunc::min {*}[lmap {rank box} $rank_boxes { lindex $box 1 }]]
 set stage_y1 [tcl::mathfunc::max {*}[lmap {rank box} $rank_boxes { lindex $box 3 }]]
@@ -63,6 +68,23 @@ foreach bterm [$block getBTerms] {
 }
 if {$stage_count != 256 || $crossing_count != 256} {
   error "macros: found $stage_count loopback output registers and $crossing_count drivers, expected 256 each"
+}
+
+# No M2 or M3 in a strip of 0.144 um along each partition's west face,
+# where the pins of its top interface sit on M4. The detailed route of run
+# top-route-9 ended on 6 M2 spacings of 13 nm between wire ends at the face
+# and the partition's M2 obstruction, all on nets into those pins; the
+# strip is meant to make the route reach them on M4. It lies inside the
+# rows' halo beside the partitions, so no cell pin is under it.
+set face_strip 0.144
+set face_layers {M2 M3}
+foreach {rank box} $rank_boxes {
+  lassign $box x0 y0 x1 y1
+  foreach layer_name $face_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+      [expr {round(($x0 - $face_strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x0 * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
 }
 
 # No rows in the gaps between the partitions and at the stack's ends: the
@@ -105,6 +127,36 @@ foreach row [$block getRows] {
   incr rows_cut
 }
 puts "macros: $rows_cut rows cut at the partition stack's gaps and ends"
+
+# Rows beside the partitions end 0.648 um short of their west faces, where
+# the rows' halo elsewhere is 0.216 um. With the loopback column's cells
+# against the face, global route overflowed there by 30 (first try of this
+# floorplan, with the strip above) and the detailed route of run
+# top-route-9 kept its spacings there; the free corridor leaves the face's
+# M2 to M4 to the routes into the partition pins.
+set face_halo 0.648
+set face_cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $stack_x0 || [$box xMax] <= $stack_x0} {
+    continue
+  }
+  set site  [$row getSite]
+  set step  [$site getWidth]
+  set name  [$row getName]
+  set orient [$row getOrient]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  set y  [$box yMin]
+  set west_end [expr {$stack_x0 - round($face_halo * $dbu)}]
+  odb::dbRow_destroy $row
+  if {$west_end - $x0 >= $step} {
+    odb::dbRow_create $block ${name}_face $site $x0 $y $orient HORIZONTAL [expr {($west_end - $x0) / $step}] $step
+  }
+  odb::dbRow_create $block $name $site $stack_x0 $y $orient HORIZONTAL [expr {($x1 - $stack_x0) / $step}] $step
+  incr face_cut
+}
+puts "macros: $face_cut rows end $face_halo um short of the partitions' west faces"
 
 # SRAMs: two columns of ten, mirrored to face the pin channel between
 # them. Subchannel 0 fills the northern five rows. A row holds one slice of
