@@ -648,6 +648,27 @@ dict for {name pins} $gates {
   delay_line ${name}_delay [$clock getNet] $clock $point $point [list gated_gap $name]
 }
 
+# The SRAMs get a balanced tree of their own from the mux. Hung on the
+# register tree, they had loaded its upper nets and spread its registers
+# by 70 ps.
+#
+# Its trunk, every fork above the leaves, stands in a spine 1 um east of the
+# eastern SRAM column, and each leaf beside its SRAM's clock pins. With the
+# trunk in the pin channel between the columns, where the SRAMs' pins take
+# the layers, global route detoured its 75 um nets by some 500 um, and the
+# SRAMs clocked about 540 ps late (hold -421.6 ps at their write data, run
+# top-route-4).
+#
+# The SRAM tree is built before the delay line below sizes the register
+# gap: built after it, its load on the mux output made the top's registers
+# arrive 18 ps later than the line had set, 20 to 30 ps behind the
+# partitions' (first try of this flow, as in run top-route-8).
+set sram_east 0
+foreach iterm $sram_pins {
+  set sram_east [expr {max($sram_east, [[[$iterm getInst] getBBox] xMax] / double($dbu))}]
+}
+clock_fork core_clock_sram $sram_pins [$block findNet core_clock] [expr {$sram_east + 1.0}]
+
 # The midpoint of the top's balanced registers meets the midpoint of the
 # partitions' registers
 set mux_point [list [expr {[lindex [$core_mux getLocation] 0] / double($dbu)}] [expr {[lindex [$core_mux getLocation] 1] / double($dbu)}]]
@@ -663,21 +684,6 @@ if {[ring_gap] < -20} {
   stop_stage "the top's ring registers arrive after the partitions' without delay"
 }
 
-# The SRAMs get a balanced tree of their own from the mux. Hung on the
-# register tree, they had loaded its upper nets and spread its registers
-# by 70 ps.
-#
-# Its trunk, every fork above the leaves, stands in a spine 1 um east of the
-# eastern SRAM column, and each leaf beside its SRAM's clock pins. With the
-# trunk in the pin channel between the columns, where the SRAMs' pins take
-# the layers, global route detoured its 75 um nets by some 500 um, and the
-# SRAMs clocked about 540 ps late (hold -421.6 ps at their write data, run
-# top-route-4).
-set sram_east 0
-foreach iterm $sram_pins {
-  set sram_east [expr {max($sram_east, [[[$iterm getInst] getBBox] xMax] / double($dbu))}]
-}
-clock_fork core_clock_sram $sram_pins [$block findNet core_clock] [expr {$sram_east + 1.0}]
 
 # scan_clk meets the functional clock at each mux, less the AND gate
 foreach branch $scan_branches {

@@ -70,19 +70,23 @@ if {$stage_count != 256 || $crossing_count != 256} {
   error "macros: found $stage_count loopback output registers and $crossing_count drivers, expected 256 each"
 }
 
-# No M2 or M3 in a strip of 0.144 um along each partition's west face,
-# where the pins of its top interface sit on M4. The detailed route of run
-# top-route-9 ended on 6 M2 spacings of 13 nm between wire ends at the face
-# and the partition's M2 obstruction, all on nets into those pins; the
-# strip is meant to make the route reach them on M4. It lies inside the
-# rows' halo beside the partitions, so no cell pin is under it.
-set face_strip 0.144
-set face_layers {M2 M3}
+# Routing obstructions along each partition's west face, where the pins of
+# its top interface sit on M4: M2 in a strip of 0.144 um and M3 in one of
+# 0.288 um. The detailed route of run top-route-9 ended on 6 M2 spacings of
+# 13 nm at the face: a via from M2 to M3 on the last free M3 track, whose
+# M2 end stops 13 nm short of the partition's M2 obstruction, where M2 and
+# M3 end together. With both layers kept off a strip of 0.144 um, the same
+# 8 spacings came 0.144 um further west (first try of this floorplan). With
+# M3 kept off twice as far as M2, the last free M3 track stands 0.18 um
+# from M2's edge, and a via there ends its M2 well clear of it. The strips
+# lie inside the rows' halo beside the partitions, so no cell pin is under
+# them.
+set face_strips {M2 0.144 M3 0.288}
 foreach {rank box} $rank_boxes {
   lassign $box x0 y0 x1 y1
-  foreach layer_name $face_layers {
+  foreach {layer_name strip} $face_strips {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-      [expr {round(($x0 - $face_strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round(($x0 - $strip) * $dbu)}] [expr {round($y0 * $dbu)}] \
       [expr {round($x0 * $dbu)}] [expr {round($y1 * $dbu)}]
   }
 }

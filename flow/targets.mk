@@ -41,6 +41,18 @@ rank-targets:
 top-targets:
 	$(call run_targets,mrs_top,cells channels clock_tree,$(TOP_TARGET_ODB),$(TOP_TARGET_SPEF))
 
+# Hold misses of the top after its clock trees and before any hold repair,
+# by the port group or unit that starts them: a report of what the hold
+# buffers are for, not a check
+HOLD_DB ?= $(TOP_BUILD)/cts_tree.odb
+.PHONY: top-hold-groups
+top-hold-groups: $(HOLD_DB)
+	@mkdir -p $(TARGETS_BUILD)
+	MRS_LEVEL=mrs_top MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(abspath $(TARGETS_BUILD)) MRS_THREADS=$(TARGET_THREADS) \
+	  MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) HOLD_DB=$(abspath $(HOLD_DB)) HOLD_MARGIN_PS=0 \
+	  openroad -no_init -threads $(TARGET_THREADS) -exit scripts/hold_groups.tcl > $(TARGETS_BUILD)/hold_groups.log 2>&1
+	grep '^hold_groups:' $(TARGETS_BUILD)/hold_groups.log
+
 # =============================================================================
 # Flat timing
 # =============================================================================
