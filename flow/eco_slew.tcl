@@ -54,7 +54,14 @@ set_max_transition 300 [current_design]
 set violators [limit_violators]
 set_max_transition 320 [current_design]
 puts "eco_slew: [llength $violators] nets within 20 ps of the slew limit or over a capacitance limit on the routed wires: [lrange $violators 0 9]"
-if {[llength $violators] == 0} {
+
+# Endpoints within 10 ps of setup, whose paths may hold hold buffers grown
+# past their need (below)
+set setup_margin 10.0
+set setup_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $setup_margin -sort_by_slack]
+puts "eco_slew: [llength $setup_ends] endpoints within $setup_margin ps of setup on the routed wires"
+if {[llength $violators] == 0 && [llength $setup_ends] == 0} {
   write_db $build/eco_slew.odb
   exit
 }
@@ -218,6 +225,72 @@ remove_fillers
 global_route -start_incremental
 set touched {}
 set not_resized 0
+
+# =============================================================================
+# Setup: hold buffers made smaller
+# =============================================================================
+
+# Hold repair at global route fills a port's path with the kit's delay
+# cells, whose delay at the slow corner is several times that at the fast
+# one: two HB4xp67 on host0_cmd_frame[3] took 252 ps at SS and left 77 ps
+# of hold at their output, and setup missed by 35.5 ps on the routed wires
+# (run top-route-10). The threshold-swap ECO before cannot help there, as a
+# faster flavour of those cells took hold under its guard. So on each path
+# within 10 ps of setup, the first hold buffer that a smaller one can
+# replace with hold still at least 10 ps at its output becomes that one,
+# one cell a path in each round. The smaller cell keeps the larger one's
+# origin, and its nets are routed again below.
+proc smaller_hold_buffer {master} {
+  if {![regexp {^HB([2-4])xp67_ASAP7_75t_(L|R|SL)$} $master -> size flavour]} {
+    return ""
+  }
+  return HB[expr {$size - 1}]xp67_ASAP7_75t_$flavour
+}
+set made_smaller 0
+for {set round 1} {$round <= 8 && [llength $setup_ends]} {incr round} {
+  set changed 0
+  foreach end $setup_ends {
+    foreach pin [[$end path] pins] {
+      if {![$pin is_driver]} {
+        continue
+      }
+      set inst [$pin instance]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL"} {
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      set smaller [smaller_hold_buffer $master]
+      if {$smaller eq ""} {
+        continue
+      }
+      $db_inst swapMaster [[ord::get_db] findMaster $smaller]
+      if {[output_hold_ps $db_inst] < $hold_floor} {
+        $db_inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      foreach iterm [$db_inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+          dict set touched [$net getName] $net
+        }
+      }
+      incr changed
+      break
+    }
+  }
+  incr made_smaller $changed
+  puts [format "eco_slew: setup round %d, %d endpoints within %.0f ps, %d hold buffers made smaller, worst setup %.1f ps, hold %.1f ps" \
+    $round [llength $setup_ends] $setup_margin $changed [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  if {!$changed} {
+    break
+  }
+  set setup_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+    -slack_max $setup_margin -sort_by_slack]
+}
 foreach name $violators {
   set net [$block findNet $name]
   set driver ""
@@ -389,7 +462,7 @@ foreach name [limit_violators] {
   incr split [split_net $net $driver]
 }
 set_max_transition 320 [current_design]
-puts "eco_slew: [dict size $touched] nets rerouted, $not_resized violating nets whose driver is not resized, $split nets split, $hold_undone resizes or splits undone for hold"
+puts "eco_slew: [dict size $touched] nets rerouted, $made_smaller hold buffers made smaller for setup, $not_resized violating nets whose driver is not resized, $split nets split, $hold_undone resizes or splits undone for hold"
 if {[dict size $touched] == 0} {
   global_route -end_incremental -allow_congestion
   filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL

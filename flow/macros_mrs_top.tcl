@@ -132,6 +132,29 @@ foreach row [$block getRows] {
 }
 puts "macros: $rows_cut rows cut at the partition stack's gaps and ends"
 
+# No M2 or M3 in those gaps and ends either, over the stack's width. The
+# router took the loopback outputs and other nets across the stack on M2
+# in the 2.16 um gaps, 144 um at 46 ohm/um, where M6 over the partitions
+# has a quarter of that resistance: their far ends reached up to 440 ps of
+# slew against 320 (23 loopback outputs and two repair buffers, first try
+# of run top-route-10). The partitions' own pins on their north and south
+# faces are on M5, reached from M4 to M6.
+set stack_spans [lsort -real -index 0 [lmap {rank box} $rank_boxes { list [lindex $box 1] [lindex $box 3] }]]
+set free_y0 $core_y0
+set gap_count 0
+foreach span [concat $stack_spans [list [list $core_y1 $core_y1]]] {
+  lassign $span span_y0 span_y1
+  if {$span_y0 - $free_y0 > 1e-6} {
+    foreach layer_name {M2 M3} {
+      odb::dbObstruction_create $block [$tech findLayer $layer_name] $stack_x0 [expr {round($free_y0 * $dbu)}] \
+        $stack_x1 [expr {round($span_y0 * $dbu)}]
+    }
+    incr gap_count
+  }
+  set free_y0 $span_y1
+}
+puts "macros: M2 and M3 kept out of $gap_count gaps and ends of the partition stack"
+
 # Rows beside the partitions end 0.648 um short of their west faces, where
 # the rows' halo elsewhere is 0.216 um. With the loopback column's cells
 # against the face, global route overflowed there by 30 (first try of this
