@@ -104,7 +104,7 @@ handoff-fault:
 # =============================================================================
 
 # PIN_TOP_RUN and PIN_RANK_RUN name the runs whose final databases they are
-PIN_TOP_RUN  ?= top-route-8
+PIN_TOP_RUN  ?= top-route-10
 PIN_RANK_RUN ?= rank-route-7
 pin_table = openroad -no_init -threads 1 -exit scripts/pin_table.tcl
 

@@ -113,6 +113,15 @@ any hold repair. A dash means that the stage did not reach the figure.
                            to 220 ps
    top-route-9   mrs_top   detailed route and     +23.9    0        +7.6     \-        6      \-          \-      top-route-9
                            ECO, stopped
+   top-route-10  mrs_top   global route, strip    \-       \-       \-       30        \-     \-          \-      top-route-10
+                           at the faces
+   top-route-10  mrs_top   detailed route, halo   \-       \-       \-       0         8      \-          \-      top-route-10
+                           and strip, stopped
+   top-route-10  mrs_top   clock trees, own       +93.1    0        +11.1    \-        \-     \-          \-      top-route-10
+                           ring trunk
+   top-route-10  mrs_top   global route, repair   +80.8    \-       +15.0    0         \-     \-          \-      top-route-10
+   top-route-10  mrs_top   detailed route and     +16.8    0        +6.3     \-        0      \-          \-      top-route-10
+                           ECO
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -133,13 +142,16 @@ rank-route-6), signoff-rank-9 (SIGNOFF PASS, recorded with run
 rank-route-7) and signoff-rank-10 (SIGNOFF PASS on the partition rebuilt
 by make from a clean build folder, the same figures, recorded with run
 top-route-6) and signoff-rank-11 (SIGNOFF PASS on the partition rebuilt
-again, the same figures, recorded with run top-route-8), the top's as runs
-signoff-top-1 and signoff-top-2 (recorded with run top-route-8).
+again, the same figures, recorded with run top-route-8) and signoff-rank-12
+(SIGNOFF PASS with the release bars on a clean clone of commit 9fdb156,
+recorded with run top-route-10), the top's as runs signoff-top-1,
+signoff-top-2 (recorded with run top-route-8) and signoff-top-4 (recorded
+with run top-route-10).
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
 outlined and named, and the power straps drawn. The routed partition comes
-from run rank-route-7 and the routed top from run top-route-8.
+from run rank-route-7 and the routed top from run top-route-10.
 
 .. image:: mrs_rank_units.png
 
