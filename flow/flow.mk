@@ -37,7 +37,7 @@ PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE rank-synth rank-floorplan rank-place rank-cts rank-global-route rank-route rank-eco rank-final rank-views \
-        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final flow-clean
+        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-cross top-final flow-clean
 FORCE:
 
 # $(1) digest file, $(2) inputs
@@ -225,9 +225,15 @@ $(TOP_BUILD)/eco_slew.odb: $(TOP_BUILD)/eco_slew.digest
 	  grep -q 'recorded for the next session' $(TOP_BUILD)/logs/eco_slew_$$attempt.log || exit 1; \
 	done; exit 1
 
-$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_slew.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+# Repeaters at the partition stack's faces on the nets that cross it, with
+# an incremental route that keeps their crossings on M6
+$(eval $(call digest,$(TOP_BUILD)/eco_cross.digest,$(TOP_BUILD)/eco_slew.odb $(COMMON_TCL) flow/eco_cross_mrs_top.tcl constraints/mrs_top.sdc))
+$(TOP_BUILD)/eco_cross.odb: $(TOP_BUILD)/eco_cross.digest
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) flow/eco_cross_mrs_top.tcl > $(TOP_BUILD)/logs/eco_cross.log 2>&1
+
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_cross.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	MRS_SOURCE=eco_slew $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco_cross $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh
@@ -240,6 +246,7 @@ top-cts:          $(TOP_BUILD)/cts.odb
 top-global-route: $(TOP_BUILD)/global_route.odb
 top-route:        $(TOP_BUILD)/route.odb
 top-eco:          $(TOP_BUILD)/eco.odb
+top-eco-cross:    $(TOP_BUILD)/eco_cross.odb
 top-final:        $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 flow-clean:
