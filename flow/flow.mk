@@ -37,7 +37,7 @@ PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE rank-synth rank-floorplan rank-place rank-cts rank-global-route rank-route rank-eco rank-final rank-views \
-        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-cross top-final flow-clean
+        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-cross top-eco-hold top-final flow-clean
 FORCE:
 
 # $(1) digest file, $(2) inputs
@@ -231,9 +231,22 @@ $(eval $(call digest,$(TOP_BUILD)/eco_cross.digest,$(TOP_BUILD)/eco_slew.odb $(C
 $(TOP_BUILD)/eco_cross.odb: $(TOP_BUILD)/eco_cross.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) flow/eco_cross_mrs_top.tcl > $(TOP_BUILD)/logs/eco_cross.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_cross.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+# Hold margin in each mode at each corner, a session each as sign-off
+# times them, and a delay cell on each path short of it
+$(eval $(call digest,$(TOP_BUILD)/eco_hold.digest,$(TOP_BUILD)/eco_cross.odb $(COMMON_TCL) flow/eco_hold_mrs_top.tcl constraints/mrs_top.sdc))
+$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold.digest
+	rm -f $(TOP_BUILD)/eco_hold_pins.txt
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    MRS_HOLD_FIND=1 SIGNOFF_MODE=$$mode MRS_CORNER=$$corner $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) \
+	      flow/eco_hold_mrs_top.tcl > $(TOP_BUILD)/logs/eco_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  done; \
+	done
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) flow/eco_hold_mrs_top.tcl > $(TOP_BUILD)/logs/eco_hold.log 2>&1
+
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_hold.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	MRS_SOURCE=eco_cross $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco_hold $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh
@@ -247,6 +260,7 @@ top-global-route: $(TOP_BUILD)/global_route.odb
 top-route:        $(TOP_BUILD)/route.odb
 top-eco:          $(TOP_BUILD)/eco.odb
 top-eco-cross:    $(TOP_BUILD)/eco_cross.odb
+top-eco-hold:     $(TOP_BUILD)/eco_hold.odb
 top-final:        $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 flow-clean:
