@@ -104,7 +104,7 @@ handoff-fault:
 # =============================================================================
 
 # PIN_TOP_RUN and PIN_RANK_RUN name the runs whose final databases they are
-PIN_TOP_RUN  ?= top-route-10
+PIN_TOP_RUN  ?= top-route-11
 PIN_RANK_RUN ?= rank-route-7
 pin_table = openroad -no_init -threads 1 -exit scripts/pin_table.tcl
 
@@ -129,7 +129,7 @@ top-signoff: top-final rank-signoff
 
 signoff: rank-signoff top-signoff
 	$(MAKE) rank-scan top-scan SCAN_RANK_DB=$(RANK_BUILD)/final.odb SCAN_TOP_DB=$(TOP_BUILD)/final.odb
-	$(MAKE) rank-targets top-targets flat-timing
+	$(MAKE) -k rank-targets top-targets flat-timing
 
 # Models
 .PHONY: model

@@ -122,6 +122,10 @@ any hold repair. A dash means that the stage did not reach the figure.
    top-route-10  mrs_top   global route, repair   +80.8    \-       +15.0    0         \-     \-          \-      top-route-10
    top-route-10  mrs_top   detailed route and     +16.8    0        +6.3     \-        0      \-          \-      top-route-10
                            ECO
+   top-route-11  mrs_top   stack ECO, 18          +16.7    0        +5.8     \-        0      \-          \-      top-route-11
+                           repeaters
+   top-route-11  mrs_top   hold ECO, 2 delay      +16.7    0        +5.8     \-        0      3,131.0     \-      top-route-11
+                           cells
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -145,13 +149,14 @@ top-route-6) and signoff-rank-11 (SIGNOFF PASS on the partition rebuilt
 again, the same figures, recorded with run top-route-8) and signoff-rank-12
 (SIGNOFF PASS with the release bars on a clean clone of commit 9fdb156,
 recorded with run top-route-10), the top's as runs signoff-top-1,
-signoff-top-2 (recorded with run top-route-8) and signoff-top-4 (recorded
-with run top-route-10).
+signoff-top-2 (recorded with run top-route-8), signoff-top-4 (recorded
+with run top-route-10), and signoff-top-5 and signoff-top-6 (SIGNOFF PASS,
+recorded with run top-route-11).
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
 outlined and named, and the power straps drawn. The routed partition comes
-from run rank-route-7 and the routed top from run top-route-10.
+from run rank-route-7 and the routed top from run top-route-11.
 
 .. image:: mrs_rank_units.png
 
