@@ -126,6 +126,8 @@ any hold repair. A dash means that the stage did not reach the figure.
                            repeaters
    top-route-11  mrs_top   hold ECO, 2 delay      +16.7    0        +5.8     \-        0      3,131.0     \-      top-route-11
                            cells
+   release-1     mrs_rank  clean clone, to GDS    +4.9     0        +12.0    \-        0      \-          \-      release-1
+   release-1     mrs_top   clean clone, to GDS    +16.7    0        +5.8     \-        0      3,131.0     \-      release-1
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -151,7 +153,10 @@ again, the same figures, recorded with run top-route-8) and signoff-rank-12
 recorded with run top-route-10), the top's as runs signoff-top-1,
 signoff-top-2 (recorded with run top-route-8), signoff-top-4 (recorded
 with run top-route-10), and signoff-top-5 and signoff-top-6 (SIGNOFF PASS,
-recorded with run top-route-11).
+recorded with run top-route-11). The release build of a clean clone of
+commit c3f1f7b and its sign-off runs signoff-rank-13, signoff-rank-14,
+signoff-top-7 and signoff-top-8 (SIGNOFF PASS each, the first and third
+with the release bars) are recorded as run release-1.
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
