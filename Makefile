@@ -128,7 +128,7 @@ top-signoff: top-final rank-signoff
 	$(SIGNOFF) run signoff/mrs_top.toml
 
 signoff: rank-signoff top-signoff
-	$(MAKE) rank-scan top-scan SCAN_RANK_DB=$(RANK_BUILD)/final.odb SCAN_TOP_DB=$(TOP_BUILD)/final.odb
+	$(MAKE) rank-scan top-scan top-scan-latch SCAN_RANK_DB=$(RANK_BUILD)/final.odb SCAN_TOP_DB=$(TOP_BUILD)/final.odb
 	$(MAKE) -k rank-targets top-targets flat-timing
 
 # Models

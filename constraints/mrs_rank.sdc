@@ -121,10 +121,17 @@ if {$func} {
 if {$func} {
   set read [at_mean_arrival rd_clk]
 
-  # DFI read data, with the east strip allowance
+  # DFI read data counts from the rd_clk edge at this partition's pin, as
+  # the top counts it from its own port, since the top has no register on
+  # the read clock. The maximum is 500 ps from the mean arrival at SS plus
+  # that mean. The minimum of 35 ps is as early as setup at SS leaves room
+  # to repair here: a delay buffer is about four times slower at SS than at
+  # FF, the read-clock tree under twice, and with a minimum of -10 ps the
+  # repair took 514 ps at SS and failed setup by 86.5 ps (block
+  # specification, section 8.4). The top repairs the rest.
   set dfi_inputs [get_ports {dfi_rddata_valid dfi_rddata}]
-  set_input_delay {*}$read -max 500 $dfi_inputs
-  set_input_delay {*}$read -min 0   $dfi_inputs
+  set_input_delay -clock rd_clk -max 680 $dfi_inputs
+  set_input_delay -clock rd_clk -min 35  $dfi_inputs
 
   set_input_delay  {*}$read -max 500 [get_ports $rd_chains]
   set_input_delay  {*}$read -min 0   [get_ports $rd_chains]

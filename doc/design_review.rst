@@ -149,3 +149,39 @@ floorplan picture, the crossing-track report and the floorplan scripts.
                   over the 61,000 um2 limit.                           whole layout. The die stays within its area
                                                                        limit.
    ===  ========  ==================================================  ==================================================  ==================================================
+
+Table 4 lists the findings of the review of the clock-offset revision
+(section 10.5 of the block specification), made before release 1.1 by a
+reviewer who saw the requirements, the revision and the sign-off command's
+timing rules. Where the revision gave no figure the reviewer assumed FF
+delays of about half of SS.
+
+.. table:: Table 4. Clock-offset review
+
+   ===  ========  ==================================================  ==================================================  ==================================================
+   ID   Severity  Failing case                                        Fix                                                 Test or run
+   ===  ========  ==================================================  ==================================================  ==================================================
+   O1   high      No top register is on rd_clk, so the top counts     The partition counts its DFI read budget from its   Hold groups of the top before repair: no DFI
+                  the DFI inputs' 0 ps minimum from the port edge,    rd_clk pin, with a minimum of 35 ps, the earliest   group (run top-route-12). Partition hold-buffer
+                  while the partition's capture registers sit about   that its setup at SS leaves room to repair: a       share 6.80% (run rank-route-8). Flat timing at FF
+                  185 ps behind it. An 80 ps capture offset still     minimum of -10 ps took 514 ps of delay at SS and    (run top-route-12). The -10 ps try is in run
+                  leaves about 120 ps of delay per pin at SS for 644  missed setup by 86.5 ps, since a delay buffer is    rank-route-8.
+                  pins, so the top's delay cells stay.                four times slower at SS than at FF. The capture
+                                                                      registers stay balanced (section 11.2).
+   O2   medium    Moving 976 of about 5,000 registers early by O      Every offset is sized at FF by its group's least    Hold groups at SS and FF after the tree: 4 host
+                  moves the mean by 0.2 O, so an input gains 0.86 O;  early sink, with the mean's shift included (the     inputs under 0 ps, against 976 in run top-route-10
+                  at FF the miss is about 26 ps, so 60 ps at SS       early registers are a third of the top's 3,711,     (run top-route-12). Sign-off clocks check and the
+                  misses FF, and the unmoved port registers end 12    and the host group needs 44 ps at FF); no sink      clock-tree target check (offsets within 120 ps).
+                  to 16 ps late of the new mean.                      leads by more than 105 ps at SS (section 10.5).
+   O3   medium    Paths launched by the early host registers carry    Timed at FF on the tree: the stage after the early  Hold groups by start group after the tree and the
+                  the offset: host write data into the write-data     registers through buffers and inverters alone       hold-buffer share at global route (run
+                  registers has about 65 ps at SS and 30 ps at FF     (loopback second stage, partition frame bits)       top-route-12). The tree try without the second
+                  against about 88 and 49 ps needed.                  missed hold by up to 35 ps, while its own outputs   stage is in run top-cts-2.
+                                                                      had 67 to 119 ps to spare, so it moves onto the
+                                                                      early tree. The host write data registers drive
+                                                                      partition pins with 32 ps of hold left.
+   O4   low       A chain ordered by leaf steps from an early leaf    Chains are ordered again after the trees, by tree   Shift hold at FF in sign-off; the scan shift
+                  to an ordinary leaf of one tree; at FF with about   and leaf with the early group first, and a lock-up  simulation of every chain and its broken copies,
+                  36 ps of offset each such step is about 21 ps       latch (DLLx1) stands wherever a chain leaves a      among them a latch with its clock held high (make
+                  short in shift.                                     tree or an offset group (section 13).               top-scan, run top-route-12).
+   ===  ========  ==================================================  ==================================================  ==================================================

@@ -659,7 +659,8 @@ offsets.
    Each scheduled offset   120 ps     120 ps                     listed with its path and reason
    ======================  =========  =========================  ===========================================
 
-Scheduled offsets may be used on SRAM clocks and picker flops. Each offset
+Scheduled offsets may be used on SRAM clocks and picker flops, and at the
+top on the host and loopback input registers (section 10.5). Each offset
 moves hold onto the fast corner on the write and scan paths around its
 register, which hold buffers repair within their budgets of 8% of
 standard-cell area in a partition and 10% in the top.
@@ -695,9 +696,8 @@ counts. The delay line ahead of the core mux holds as many buffers as bring
 the midpoint of the top's register arrivals to the midpoint of the
 partitions' register arrivals at the slow corner. Each clock gate of a read
 FIFO gets a delay line of its own, so that its pack registers meet the free
-registers. The SRAMs get a balanced tree of their own from the core mux and
-are clocked with the registers, so no scheduled offset is used and the
-offset lists of both levels are empty. That tree's forks above its leaves
+registers. The SRAMs get a tree of their own from the core mux and are
+clocked early by a scheduled offset (section 10.5). That tree's forks above its leaves
 stand in a spine 1 um east of the eastern SRAM column, and each leaf beside
 its SRAM's clock pins. The pin channel between the columns carries the
 SRAMs' pins on every layer up to M5, and a trunk placed there was routed
@@ -716,9 +716,10 @@ brings scan_clk there with the functional clock, less the AND gate's delay,
 so that both modes see the same balance.
 
 DFI read data enters the top from its port and meets the partition's
-capture registers behind the partition's read-clock tree. The top therefore
-delays it by hold buffers, which may be the kit's delay cells (HB*), so that
-it never arrives before the partition's registers are clocked.
+capture registers behind the partition's read-clock tree. The partition
+repairs as much of that hold as its own setup budget allows (section 11.2),
+and the top delays the rest by hold buffers, which may be the kit's delay
+cells (HB*).
 
 10.4 Repair at global route and after routing
 ---------------------------------------------
@@ -751,6 +752,60 @@ whose port delays count from scan_clk's mean arrival, with scan_en left
 free so that the registers behind clock gates stay timed (run
 rank-route-4), and swaps the cells of paths within 10 ps of a hold miss to
 slower flavours.
+
+10.5 Scheduled offsets
+----------------------
+
+Every port budget counts its minimum delay of 0 from the mean arrival at a
+reference register, without common-path credit, so the 5% derates on about
+450 ps of insertion fall on each input's hold path. With every register
+balanced, the host and loopback inputs missed hold by about 44 ps at SS
+and 31 ps at FF, and the SRAM pins, which need 50 ps of hold at every
+corner, by about 12 ps (run top-route-10). The top therefore clocks three
+groups early, each from a tree of its own on the core mux output, ahead of
+a delay line that feeds the main register tree. The groups are listed in
+Table 10a.
+
+.. table:: Table 10a. Scheduled offset groups of the top
+
+   =====================================  ======  ===================================================
+   Group                                  Sinks   Path and reason
+   =====================================  ======  ===================================================
+   Host and loopback input registers      972     host*_cmd_frame, host*_wdata and loopback_in into
+                                                  their first register: input hold at the 0 ps minimum
+   Stage after them through buffers and   330     loopback second stage and partition frame bits: fed
+   inverters alone                                by the early stage with 15 ps of wire, while their
+                                                  own outputs keep 67 to 119 ps of hold
+   Read-FIFO SRAMs                        40      the SRAMs' 50 ps input hold; their read data gains
+                                                  the offset across the merge
+   =====================================  ======  ===================================================
+
+The offsets are sized at FF, where the trees run about twice as fast as at
+SS while the hold uncertainty stays 8 ps. Each group is set by its least
+early sink: 44 ps at FF for the host group and 34 ps for the SRAMs. The
+early registers are about a third of the top's 3,711 registers, so the mean
+that the port budgets count from moves by a third of the offset, and 44 ps
+is what covers the host inputs' 31 ps miss at FF. No sink leads the
+balanced registers' mean by more than 105 ps at SS, 15 ps inside the limit
+of 120 ps. A delay buffer moves a group by about 16 ps at FF, so the last
+few ps at SS are taken by a weaker root buffer. Halving the host strip down
+to its leaves took seven buffer stages and made the group as late as the
+main tree, so the host tree halves the strip once and then splits four ways
+a level down to leaves of up to 32 registers, with BUFx16f cells. The
+SRAM clock pins load 25 fF each, so each SRAM tree leaf drives one SRAM's
+two pins.
+
+The offset list of the hand-off (constraints/mrs_top.offsets.tsv, written by
+make offset-list from the final layout) gives every early sink with its
+offset at SS, its path and its reason, and the sign-off configuration
+lists the same registers. Skew is measured without exactly those sinks.
+scan_clk enters every tree above its taps, so the offsets hold in shift
+too, and the chains are ordered by clock-tree leaf with a lock-up latch
+wherever a chain leaves an offset group (section 13).
+
+The partition uses no offset. Its DFI read capture registers stay
+balanced, and its DFI read data budget counts from its rd_clk pin instead
+(section 11.2).
 
 11 Timing budgets
 =================
@@ -796,7 +851,23 @@ north edge to the southern partition does not fit in what half a period
 leaves after the partition's own budget (setup -214.8 ps, run top-route-3).
 
 The DFI budget at the partition is the 450 ps at the top port plus 50 ps for
-the east strip buffer and its wire. The loopback output crosses the
+the east strip buffer and its wire. For the DFI read data the top has no
+register on rd_clk{r}, so its budget counts from the rd_clk{r} edge at the
+port, while the partition's capture registers sit at the end of its
+read-clock tree, 167.6 ps behind its pin at SS on the mean. The partition
+therefore counts its DFI read budget from its own rd_clk pin. The maximum
+of 680 ps is the 500 ps from the mean at SS plus that mean, with 12 ps to
+spare, so setup is no easier than before. The minimum would be about
+-10 ps if the partition repaired the whole read-clock insertion, since the
+top's data and clock both pass one east strip buffer. That needs about
+117 ps of delay at FF on each of the 161 inputs, and a delay buffer is about
+four times slower at SS than at FF where the read-clock tree is under
+twice as slow, so the same chain took 514 ps at SS and missed setup by
+86.5 ps (first try of run rank-route-8). The minimum is therefore 35 ps
+from the pin, as early as setup at SS leaves room for, and the top repairs
+the remaining 35 ps or so at FF. Against the mean this is a minimum of
+about -133 ps at SS and -60 ps at FF, tighter than the 0 ps of the other
+ports. The loopback output crosses the
 partitions from its second stage at their west face, unbuffered on M6.
 
 11.3 Partition boundary
@@ -937,7 +1008,8 @@ fail on a damaged copy of its input. They are listed in Table 15.
                                10% of the top's cell area
    SLVT share                  at most 25% of cells                 cells swapped to SLVT up to 30%
    Scan shift                  every chain flushes two patterns     a scan input tied low, a scan enable tied
-                               with its exact length and polarity   low, two chains' scan inputs swapped
+                               with its exact length and polarity   low, two chains' scan inputs swapped, a
+                                                                    lock-up latch with its clock held high
    Four-state reset            no unknown after reset               a copy without one reset value
    Flat timing                 setup at SS, hold at FF, both        the partition netlist with the clock fault
                                netlists with each partition's
@@ -954,4 +1026,14 @@ flat timing gives the same through both netlists. Clock gates are no sinks.
 The scan shift simulation traces every chain in the netlist of a database,
 from scan_out back to scan_in, and then shifts a walking one and a
 pseudo-random sequence through all chains at once in Verilator, with cell
-models built from the kit's Liberty.
+models built from the kit's Liberty. A lock-up latch passes its bit on in
+the same cycle, so the chain's length is its count of scan cells.
+
+Placement stitches the chains by location. At the top the clock-tree stage
+orders them again (flow/scan_order_mrs_top.tcl): each chain keeps its
+functional clock and its share of the cells, its cells are taken tree by
+tree, the earliest tree first, and leaf by leaf inside a tree, and a
+lock-up latch (DLLx1, open while its clock is low) stands wherever a chain
+passes from one tree or offset group to the next. The latch takes the leaf
+clock of the cell that launches into it, so the later-clocked cell after it
+sees the old bit for half a period.

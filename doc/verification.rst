@@ -417,18 +417,23 @@ the CI run of commit 140eaaf with the run on the bench of this revision.
    ========  ==============  ==============  ================  ================  ========
 
 The survivors of the sign-off runs signoff-rank-5 and signoff-top-1 are
-listed in Table 11. Each survivor that a case can reach now has a directed
-case in the cases run (section 8.3). To show that a case catches it, each
+listed in Table 11. A directed case was added to the cases run (section 8.3)
+for each survivor that a case can reach. To show that a case catches it, each
 survivor was applied by hand to a copy of the RTL, in the partition instance
 that the sign-off draw names (u_rank0 for the partition's own draw), and
 the cases run of this revision was run on it (run mutants-dev-1). Every such
-run fails with the error given in Table 11, and the same copy passes with the
-survivor switched off. The sign-off command's own mutant check on this bench
-caught all 30 mutants of the partition's draw and all 20 in control logic,
-one of them shown equivalent (u_queue.write_shift[1] inverted in the logic
-of rd_ready), in run signoff-rank-6. The top's mutant check has not been run
-on this bench, so its catch counts in Table 10 are those of run
-signoff-top-1. The read FIFO's error-flag survivor of the top stays open.
+run failed with the error given in Table 11 or in the text below it, and the
+same copy passes with the survivor switched off. The sign-off command's own
+mutant check on this bench caught all 30 mutants of the partition's draw and
+all 20 in control logic, one of them shown equivalent
+(u_queue.write_shift[1] inverted in the logic of rd_ready), in run
+signoff-rank-6. The top's mutant check was also run on this bench, in run
+signoff-top-6 and in a make signoff of a clean checkout at commit a25560e.
+Run signoff-top-6 caught 29 of 30 and 19 of 20 in control logic, and both
+runs list two survivors of the top: the read FIFO's error flag (survivor 17)
+and the write shift of slot 0 in u_rank1's queue (survivor 106). The top's
+counts in Table 10 are still those of run signoff-top-1. Both survivors of
+the top stay open.
 
 .. table:: Table 11. Survivors of signoff-rank-5 and signoff-top-1
 
@@ -439,8 +444,9 @@ signoff-top-1. The read FIFO's error-flag survivor of the top stays open.
              ACT counter of u_rank0 (mrs_rank_timer)                  sweep with tRC binding
    mrs_top   '!burst_written' stuck at 0 in the error     open        not reached by any case, see below
              flag of a read slot (mrs_top_read_fifo)
-   mrs_top   write_shift of slot 0 inverted in the open   caught      ACT bg1 ba0 to an open bank, refresh
-             flag of u_rank1's queue (mrs_rank_queue)                 behind a waiting WR
+   mrs_top   write_shift of slot 0 inverted at the load   open        none, every run passes (survivor 106 of
+             of the arriving frame's open flag in                     run signoff-top-6), see below
+             u_rank1's queue (mrs_rank_queue)
    mrs_rank  is_refsb of slot 6 stuck at 0 in the         caught      ACT bg3 ba2 to a bank that an older
              arrival overlap (mrs_rank_queue,                         refresh covers, refresh behind a waiting
              new_overlap)                                             WR
@@ -475,6 +481,47 @@ first, a lone beat, one idle cycle and a stray burst 0 to 24 cycles after
 it, and a RD that waits through both recoveries, at four read-clock phases.
 Of its 900 trials 452 end in an error burst, and none of these carries a
 nonzero beat after a zero one, so the trace was not reached.
+
+Survivor 106 is not the change that the hand copy of run mutants-dev-1
+made. The sign-off command inverts write_shift[0] only at the enable of the
+write that loads the arriving frame's flag into open[0], while the write that
+shifts the flag of slot 1 down keeps its own enable and takes priority, so
+the mutant changes open[0] only when a frame enters slot 0 in the cycle in
+which the lone head leaves, and then keeps the leaving head's flag. The hand
+copy inverted the whole select of open[0], so that slot 0 took its flag from
+the wrong source at every dequeue.
+
+This was shown in run mutants-dev-2, the top's mutant check at commit
+a25560e (signoff run CONFIG --only lock,design,bench,mutants, 13 minutes for
+the mutants at three threads), which gives the counts of run signoff-top-6
+and lists the same two survivors. Its log gives survivor 106 as follows::
+
+   rtl/mrs_rank_queue.sv:413: u_rank1.u_queue.write_shift[0] inverted in
+   'if (write_shift[slot]) begin', in the logic of u_rank1.u_queue.open
+
+Every bench run passed on it, with the plusargs of the bench runs and
+Verilator seed 1. The cases run came last and ended in 5.4 s, well inside
+its time limit::
+
+   run cases: 1901 good bursts, 8 error bursts (2 required, 6 allowed), 2395 frames, 0 errors
+   BENCH PASS
+
+The cases run of survivor 106 also passed with Verilator seeds 2 to 6. Two
+copies of the RTL, each changed in u_rank1 alone, were then run on the bench
+of this revision as the sign-off command builds it. The copy that keeps
+open[0] when a frame enters slot 0 as the head leaves passed all twelve
+runs, with the same line for the cases run. The copy that inverts the select
+of open[0] failed the cases run with the error of run mutants-dev-1, in the
+case of a refresh behind a waiting WR::
+
+   ERROR cycle 23251 dfi1 monitor: K_ACT bg1 ba0 row d00 col 340 to an open bank
+
+The instance, the bench runs, the bench's revision, the seeds and the time
+limits are therefore not the cause. A case that catches survivor 106 must
+send a frame that enters slot 0 in the cycle in which the lone head leaves,
+with an open flag other than the head's. It needs a change to the
+testbench, which is locked, and comes with the next change to it. Run
+mutants-dev-2 ran only the lock, design, bench and mutant checks of the top.
 
 8.3 Queue and column cases
 --------------------------

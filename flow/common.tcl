@@ -84,8 +84,19 @@ proc stop_stage {message} {
 }
 
 # Constraints of the flow. A constraint that matches nothing stops the stage.
-proc read_constraints {{tree 0}} {
+# The parasitics, a command run at global scope, come first, as sign-off
+# reads them: the port budgets' reference registers are chosen from the
+# clock arrivals, and without wires a register 17.5 ps later at FF was
+# chosen (run signoff-top-5).
+proc read_constraints {{tree 0} {parasitics {}}} {
   global root level platform
+  source $platform/setRC.tcl
+  # Clock wires go on M5, whose resistance is a third of the platform's
+  # default clock estimate
+  set_wire_rc -clock -layer M5
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
   # After the clock tree, port budgets count from the registers' mean
   # arrival, which the SDC measures only once this is set
   set ::clock_tree_built $tree
@@ -96,10 +107,6 @@ proc read_constraints {{tree 0}} {
   if {[llength $warnings]} {
     stop_stage "constraints: [join $warnings {; }]"
   }
-  source $platform/setRC.tcl
-  # Clock wires go on M5, whose resistance is a third of the platform's
-  # default clock estimate
-  set_wire_rc -clock -layer M5
 }
 
 # Scan chains by functional clock, as the level's SDC times their ends

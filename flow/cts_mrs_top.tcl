@@ -101,16 +101,18 @@ proc clock_line {name cell from to input} {
   return $net
 }
 
-# Balanced tree over pins by halving along the longer side, a buffer at
-# the centre of each group and one buffer to every pair of pins
-proc clock_fork {name pins input {spine_x ""}} {
+# Balanced tree over pins by splitting them along the longer side, a
+# buffer at the centre of each group and one buffer to every leaf of up to
+# leaf_size pins. ways gives the number of groups at each level, the last
+# for every level below.
+proc clock_fork {name pins input {spine_x ""} {leaf_size 2} {ways 2} {cell BUFx12_ASAP7_75t_L}} {
   set points [lmap iterm $pins { pin_point $iterm }]
   set point [centre $points]
   if {$spine_x ne "" && [llength $pins] > 2} {
     set point [list $spine_x [lindex $point 1]]
   }
-  set net [clock_buffer $name BUFx12_ASAP7_75t_L $point $input]
-  if {[llength $pins] <= 2} {
+  set net [clock_buffer $name $cell $point $input]
+  if {[llength $pins] <= $leaf_size} {
     foreach iterm $pins {
       $iterm connect $net
     }
@@ -120,9 +122,14 @@ proc clock_fork {name pins input {spine_x ""}} {
   set ys [lmap point $points { lindex $point 1 }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set order [lsort -real -indices [lmap point $points { lindex $point $axis }]]
-  set half [expr {[llength $pins] / 2}]
-  clock_fork ${name}_0 [lmap index [lrange $order 0 [expr {$half - 1}]] { lindex $pins $index }] $net $spine_x
-  clock_fork ${name}_1 [lmap index [lrange $order $half end] { lindex $pins $index }] $net $spine_x
+  set count [llength $pins]
+  set parts [expr {min([lindex $ways 0], $count)}]
+  set below [expr {[llength $ways] > 1 ? [lrange $ways 1 end] : $ways}]
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {$part * $count / $parts}]
+    set last  [expr {($part + 1) * $count / $parts - 1}]
+    clock_fork ${name}_$part [lmap index [lrange $order $first $last] { lindex $pins $index }] $net $spine_x $leaf_size $below $cell
+  }
   return $net
 }
 
@@ -152,13 +159,33 @@ proc arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
-# Clock pins of the top's own registers on a clock: SRAMs, partitions and
-# clock gates aside
+# Late arrival of a rising clock at a pin at one corner, in ps
+proc corner_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> name] && $name eq $corner} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    stop_stage "no $corner clock arrival at [get_full_name $pin]"
+  }
+  tcl::mathfunc::max {*}$found
+}
+
+# Clock pins of the top's own registers on a clock: SRAMs, partitions,
+# clock gates and the registers clocked early on purpose aside
+set early_registers {}
 proc top_register_pins {clock} {
+  global early_registers
   set pins {}
   foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
     set inst [$pin instance]
-    if {[[$inst cell] name] in {mrs_rank fakeregfile_64x64}} {
+    if {[[$inst cell] name] in {mrs_rank fakeregfile_64x64} || [dict exists $early_registers [get_full_name $pin]]} {
       continue
     }
     set gate 0
@@ -348,6 +375,48 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# So is the next stage where it follows through buffers and inverters
+# alone (the loopback second stage and the partition frame bits): clocked
+# with the mean, it missed hold by up to 35 ps from the early stage, where
+# its own outputs had 67 to 119 ps of hold to spare
+set queue {}
+dict for {name iterm} $host_registers {
+  foreach output {Q QN} {
+    set pin [[$block findInst $name] findITerm $output]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      lappend queue [$pin getNet]
+    }
+  }
+}
+set next_stage {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [dict exists $host_registers [$inst getName]]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm Y] getNet]
+    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      dict set next_stage [$inst getName] [$inst findITerm CLK]
+    }
+  }
+}
+puts "cts: [dict size $host_registers] host input registers, [dict size $next_stage] in the stage after them"
+set host_registers [dict merge $host_registers $next_stage]
+
+# They are clocked early on purpose, from a tree of their own, so their
+# clock pins stay off the register trees (architecture, section 6.2)
+set host_pins [dict values $host_registers]
+foreach iterm $host_pins {
+  if {[[$iterm getNet] getName] ne "core_clock"} {
+    stop_stage "host register [[$iterm getInst] getName] is clocked by [[$iterm getNet] getName], not the core mux"
+  }
+  dict set early_registers [get_full_name [get_pins "[[$iterm getInst] getName]/CLK"]] 1
+  $iterm disconnect
+}
+
 # =============================================================================
 # Register trees
 # =============================================================================
@@ -366,6 +435,24 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# The main register tree's root buffers, which a delay line will feed
+set main_loads {}
+foreach iterm [[$block findNet core_clock] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend main_loads $iterm
+  }
+}
+
+# The host and loopback input registers stand in the host strip. Their
+# tree halves the strip, then splits each half four ways a level down to
+# leaves of up to 32 registers, under a root on the mux output. A buffer
+# stage takes about 35 ps at SS, and halving alone took seven stages, as
+# slow as the main tree. Splitting the whole strip four ways spread the
+# registers over 35 ps at SS, since the root's wire reached the outer
+# groups later.
+set host_root_point [centre [lmap iterm $host_pins { pin_point $iterm }]]
+clock_fork core_clock_host $host_pins [$block findNet core_clock] "" 32 {2 4} BUFx16f_ASAP7_75t_L
 
 # Nets below a root that reach a cell of a kind, found through buffers, so
 # that gated branches stay out. The tree builder's dummy loads are
@@ -506,11 +593,10 @@ proc sta_pin {iterm} {
 # Delay lines
 # =============================================================================
 
-# Delay buffers between a net and one load, spread between two points, as
+# Delay buffers between a net and its loads, spread between two points, as
 # many as bring the extra delay that a measure asks for nearest zero
-proc delay_line {name input load from to measure} {
+proc delay_line {name input loads from to measure {step 20.0}} {
   set names {}
-  set step 20.0
   set last {}
   for {set round 1} {$round <= 5} {incr round} {
     refresh_timing
@@ -529,7 +615,9 @@ proc delay_line {name input load from to measure} {
     set last [list [llength $names] $wanted]
     remove_buffers $names
     set names {}
-    $load disconnect
+    foreach load $loads {
+      $load disconnect
+    }
     lassign $from x0 y0
     lassign $to x1 y1
     set net $input
@@ -539,7 +627,9 @@ proc delay_line {name input load from to measure} {
       set net [clock_buffer ${name}_$index BUFx4_ASAP7_75t_L \
         [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]] $net]
     }
-    $load connect $net
+    foreach load $loads {
+      $load connect $net
+    }
   }
   return [llength $names]
 }
@@ -667,14 +757,98 @@ set sram_east 0
 foreach iterm $sram_pins {
   set sram_east [expr {max($sram_east, [[[$iterm getInst] getBBox] xMax] / double($dbu))}]
 }
-clock_fork core_clock_sram $sram_pins [$block findNet core_clock] [expr {$sram_east + 1.0}]
+clock_fork core_clock_sram $sram_pins [$block findNet core_clock] [expr {$sram_east + 1.0}] 2 {2 10} BUFx16f_ASAP7_75t_L
 
 # The midpoint of the top's balanced registers meets the midpoint of the
 # partitions' registers
 set mux_point [list [expr {[lindex [$core_mux getLocation] 0] / double($dbu)}] [expr {[lindex [$core_mux getLocation] 1] / double($dbu)}]]
 set count [delay_line core_clock_delay $hub $mux_input $hub_point $mux_point register_gap]
+
+# =============================================================================
+# Scheduled offsets
+# =============================================================================
+
+# The host and loopback input registers and the SRAMs are clocked early by
+# offsets sized at FF, where the hold uncertainty stays 8 ps while the
+# trees run about twice as fast as at SS. Each offset is set by the group's
+# least early sink. The early registers are a third of the top's, so the
+# mean that the port budgets count from moves by a third of the offset,
+# and the host inputs need about 44 ps at FF against a 31 ps miss; the
+# SRAMs need 34 ps for their 50 ps hold. No sink may lead by more than
+# 105 ps at SS, 15 ps inside the specification's 120.
+set host_offset_ff 44.0
+set sram_offset_ff 34.0
+set offset_bound_ss 105.0
+set sram_clock_pins [lmap iterm $sram_pins { sta_pin $iterm }]
+set host_clock_pins [lmap iterm $host_pins { sta_pin $iterm }]
+proc fast_mean {pins} {
+  mean [lmap pin $pins { corner_arrival $pin fast }]
+}
+# How far the least early sink of a group arrives ahead of the balanced
+# registers' mean at FF
+proc early_by {pins} {
+  set reference [fast_mean [top_register_pins core_clk]]
+  expr {$reference - [tcl::mathfunc::max {*}[lmap pin $pins { corner_arrival $pin fast }]]}
+}
+# How far the earliest sink of a group leads that mean at SS
+proc earliest_by {pins} {
+  set reference [mean [lmap pin [top_register_pins core_clk] { arrival $pin }]]
+  expr {$reference - [tcl::mathfunc::min {*}[lmap pin $pins { arrival $pin }]]}
+}
+# Delay to add ahead of a group: down to its offset at FF, or to the bound
+# at SS where the group spreads wider than the two allow
+proc early_excess {pins offset} {
+  global offset_bound_ss
+  expr {max([early_by $pins] - $offset, [earliest_by $pins] - $offset_bound_ss)}
+}
+
+# A delay line after the mux feeds the main tree, so that both early trees
+# can be set ahead of it; the line ahead of the mux then shrinks by as much
+proc early_room {} {
+  global host_clock_pins sram_clock_pins host_offset_ff sram_offset_ff
+  expr {max($host_offset_ff - [early_by $host_clock_pins], $sram_offset_ff - [early_by $sram_clock_pins]) + 4.0}
+}
+refresh_timing
+puts [format "cts: before the main line, host input registers %.1f ps early at FF, SRAMs %.1f ps" \
+  [early_by $host_clock_pins] [early_by $sram_clock_pins]]
+set main_point [centre [lmap iterm $main_loads { pin_point $iterm }]]
+delay_line core_clock_main [$block findNet core_clock] $main_loads $mux_point $main_point early_room 16.0
+set names {}
+for {set index 1} {$index <= $count} {incr index} {
+  lappend names core_clock_delay_$index
+}
+remove_buffers $names
+set count [delay_line core_clock_delay $hub $mux_input $hub_point $mux_point register_gap]
 if {[register_gap] < -20} {
   stop_stage "the top's registers arrive after the partitions' without delay"
+}
+
+# Each early tree then takes the delay that leaves its offset at FF
+set host_root [[$block findInst core_clock_host] findITerm A]
+delay_line core_clock_host_delay [$block findNet core_clock] [list $host_root] $mux_point $host_root_point \
+  {early_excess $host_clock_pins $host_offset_ff} 16.0
+set sram_root [[$block findInst core_clock_sram] findITerm A]
+set sram_root_point [pin_point $sram_root]
+delay_line core_clock_sram_delay [$block findNet core_clock] [list $sram_root] $mux_point $sram_root_point \
+  {early_excess $sram_clock_pins $sram_offset_ff} 16.0
+# A delay buffer moves a group by about 16 ps at FF and 35 at SS, too
+# coarse for the bound at SS. The root of a group that still leads by more
+# takes weaker cells, a few ps at a step, until it is within the bound.
+foreach {group_root pins} [list core_clock_host $host_clock_pins core_clock_sram $sram_clock_pins] {
+  set inst [$block findInst $group_root]
+  foreach cell {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    refresh_timing
+    if {[earliest_by $pins] <= $offset_bound_ss} {
+      break
+    }
+    $inst swapMaster [master $cell]
+    puts [format "cts: %s becomes %s" $group_root $cell]
+  }
+}
+refresh_timing
+puts [format "cts: least early at FF, host input registers %.1f ps, SRAMs %.1f ps" [early_by $host_clock_pins] [early_by $sram_clock_pins]]
+if {[register_gap] < -20} {
+  stop_stage "the top's registers arrive after the partitions' once the early trees are set"
 }
 
 # The top's ring registers meet the partitions' ring registers alike
@@ -701,15 +875,31 @@ foreach branch $scan_branches {
 
 set_propagated_clock [all_clocks]
 refresh_timing
+
+# Chains by clock leaf, with a lock-up latch wherever a chain leaves a tree
+# or an offset group: placement stitched them by location, and each step
+# from an early register to one clocked with the mean missed hold in shift
+source $root/flow/scan_order_mrs_top.tcl
+set tree_roots [dict create core_clock core core_clock_host_out host ring_clock ring]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set tree_roots [[[$inst findITerm GCLK] getNet] getName] [regsub {\..*} [$inst getName] {}]
+  }
+}
+order_chains_by_leaf $block $tree_roots
+refresh_timing
+
 report_clock_skew -digits 1
 set balanced [lmap pin [top_register_pins core_clk] { arrival $pin }]
 set reference [mean $balanced]
 puts [format "cts: balanced registers %.1f to %.1f ps, mean %.1f ps" [tcl::mathfunc::min {*}$balanced] [tcl::mathfunc::max {*}$balanced] $reference]
 puts [format "cts: partition registers %.1f to %.1f ps" {*}[partition_span]]
-set host_offsets [lmap name [dict keys $host_registers] { expr {[arrival [get_pins "$name/CLK"]] - $reference} }]
-puts [format "cts: host input registers %.1f to %.1f ps from the mean" [tcl::mathfunc::min {*}$host_offsets] [tcl::mathfunc::max {*}$host_offsets]]
-foreach pin [lmap iterm $sram_pins { sta_pin $iterm }] {
-  puts [format "cts: offset %s %.1f" [get_full_name $pin] [expr {[arrival $pin] - $reference}]]
+set fast_reference [fast_mean [top_register_pins core_clk]]
+foreach {group pins} [list host $host_clock_pins sram $sram_clock_pins] {
+  set slow [lmap pin $pins { expr {[arrival $pin] - $reference} }]
+  set fast [lmap pin $pins { expr {[corner_arrival $pin fast] - $fast_reference} }]
+  puts [format "cts: %s offsets %.1f to %.1f ps at SS, %.1f to %.1f ps at FF, %d sinks" $group \
+    [tcl::mathfunc::min {*}$slow] [tcl::mathfunc::max {*}$slow] [tcl::mathfunc::min {*}$fast] [tcl::mathfunc::max {*}$fast] [llength $pins]]
 }
 write_db $build/cts_tree.odb
 if {[info exists ::env(MRS_TREE_ONLY)]} {
@@ -770,7 +960,11 @@ set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization [max_utilization 80]
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 12 -max_buffer_percent 30 -max_utilization [max_utilization 85]
+# A margin of 6 ps, where the partition keeps 12: the top's host inputs sit
+# within 5 to 15 ps of hold once clocked early, and 12 ps put a buffer on
+# each of 419 of them (run top-cts-2). The hold ECO after routing times
+# each mode and corner as sign-off does and takes what routing costs.
+repair_timing -hold -hold_margin 6 -max_buffer_percent 30 -max_utilization [max_utilization 85]
 set_dont_use [get_lib_cells HB*]
 if {[catch {detailed_placement} message]} {
   stop_stage "detailed placement after repair: $message"

@@ -27,7 +27,11 @@ if {$eco_mode eq "shift"} {
   read_db $build/route.odb
 }
 set block [ord::get_db_block]
-read_constraints 1
+# Parasitics of the routed wires, extracted in a session of their own
+# (flow/extract.tcl): extraction drops the router's patches from the
+# database in memory, and an ECO database written after it lacked six
+# wires and vias of the routed one at sign-off.
+read_constraints 1 {read_spef $build/route.spef}
 if {$eco_mode eq "shift"} {
   # scan_en is left free: held at 1, it holds each clock gate's SE at 1,
   # and OpenSTA then passes no edge through the gate, so the registers
@@ -39,11 +43,6 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# Parasitics of the routed wires, extracted in a session of their own
-# (flow/extract.tcl): extraction drops the router's patches from the
-# database in memory, and an ECO database written after it lacked six
-# wires and vias of the routed one at sign-off.
-read_spef $build/route.spef
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

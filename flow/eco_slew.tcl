@@ -7,18 +7,18 @@ source $::env(MRS_ROOT)/flow/common.tcl
 read_libraries
 read_db $build/eco.odb
 set block [ord::get_db_block]
-read_constraints 1
-set_propagated_clock [all_clocks]
-set_dont_use $dont_use
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-
 # Parasitics of the routed wires, for each corner: read once, they annotate
 # the slow corner alone, and the fast corner's slews went unseen (346.5 ps
 # at FF in sign-off where the flow read none over, run rank-route-6). The
 # ECO before swapped flavours only.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+read_constraints 1 {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/route.spef
+  }
 }
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
 # Nets by their database names, which escape the brackets of a net named
 # after a top-level port

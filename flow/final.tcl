@@ -7,8 +7,6 @@ source $::env(MRS_ROOT)/flow/common.tcl
 read_libraries
 read_db $build/$::env(MRS_SOURCE).odb
 set block [ord::get_db_block]
-read_constraints 1
-set_propagated_clock [all_clocks]
 
 # Written before extraction, which drops the router's patches
 write_db $build/final.odb
@@ -22,7 +20,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
 # Extraction alone leaves the timer without parasitics: the first routed
 # report, without them, read +206.7 ps where sign-off read -19.3 ps
-read_spef $build/final.spef
+read_constraints 1 {read_spef $build/final.spef}
+set_propagated_clock [all_clocks]
 
 file mkdir $build/reports
 set report $build/reports/final.rpt

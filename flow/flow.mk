@@ -193,7 +193,7 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
 # The top builds its own trunks and reads the partition's insertion from
 # its views
 $(eval $(call digest,$(TOP_BUILD)/cts.digest,$(TOP_BUILD)/place.odb $(COMMON_TCL) flow/cts_mrs_top.tcl \
-  scripts/targets/clock_sinks.tcl constraints/mrs_top.sdc))
+  flow/scan_order_mrs_top.tcl scripts/targets/clock_sinks.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/cts_mrs_top.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
 

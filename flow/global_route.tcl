@@ -7,7 +7,7 @@ source $::env(MRS_ROOT)/flow/common.tcl
 read_libraries
 read_db $build/cts.odb
 set block [ord::get_db_block]
-read_constraints 1
+read_constraints 1 {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
@@ -92,8 +92,11 @@ if {$level eq "mrs_top"} {
   unset_dont_use [get_lib_cells HB*]
 }
 # Hold margin of 15 ps: a scan input missed hold by 11 ps at sign-off with
-# a margin of 8 (run signoff-rank-1)
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization [max_utilization 88]
+# a margin of 8 (run signoff-rank-1). The top keeps 6 ps, since its early
+# host inputs sit within 5 to 15 ps of hold, and its hold ECO after
+# routing times each mode and corner as sign-off does.
+set hold_margin [dict get {mrs_rank 15 mrs_top 6} $level]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization [max_utilization 88]
 
 # Reports in the flow's mode, before the shift session below changes the
 # constraints for good: its port budgets and lifted reset exceptions can't
@@ -170,7 +173,7 @@ if {[llength $reset_ports]} {
 estimate_parasitics -global_routing
 puts "global_route: shift [slack_ps max] ps setup, [slack_ps min] ps hold before repair"
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20 -max_utilization [max_utilization 88]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization [max_utilization 88]
 puts "global_route: shift [slack_ps max] ps setup, [slack_ps min] ps hold after repair"
 set_case_analysis 0 [get_ports scan_mode]
 set_dont_use [get_lib_cells HB*]

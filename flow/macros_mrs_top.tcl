@@ -138,11 +138,13 @@ puts "macros: $rows_cut rows cut at the partition stack's gaps and ends"
 # has a quarter of that resistance: their far ends reached up to 440 ps of
 # slew against 320 (23 loopback outputs and two repair buffers, first try
 # of run top-route-10). The partitions' own pins on their north and south
-# faces are on M5, reached from M4 to M6.
+# faces are on M5, reached from M4 to M6. At the stack's ends the keep-out
+# reaches the die's edge: two crossings ran on M2 in the strips between the
+# core's and the die's edge (246.7 and 220.7 ps, run top-route-11).
 set stack_spans [lsort -real -index 0 [lmap {rank box} $rank_boxes { list [lindex $box 1] [lindex $box 3] }]]
-set free_y0 $core_y0
+set free_y0 0.0
 set gap_count 0
-foreach span [concat $stack_spans [list [list $core_y1 $core_y1]]] {
+foreach span [concat $stack_spans [list [list $die_height $die_height]]] {
   lassign $span span_y0 span_y1
   if {$span_y0 - $free_y0 > 1e-6} {
     foreach layer_name {M2 M3} {

@@ -39,6 +39,10 @@ proc limit_violators {} {
 # Repair therefore works to 220 ps here, and the slew limit is restored
 # after it.
 set_max_transition 220 [current_design]
+# scan_mode is held at 0 here, so the timer gives its net no slew, and it
+# reached 474 ps at the partitions' pins on the routed wires (run
+# top-route-11). It is lifted for this repair, as at the clock-tree stage.
+unset_case_analysis [get_ports scan_mode]
 set violators [limit_violators]
 puts "repair_design: [llength $violators] nets over a slew of 220 ps or a capacitance limit before repair"
 if {[llength $violators]} {
@@ -66,4 +70,5 @@ if {[llength $violators]} {
   estimate_parasitics -global_routing
   puts "repair_design: [llength [limit_violators]] nets over a slew of 220 ps or a capacitance limit after repair"
 }
+set_case_analysis 0 [get_ports scan_mode]
 set_max_transition 320 [current_design]

@@ -12,7 +12,7 @@ SCAN_TOP_DB  ?= $(TOP_BUILD)/place.odb
 # $(1) database, $(2) fault, $(3) copy
 scan_break = SCAN_DB=$(1) SCAN_FAULT=$(2) SCAN_BROKEN=$(3) openroad -no_init -threads 1 -exit tests/cases/scan_break.tcl
 
-.PHONY: rank-scan top-scan
+.PHONY: rank-scan top-scan top-scan-latch
 
 # A tied scan input breaks the chain in the netlist, and a scan enable held
 # low breaks it only in simulation
@@ -62,3 +62,13 @@ top-scan: $(SCAN_TOP_DB) $(SCAN_RANK_DB) top-scan-select
 	  >> $(SCAN_BUILD)/mrs_top_swap.log 2>&1
 	grep -q '^SCAN FAIL' $(SCAN_BUILD)/mrs_top_swap/simulation.log
 	@echo "scan: mrs_top with fault swap fails as it must"
+
+# A lock-up latch whose clock is held high breaks its chain in simulation
+# only. The placed database has no latches yet, so this runs on the top's
+# databases from the clock-tree stage on.
+top-scan-latch: $(SCAN_TOP_DB) $(SCAN_RANK_DB)
+	$(call scan_break,$(SCAN_TOP_DB),latch,$(SCAN_BUILD)/mrs_top_latch.odb) > $(SCAN_BUILD)/mrs_top_latch.log 2>&1
+	! scripts/scan_shift.sh mrs_top $(SCAN_BUILD)/mrs_top_latch.odb $(SCAN_BUILD)/mrs_top_latch $(SCAN_RANK_DB) \
+	  >> $(SCAN_BUILD)/mrs_top_latch.log 2>&1
+	grep -q '^SCAN FAIL' $(SCAN_BUILD)/mrs_top_latch/simulation.log
+	@echo "scan: mrs_top with fault latch fails as it must"

@@ -41,6 +41,18 @@ rank-targets:
 top-targets:
 	$(call run_targets,mrs_top,cells channels clock_tree,$(TOP_TARGET_ODB),$(TOP_TARGET_SPEF))
 
+# The top's offset list, written from the final layout and committed.
+# OFFSET_RUN names the run in the file's header.
+OFFSET_RUN ?= the final layout
+.PHONY: offset-list
+offset-list:
+	@mkdir -p $(TARGETS_BUILD)
+	MRS_LEVEL=mrs_top MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(abspath $(TARGETS_BUILD)) MRS_THREADS=$(TARGET_THREADS) \
+	  MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) SIGNOFF_MODE=func OFFSET_ODB=$(TOP_TARGET_ODB) OFFSET_SPEF=$(TOP_TARGET_SPEF) \
+	  OFFSET_LIST=$(MRS_ROOT)/constraints/mrs_top.offsets.tsv OFFSET_RUN="$(OFFSET_RUN)" \
+	  openroad -no_init -threads $(TARGET_THREADS) -exit scripts/offset_list.tcl > $(TARGETS_BUILD)/offset_list.log 2>&1
+	grep '^offset_list:' $(TARGETS_BUILD)/offset_list.log
+
 # Hold misses of the top after its clock trees and before any hold repair,
 # by the port group or unit that starts them: a report of what the hold
 # buffers are for, not a check

@@ -17,13 +17,12 @@ read_db $build/$stage.odb
 
 # No drivers in the views, or every arc would carry the clock port's driver
 set ::env(MRS_VIEWS) 1
-read_constraints 1
-set_propagated_clock [all_clocks]
 if {$stage eq "final"} {
-  read_spef $build/final.spef
+  read_constraints 1 {read_spef $build/final.spef}
 } else {
-  estimate_parasitics -placement
+  read_constraints 1 {estimate_parasitics -placement}
 }
+set_propagated_clock [all_clocks]
 
 file mkdir $views
 write_timing_model -library_name mrs_rank_$corner -cell_name mrs_rank $views/mrs_rank_$corner.lib

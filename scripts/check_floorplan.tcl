@@ -410,6 +410,7 @@ verdict scan_enable [expr {$off_enable == 0}] "$off_enable scan cells whose SE i
 set problems {}
 set lengths {}
 set domain_lengths {}
+set latches 0
 dict for {clock indices} $chains {
   foreach index $indices {
     set port [$block findBTerm "scan_in\[$index\]"]
@@ -430,6 +431,8 @@ dict for {clock indices} $chains {
           set inst [$load getInst]
           if {[$mterm getName] eq "SI" && [dict exists $scan_cells $inst]} {
             lappend next $inst
+          } elseif {[$mterm getName] eq "D" && [regexp {^DLLx[0-9]+_ASAP7_75t_} [[$inst getMaster] getName]]} {
+            lappend next $inst
           }
         } elseif {[$load getName] eq "scan_out\[$index\]"} {
           set ended 1
@@ -446,6 +449,19 @@ dict for {clock indices} $chains {
         break
       }
       set inst [lindex $next 0]
+
+      # A lock-up latch sits between two scan cells and takes the clock of
+      # the cell that launches into it
+      if {![dict exists $scan_cells $inst]} {
+        if {$previous eq "" || [string match *stage1* [$previous getName]]} {
+          lappend problems "chain $index has the latch [$inst getName] after [expr {$previous eq "" ? "its input" : [$previous getName]}]"
+        } elseif {[[$inst findITerm CLK] getNet] ne [[$previous findITerm CLK] getNet]} {
+          lappend problems "latch [$inst getName] of chain $index is not clocked with [$previous getName]"
+        }
+        incr latches
+        set net [[$inst findITerm Q] getNet]
+        continue
+      }
       if {[dict get $scan_cells $inst]} {
         lappend problems "chain $index reaches [$inst getName] twice"
         break
@@ -469,7 +485,7 @@ dict for {clock indices} $chains {
   }
 }
 set missing [llength [lsearch -all [dict values $scan_cells] 0]]
-verdict scan_chains [expr {[llength $problems] == 0}] "lengths $lengths; [lrange $problems 0 3]"
+verdict scan_chains [expr {[llength $problems] == 0}] "lengths $lengths, $latches lock-up latches; [lrange $problems 0 3]"
 verdict scan_coverage [expr {$missing == 0}] "$missing scan cells on no chain"
 
 # Eight chains, balanced within each clock domain to 5%

@@ -12,7 +12,7 @@
 source $::env(MRS_ROOT)/flow/common.tcl
 read_libraries
 read_db $::env(HOLD_DB)
-read_constraints 1
+read_constraints 1 {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

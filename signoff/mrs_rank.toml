@@ -27,6 +27,14 @@ modes     = ["func"]
 input_ns  = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
+# DFI read data from the rd_clk edge at the pin: the top has no register
+# on the read clock and counts the same inputs from its rd_clk port
+[[timing.port]]
+name      = ["dfi_rddata_valid", "dfi_rddata[*"]
+modes     = ["func"]
+input_ns  = [0.035, 0.68]
+against   = "pin"
+
 [[timing.port]]
 name      = ["dfi_*"]
 modes     = ["func"]

@@ -52,12 +52,35 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# Scheduled clock offsets (constraints/mrs_top.offsets.tsv lists each sink)
+[[timing.offset]]
+name   = ["u_command*.frame", "u_write_steer*.rank_wdata", "u_loopback.west_stage"]
+reason = "host and loopback input registers, clocked about 45 to 57 ps early at FF (90 to 103 ps at SS) from a tree of their own, so that the inputs' 0 ps minimum delay, counted from the mean arrival without common-path credit, meets hold without delay cells (block specification, section 10.5)"
+
+[[timing.offset]]
+name   = ["u_loopback.loopback_out", "u_command*.partition_frame"]
+reason = "the stage after the host and loopback input registers through buffers and inverters alone, on the same early tree, since clocked with the mean it missed hold from the early stage by up to 35 ps while its own outputs had 67 to 119 ps of hold to spare (block specification, section 10.5)"
+
+[[timing.offset]]
+name   = ["scan_lockup_host_*"]
+reason = "lock-up latch after the last host or loopback input register of its chain, clocked from that register's leaf on the early host tree so that in shift it holds the register's bit for half a period ahead of the next, later-clocked scan cell"
+
+[[timing.offset]]
+name   = ["u_read_fifo*.u_slice*.u_macro"]
+reason = "read-FIFO SRAMs, clocked about 35 to 52 ps early at FF (80 to 98 ps at SS) from a tree of their own, for their 50 ps input hold at every corner, which also leaves their read data more of the cycle across the merge (block specification, section 10.5)"
+
 # Scan cells and the top's own chains are added after synthesis
 [[inserted]]
 hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "the top's flip-flops become scan cells and are stitched into chains 0 to 7 after placement"
+reason = "the top's flip-flops become scan cells and are stitched into chains 0 to 7 after placement, and the chains are ordered again by clock leaf, with lock-up latches, once the clock trees are built"
+
+# Lock-up latches of the top's chains
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lock-up latches of the top's chains, one wherever a chain leaves the early host tree or passes from one clock tree to another; each is open while its clock is low, takes the leaf clock of the scan cell that launches into it and drives only the next scan input, which scan_en deselects in func"
 
 # Reserved host frame bits
 [[allow]]

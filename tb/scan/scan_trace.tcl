@@ -44,34 +44,40 @@ proc driver {net} {
   return [lindex $found 0]
 }
 
-# Source of a scan input: the scan cell or port behind buffers and
-# inverters, with the number of inverters passed
+# Source of a scan input: the scan cell or port behind buffers, inverters
+# and lock-up latches, with the number of inverters and of latches passed.
+# A lock-up latch passes its bit unchanged in the low phase of its clock,
+# so it adds neither an inversion nor a shift cycle.
 proc source {net} {
   set inversions 0
+  set latches 0
   while {1} {
     if {$net eq "NULL"} {
-      return [list open "" $inversions]
+      return [list open "" $inversions $latches]
     }
     lassign [driver $net] kind object
     switch $kind {
       port {
-        return [list port [$object getName] $inversions]
+        return [list port [$object getName] $inversions $latches]
       }
       none {
-        return [list open "[$net getName] has $object drivers" $inversions]
+        return [list open "[$net getName] has $object drivers" $inversions $latches]
       }
     }
     set inst [$object getInst]
     set master_name [[$inst getMaster] getName]
     if {[is_scan_cell $inst] && [[$object getMTerm] getName] eq "QN"} {
-      return [list cell $inst $inversions]
+      return [list cell $inst $inversions $latches]
     } elseif {[regexp {^(BUF|HB)} $master_name]} {
       set net [[$inst findITerm A] getNet]
     } elseif {[regexp {^INV} $master_name]} {
       set net [[$inst findITerm A] getNet]
       incr inversions
+    } elseif {[regexp {^DLLx[0-9]+_ASAP7_75t_} $master_name] && [[$object getMTerm] getName] eq "Q"} {
+      set net [[$inst findITerm D] getNet]
+      incr latches
     } else {
-      return [list open "[$inst getName] ($master_name)" $inversions]
+      return [list open "[$inst getName] ($master_name)" $inversions $latches]
     }
   }
 }
@@ -127,17 +133,20 @@ while {[$block findBTerm "scan_out\[$chains\]"] ne "NULL"} {
 set on_chain {}
 set lengths {}
 set polarities {}
+set latch_counts {}
 set report [open $out/chains.txt w]
-puts $report [format "%-6s %-7s %-9s %-22s %s" chain length inverted clock last]
+puts $report [format "%-6s %-7s %-9s %-8s %-22s %s" chain length inverted latches clock last]
 for {set index 0} {$index < $chains} {incr index} {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set length 0
   set inversions 0
+  set latches 0
   set last ""
   set clocks {}
   while {1} {
-    lassign [source $net] kind object passed
+    lassign [source $net] kind object passed crossed
     incr inversions $passed
+    incr latches $crossed
     if {$kind ne "cell"} {
       break
     }
@@ -179,7 +188,8 @@ for {set index 0} {$index < $chains} {incr index} {
   }
   lappend lengths $length
   lappend polarities [expr {$inversions % 2}]
-  puts $report [format "%-6d %-7d %-9d %-22s %s" $index $length [expr {$inversions % 2}] [join $clocks ,] $last]
+  lappend latch_counts $latches
+  puts $report [format "%-6d %-7d %-9d %-8d %-22s %s" $index $length [expr {$inversions % 2}] $latches [join $clocks ,] $last]
 }
 close $report
 
@@ -277,7 +287,7 @@ close $physical
 # Verdict
 # =============================================================================
 
-puts "scan: $chains chains, $scan_cells scan cells, lengths $lengths, inverted $polarities"
+puts "scan: $chains chains, $scan_cells scan cells, lengths $lengths, inverted $polarities, lock-up latches $latch_counts"
 foreach problem $problems {
   puts "TRACE FAIL $problem"
 }

@@ -6,7 +6,8 @@ read_db $env(SCAN_DB)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-# Cells of a chain from its scan_out port back, through buffers and inverters
+# Cells of a chain from its scan_out port back, through buffers, inverters
+# and lock-up latches
 proc chain_cells {index} {
   global block
   set cells {}
@@ -27,6 +28,8 @@ proc chain_cells {index} {
       set net [[$driver findITerm SI] getNet]
     } elseif {[regexp {^(BUF|HB|INV)} $master_name]} {
       set net [[$driver findITerm A] getNet]
+    } elseif {[regexp {^DLLx[0-9]+_ASAP7_75t_} $master_name]} {
+      set net [[$driver findITerm D] getNet]
     } else {
       break
     }
@@ -73,6 +76,30 @@ switch $env(SCAN_FAULT) {
     $first connect $second_net
     $second connect $first_net
     puts "scan_break: SI of [[$first getInst] getName] (chain 2) and [[$second getInst] getName] (chain 3) swapped"
+  }
+  latch {
+    # A lock-up latch whose clock is held high never opens, so its chain
+    # shifts nothing past it
+    set victim ""
+    foreach inst [$block getInsts] {
+      if {[regexp {^DLLx[0-9]+_ASAP7_75t_} [[$inst getMaster] getName]]} {
+        set victim $inst
+        break
+      }
+    }
+    if {$victim eq ""} {
+      error "scan_break: no lock-up latch"
+    }
+    set tie [odb::dbInst_create $block [$db findMaster TIEHIx1_ASAP7_75t_R] scan_break_tie]
+    set box [$victim getBBox]
+    $tie setLocation [$box xMin] [$box yMin]
+    $tie setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_break_high]
+    [$tie findITerm H] connect $net
+    set clock [$victim findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+    puts "scan_break: clock of lock-up latch [$victim getName] held high"
   }
   enable {
     # The chain stays whole in the netlist, but this cell loads D in shift
