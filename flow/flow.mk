@@ -120,9 +120,15 @@ $(RANK_BUILD)/eco_slew.odb: $(RANK_BUILD)/eco_slew.digest
 	  grep -q 'recorded for the next session' $(RANK_BUILD)/logs/eco_slew_$$attempt.log || exit 1; \
 	done; exit 1
 
-$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/eco_slew.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
+# The slew ECO's new wires can take a close path over setup again, which
+# threshold swaps alone then repair
+$(eval $(call digest,$(RANK_BUILD)/eco_setup.digest,$(RANK_BUILD)/eco_slew.odb $(COMMON_TCL) flow/eco_setup.tcl constraints/mrs_rank.sdc))
+$(RANK_BUILD)/eco_setup.odb: $(RANK_BUILD)/eco_setup.digest
+	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/eco_setup.tcl > $(RANK_BUILD)/logs/eco_setup.log 2>&1
+
+$(eval $(call digest,$(RANK_BUILD)/final.digest,$(RANK_BUILD)/eco_setup.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/final.odb: $(RANK_BUILD)/final.digest
-	MRS_SOURCE=eco_slew $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco_setup $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/final.tcl > $(RANK_BUILD)/logs/final.log 2>&1
 $(RANK_BUILD)/final.def $(RANK_BUILD)/final.v $(RANK_BUILD)/final.spef: $(RANK_BUILD)/final.odb
 
 $(RANK_BUILD)/final.gds: $(RANK_BUILD)/final.odb flow/gds.sh
