@@ -106,10 +106,24 @@ set touched {}
 set new_insts {}
 dict for {pin_name why} $targets {
   set pin [get_pins -quiet $pin_name]
-  if {![llength $pin]} {
+  set port [get_ports -quiet $pin_name]
+  if {[llength $pin]} {
+    set iterm [sta::sta_to_db_pin $pin]
+  } elseif {[llength $port]} {
+    # An output port keeps its buffer beside the pin, so the delay goes
+    # ahead of that buffer (ring_out_data in shift, run top-route-12)
+    set iterm ""
+    foreach driver [[[sta::sta_to_db_port $port] getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set iterm [[$driver getInst] findITerm A]
+      }
+    }
+    if {$iterm eq ""} {
+      stop_stage "hold ECO: no buffer drives the port $pin_name"
+    }
+  } else {
     stop_stage "hold ECO: no pin $pin_name"
   }
-  set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
