@@ -128,7 +128,7 @@ if {$func} {
   # to repair here: a delay buffer is about four times slower at SS than at
   # FF, the read-clock tree under twice, and with a minimum of -10 ps the
   # repair took 514 ps at SS and failed setup by 86.5 ps (block
-  # specification, section 8.4). The top repairs the rest.
+  # specification, section 11.2). The top repairs the rest.
   set dfi_inputs [get_ports {dfi_rddata_valid dfi_rddata}]
   set_input_delay -clock rd_clk -max 680 $dfi_inputs
   set_input_delay -clock rd_clk -min 35  $dfi_inputs

@@ -14,11 +14,11 @@ mrs_rank,exceptions,16
 mrs_rank,hold_slack_ns,0.012006
 mrs_rank,max_delays_ns,1.7
 mrs_rank,period_ns,1
-mrs_rank,power_mw,11.287
+mrs_rank,power_mw,11.6628
 mrs_rank,setup_slack_ns,0.004942
 mrs_rank,synth_cells,41453
 mrs_rank,timed_endpoints,26754
-mrs_rank,wire_length_um,294088
+mrs_rank,wire_length_um,300782
 mrs_top,bench_cycles,6485
 mrs_top,bench_read_bursts_per_1000_cycles,500
 mrs_top,bench_read_latency_cycles,11
