@@ -128,6 +128,12 @@ any hold repair. A dash means that the stage did not reach the figure.
                            cells
    release-1     mrs_rank  clean clone, to GDS    +4.9     0        +12.0    \-        0      \-          \-      release-1
    release-1     mrs_top   clean clone, to GDS    +16.7    0        +5.8     \-        0      3,131.0     \-      release-1
+   top-cts-2     mrs_top   early trees, tries on  \-       \-       \-       \-        \-     \-          \-      top-cts-2
+                           early views
+   rank-route-8  mrs_rank  DFI read budget from   +6.3     0        +10.2    0         0      6,257.9     \-      rank-route-8
+                           the pin, setup ECO
+   top-route-12  mrs_top   clock offsets, chains  +24.3    0        +4.8     0         0      2,744.8     \-      top-route-12
+                           by leaf, to GDS
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its

@@ -26,7 +26,7 @@ mrs_top,bench_read_order_wait_cycles,43
 mrs_top,bench_steady_end_ns,2122
 mrs_top,bench_steady_start_ns,1122
 mrs_top,bench_write_bursts_per_1000_cycles,99
-mrs_top,cell_area_um2,3130.95
+mrs_top,cell_area_um2,2744.8
 mrs_top,core_area_um2,56569.5
 mrs_top,die_area_um2,57638.8
 mrs_top,excepted_endpoints,68

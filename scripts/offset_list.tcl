@@ -20,8 +20,8 @@ sta::worst_slack_cmd max
 set groups {
   host {
     net  {^core_clock_host.*_out$}
-    path "host*_cmd_frame, host*_wdata and loopback_in, from the west pins through buffers into their input registers"
-    reason "clocked early so that the inputs' 0 ps minimum delay, counted from the mean arrival without common-path credit, meets hold at FF without delay cells (block specification, section 10.5)"
+    path "host*_cmd_frame, host*_wdata and loopback_in, from the west pins through buffers into their input registers, and from those through buffers and inverters into the loopback second stage and the partition frame bits"
+    reason "clocked early so that the inputs' 0 ps minimum delay, counted from the mean arrival without common-path credit, meets hold at FF without delay cells; the stage after them, fed through 15 ps of wire, and the chains' lock-up latches after them share the tree (block specification, section 10.5)"
   }
   sram {
     net  {^core_clock_sram.*_out$}
