@@ -116,18 +116,28 @@ source /opt/signoff/sdc.tcl
 if {$func} {
   set core [at_mean_arrival core_clk]
 
+  # In the flow alone, the core_clk inputs' maximum delays carry a margin
+  # of 40 ps. Sign-off counts these budgets from the mean of the top's own
+  # registers, which the early groups (block specification, section 10.5)
+  # bring about 40 ps at SS ahead of its balanced registers; flat timing
+  # counts them from the mean of the whole hierarchy, which the partitions'
+  # registers set and the top's balanced registers meet. The flow thus
+  # leaves the inputs' setup paths the slack that flat timing takes. The
+  # sign-off modes read the budgets as written.
+  set core_input_margin [expr {$mode eq "flow" ? 40 : 0}]
+
   # Host ports
   set host_inputs  [get_ports {host0_cmd_valid host0_cmd_frame host0_wdata_valid host0_wdata
                                host1_cmd_valid host1_cmd_frame host1_wdata_valid host1_wdata}]
   set host_outputs [get_ports {host0_cmd_ready host0_rdata_valid host0_rdata_error host0_rdata
                                host1_cmd_ready host1_rdata_valid host1_rdata_error host1_rdata}]
-  set_input_delay  {*}$core -max 400 $host_inputs
+  set_input_delay  {*}$core -max [expr {400 + $core_input_margin}] $host_inputs
   set_input_delay  {*}$core -min 0   $host_inputs
   set_output_delay {*}$core -max 400 $host_outputs
   set_output_delay {*}$core -min 0   $host_outputs
 
   # Loopback bus
-  set_input_delay  {*}$core -max 400 [get_ports loopback_in]
+  set_input_delay  {*}$core -max [expr {400 + $core_input_margin}] [get_ports loopback_in]
   set_input_delay  {*}$core -min 0   [get_ports loopback_in]
   set_output_delay {*}$core -max 400 [get_ports loopback_out]
   set_output_delay {*}$core -min 0   [get_ports loopback_out]
@@ -162,7 +172,7 @@ if {$func} {
   }
   set chain_inputs  [get_ports [lmap bit $core_chains { string cat "scan_in\[$bit\]" }]]
   set chain_outputs [get_ports [lmap bit $core_chains { string cat "scan_out\[$bit\]" }]]
-  set_input_delay  {*}$core -max 500 $chain_inputs
+  set_input_delay  {*}$core -max [expr {500 + $core_input_margin}] $chain_inputs
   set_input_delay  {*}$core -min 0   $chain_inputs
   set_output_delay {*}$core -max 500 $chain_outputs
   set_output_delay {*}$core -min 0   $chain_outputs

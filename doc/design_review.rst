@@ -10,8 +10,8 @@ Design review
 1 Method
 ========
 
-The plan was read against the requirements before any design work by
-reviewers who had no part in it and saw only those two documents. They worked
+The plan was read against the requirements before any design work, in a
+review that had no part in the plan and read only those two documents. It worked
 concrete cases through the plan (area and pin counts against the floorplan,
 timing budgets across boundaries and corners, clock and power plans, and the
 design's own hazards), recomputed its budgets, and reported only faults that a
@@ -115,7 +115,7 @@ Table 2 lists the cases of the second review.
 
 Table 3 lists the findings of the review of the redrawn top floorplan (two
 SRAM columns beside the host strip and the partition stack on the east
-edge). The reviewer had no part in the redraw and saw only the requirements,
+edge). The review had no part in the redraw and read only the requirements,
 the floorplan and power grid sections of the block specification, the
 floorplan picture, the crossing-track report and the floorplan scripts.
 
@@ -150,10 +150,10 @@ floorplan picture, the crossing-track report and the floorplan scripts.
                                                                        limit.
    ===  ========  ==================================================  ==================================================  ==================================================
 
-Table 4 lists the findings of the review of the clock-offset revision
-(section 10.5 of the block specification), made before release 1.1 by a
-reviewer who saw the requirements, the revision and the sign-off command's
-timing rules. Where the revision gave no figure the reviewer assumed FF
+Table 4 lists the findings of the design review of the clock-offset
+revision (section 10.5 of the block specification), made before release
+1.1 against the requirements, the revision and the sign-off command's
+timing rules. Where the revision gave no figure, the review assumed FF
 delays of about half of SS.
 
 .. table:: Table 4. Clock-offset review

@@ -692,9 +692,38 @@ A partition's registers are clocked at its clock pin's arrival plus the
 clock-tree delay inside the partition. The timing view gives that delay
 without derates as its min_clock_tree_path and max_clock_tree_path, and the
 late derate of the constraints turns it into the late arrival that skew
-counts. The delay line ahead of the core mux holds as many buffers as bring
-the midpoint of the top's register arrivals to the midpoint of the
-partitions' register arrivals at the slow corner. Each clock gate of a read
+counts. The view holds no slew dependence and no mean, so the partition's
+build also measures, on the database of its views, its registers' mean
+clock latency (midway between early and late, as sign-off counts a
+register for the port budgets' mean) and their count, at port slews of 0
+to 120 ps at SS and FF (flow/clock_mean.tcl, written beside the views).
+The delay line ahead of the core mux is sized twice: first so that the
+midpoint of the top's register arrivals meets the midpoint of the
+partitions' register arrivals that the views give, which places the early
+trees of section 10.5; then, once those are set, so that the mean of the
+top's balanced registers meets the partitions' mean at the slew that the
+trunk gives their clock pins. The last buffer of the line then takes the
+drive (BUFx2 to BUFx12) that leaves the two means nearest, since one buffer
+moves the registers by about 33 ps at SS. The partitions hold about seven
+in eight of the hierarchy's registers, so their mean is the one from which
+flat timing counts the port budgets and measures the offsets. Balanced by
+the views' midpoints alone, the top's registers came about 35 ps ahead of
+the partitions' mean, and flat timing found the host group 142.8 ps ahead
+of the hierarchy's balanced mean (run top-route-12). The line is held so
+that the latest balanced register stays at or below 534 ps at SS, which
+leaves the specification's 600 ps for routing (22 ps) and for the lock-up
+latches, whose falling edge the tree delivers 44 ps after the rising one.
+
+The top's own mean, from which its sign-off counts the port budgets,
+includes the early groups of section 10.5 and lies about 25 to 30 ps at SS
+ahead of its balanced registers and of the hierarchy's mean. Meeting the
+top's own mean with the hierarchy's instead put the top's balanced
+registers about 60 ps after the partitions' and broke both skew (129.7 ps)
+and insertion (629.0 ps) through the hierarchy once routed, on the
+partition's views after its tree. So flat timing counts the host,
+loopback and core chain inputs later than the top's sign-off does, and the
+flow, not sign-off, times those inputs' maximum delays with a margin of
+40 ps (constraints/mrs_top.sdc). Each clock gate of a read
 FIFO gets a delay line of its own, so that its pack registers meet the free
 registers. The SRAMs get a tree of their own from the core mux and are
 clocked early by a scheduled offset (section 10.5). That tree's forks above its leaves

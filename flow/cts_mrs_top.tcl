@@ -851,6 +851,168 @@ if {[register_gap] < -20} {
   stop_stage "the top's registers arrive after the partitions' once the early trees are set"
 }
 
+# =============================================================================
+# The partitions' mean
+# =============================================================================
+
+# The partitions' registers outnumber the top's about seven to one, so the
+# mean of every register of the hierarchy, from which flat timing counts
+# the port budgets and measures the offsets, is theirs. Balanced by
+# midpoints against the view's earliest and latest register, which the
+# view gives without the slew at the partition's clock pin, the top's
+# registers came about 35 ps ahead of the partitions' mean: the host group
+# then led the hierarchy's balanced mean by 142.8 ps (run top-route-12).
+# So the line ahead of the mux, which moves every tree of the top alike
+# and keeps the offsets, is sized once more, until the mean of the top's
+# balanced registers meets the partitions' mean, each register counted
+# midway between its early and late arrival as sign-off counts it. The
+# partition's mean and register count at its port's slew come from its
+# own database (flow/clock_mean.tcl).
+#
+# Meeting the top's own mean, early groups included, with the hierarchy's
+# mean instead would put the top's balanced registers about 60 ps after
+# the partitions' at SS: on the partition's views after its tree that took
+# two more delay buffers, 92.8 ps of skew through the hierarchy before
+# routing and 195 more hold buffers at the clock-tree stage (first try of
+# this stage). The top's own mean stays ahead of the hierarchy's by about
+# a third of the early offset; the flow times the core_clk inputs with a
+# margin for it (constraints/mrs_top.sdc).
+proc read_clock_means {corner} {
+  global rank_views
+  set file $rank_views/mrs_rank_clock_$corner.tsv
+  if {![file readable $file]} {
+    stop_stage "the partition's clock means $file cannot be read"
+  }
+  set channel [open $file]
+  set rows {}
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 5 || [lindex $fields 0] ne $corner || [lindex $fields 1] ne "core_clk"} {
+      stop_stage "unexpected line in $file: $line"
+    }
+    lappend rows [lrange $fields 2 4]
+  }
+  close $channel
+  if {[llength $rows] < 2} {
+    stop_stage "$file gives fewer than two slews"
+  }
+  lsort -real -index 0 $rows
+}
+set clock_means [dict create slow [read_clock_means slow] fast [read_clock_means fast]]
+set rank_registers [lindex [dict get $clock_means slow] 0 1]
+
+# The partition's mean latency at a port slew, linear between the rows
+proc inner_mean {corner slew} {
+  global clock_means
+  set rows [dict get $clock_means $corner]
+  set last [expr {[llength $rows] - 1}]
+  for {set index 0} {$index < $last} {incr index} {
+    lassign [lindex $rows $index] s0 count m0
+    lassign [lindex $rows [expr {$index + 1}]] s1 count m1
+    if {$slew <= $s1 || $index == $last - 1} {
+      return [expr {$m0 + ($m1 - $m0) * ($slew - $s0) / double($s1 - $s0)}]
+    }
+  }
+}
+
+# Early or late arrival of a rising clock at a pin at one corner, in ps
+proc side_arrival {pin corner side} {
+  set vertex [lindex [$pin vertices] 0]
+  set found {}
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> name] && $name eq $corner} {
+      lappend found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    stop_stage "no $corner $side clock arrival at [get_full_name $pin]"
+  }
+  tcl::mathfunc::$side {*}$found
+}
+proc middle_arrival {pin corner} {
+  expr {([side_arrival $pin $corner min] + [side_arrival $pin $corner max]) / 2.0}
+}
+
+# The partitions' mean, from each partition's clock pin and its mean at
+# that pin's slew; the top's balanced registers' mean; the top's own mean,
+# early groups included, as its port budgets count it; and the mean of the
+# hierarchy, as flat timing counts it
+proc clock_means {corner} {
+  global partitions rank_registers
+  set inside {}
+  foreach name $partitions {
+    set pin [get_pins $name/core_clk]
+    set slew [get_property $pin [dict get {slow slew_max_rise fast slew_min_rise} $corner]]
+    lappend inside [expr {[middle_arrival $pin $corner] + [inner_mean $corner $slew]}]
+  }
+  set balanced [mean [lmap pin [top_register_pins core_clk] { middle_arrival $pin $corner }]]
+  lassign [::clock_arrival::measure core_clk] name pins means
+  if {![dict exists $means $corner]} {
+    stop_stage "no $corner mean of the top's registers"
+  }
+  set count [dict size $pins]
+  set own [sta::time_sta_ui [dict get $means $corner]]
+  set hierarchy [expr {($count * $own + $rank_registers * [tcl::mathop::+ {*}$inside]) \
+    / ($count + [llength $partitions] * $rank_registers)}]
+  list [mean $inside] $balanced $own $hierarchy
+}
+
+# The latest clock pin of the top's balanced registers at SS must leave
+# room under the specification's 600 ps of insertion for routing and for
+# the lock-up latches: on the partition's views after its tree, the latest
+# register came 22 ps later once routed than at this stage, and a DLLx1
+# lock-up latch opens on the falling edge, which the BUFx12 tree delivers
+# 44 ps after the rising one at SS (629.0 ps, first try of this stage)
+set insertion_cap 534.0
+proc latest_register {} {
+  tcl::mathfunc::max {*}[lmap pin [top_register_pins core_clk] { arrival $pin }]
+}
+proc partition_gap {} {
+  global insertion_cap
+  lassign [clock_means slow] inside balanced own hierarchy
+  set room [expr {$insertion_cap - [latest_register]}]
+  puts [format "cts: partitions' mean %.1f ps, top's balanced registers %.1f ps at SS; %.1f ps to the insertion cap" \
+    $inside $balanced $room]
+  expr {min($inside - $balanced, $room)}
+}
+set names {}
+for {set index 1} {$index <= $count} {incr index} {
+  lappend names core_clock_delay_$index
+}
+remove_buffers $names
+set count [delay_line core_clock_delay $hub $mux_input $hub_point $mux_point partition_gap]
+# A buffer of the line moves the top's registers by about 33 ps at SS, and
+# left them 15.3 ps after the partitions' mean (first try of this stage):
+# the line's last buffer takes the drive that leaves the means nearest
+if {$count > 0} {
+  set last [$block findInst core_clock_delay_$count]
+  set best {}
+  foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L \
+                BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    $last swapMaster [master $cell]
+    refresh_timing
+    set gap [partition_gap]
+    if {![llength $best] || abs($gap) < abs([lindex $best 1])} {
+      set best [list $cell $gap]
+    }
+  }
+  $last swapMaster [master [lindex $best 0]]
+  puts [format "cts: core_clock_delay_%d becomes %s, %.1f ps from the partitions' mean" $count {*}$best]
+}
+refresh_timing
+foreach corner {slow fast} {
+  lassign [clock_means $corner] partitions_mean balanced_mean own_mean hierarchy_mean
+  puts [format "cts: at %s, partitions' mean %.1f ps, top's balanced registers %.1f ps, top's own mean %.1f ps, hierarchy %.1f ps" \
+    $corner $partitions_mean $balanced_mean $own_mean $hierarchy_mean]
+}
+puts [format "cts: latest balanced register %.1f ps at SS" [latest_register]]
+
 # The top's ring registers meet the partitions' ring registers alike
 set ring_mux_point [list [expr {[lindex [$ring_mux getLocation] 0] / double($dbu)}] [expr {[lindex [$ring_mux getLocation] 1] / double($dbu)}]]
 delay_line ring_clock_delay $ring_hub $ring_input $ring_hub_point $ring_mux_point ring_gap

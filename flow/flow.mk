@@ -157,6 +157,22 @@ endef
 $(eval $(call rank_views,cts,$(RANK_EARLY_VIEWS)))
 $(eval $(call rank_views,final,$(RANK_VIEWS)))
 
+# The partition's mean register clock arrival and register count at each
+# port slew, beside its views, from which the top balances its own
+# registers. $(1) stage, $(2) folder
+define rank_clock_mean
+$(eval $(call digest,$(2)_clock.digest,$(RANK_BUILD)/$(1).odb $(COMMON_TCL) flow/clock_mean.tcl constraints/mrs_rank.sdc))
+$(2)/mrs_rank_clock_slow.tsv: $(2)_clock.digest
+	for corner in slow fast; do \
+	  MRS_CORNER=$$$$corner MRS_VIEW_STAGE=$(1) MRS_VIEW_DIR=$(abspath $(2)) \
+	    $(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/clock_mean.tcl \
+	    > $(RANK_BUILD)/logs/clock_mean_$(1)_$$$$corner.log 2>&1 || exit 1; \
+	done
+$(2)/mrs_rank_clock_fast.tsv: $(2)/mrs_rank_clock_slow.tsv
+endef
+$(eval $(call rank_clock_mean,cts,$(RANK_EARLY_VIEWS)))
+$(eval $(call rank_clock_mean,final,$(RANK_VIEWS)))
+
 rank-synth:     $(RANK_BUILD)/synth.v
 rank-floorplan: $(RANK_BUILD)/floorplan.odb
 rank-place:     $(RANK_BUILD)/place.odb
@@ -165,8 +181,8 @@ rank-global-route: $(RANK_BUILD)/global_route.odb
 rank-route:     $(RANK_BUILD)/route.odb
 rank-eco:       $(RANK_BUILD)/eco.odb
 rank-final:     $(RANK_BUILD)/final.odb $(RANK_BUILD)/final.gds
-rank-views:     $(RANK_VIEWS)/mrs_rank.lef
-rank-early-views: $(RANK_EARLY_VIEWS)/mrs_rank.lef
+rank-views:     $(RANK_VIEWS)/mrs_rank.lef $(RANK_VIEWS)/mrs_rank_clock_slow.tsv
+rank-early-views: $(RANK_EARLY_VIEWS)/mrs_rank.lef $(RANK_EARLY_VIEWS)/mrs_rank_clock_slow.tsv
 
 # =============================================================================
 # mrs_top
@@ -199,7 +215,8 @@ $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.digest
 # The top builds its own trunks and reads the partition's insertion from
 # its views
 $(eval $(call digest,$(TOP_BUILD)/cts.digest,$(TOP_BUILD)/place.odb $(COMMON_TCL) flow/cts_mrs_top.tcl \
-  flow/scan_order_mrs_top.tcl scripts/targets/clock_sinks.tcl constraints/mrs_top.sdc))
+  flow/scan_order_mrs_top.tcl scripts/targets/clock_sinks.tcl constraints/mrs_top.sdc \
+  $(RANK_VIEWS)/mrs_rank_clock_slow.tsv $(RANK_VIEWS)/mrs_rank_clock_fast.tsv))
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/cts_mrs_top.tcl > $(TOP_BUILD)/logs/cts.log 2>&1
 

@@ -134,6 +134,9 @@ any hold repair. A dash means that the stage did not reach the figure.
                            the pin, setup ECO
    top-route-12  mrs_top   clock offsets, chains  +24.3    0        +4.8     0         0      2,744.8     \-      top-route-12
                            by leaf, to GDS
+   top-cts-3     mrs_top   balance to the         \-       \-       \-       \-        \-     \-          \-      top-cts-3
+                           partitions' mean,
+                           tries on early views
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its

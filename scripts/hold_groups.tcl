@@ -16,7 +16,8 @@ read_constraints 1 {estimate_parasitics -placement}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set margin [expr {$::env(HOLD_MARGIN_PS) * 1e-12}]
+# find_timing_paths takes the slack bound in the session's unit, ps
+set margin $::env(HOLD_MARGIN_PS)
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
 if {![llength $paths]} {
   error "hold_groups: no endpoint under $::env(HOLD_MARGIN_PS) ps in $::env(HOLD_DB)"
