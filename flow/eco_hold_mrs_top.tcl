@@ -49,15 +49,21 @@ if {[info exists ::env(MRS_HOLD_FIND)]} {
       set input [lindex $pins 2]
       set inst [$driver instance]
       if {$inst ne "NULL" && [$input instance] eq $inst} {
+        # A cell of another kind (a register, a latch, a clock gate) has no
+        # Y pin, and the delay then stays at the endpoint: a register with
+        # only QN stopped this stage on the routed top of run top-route-13
         set db_inst [sta::sta_to_db_inst $inst]
         set master [[$db_inst getMaster] getName]
+        set output [$db_inst findITerm Y]
         set loads 0
-        foreach iterm [[[$db_inst findITerm Y] getNet] getITerms] {
-          if {[$iterm isInputSignal]} {
-            incr loads
+        if {[regexp {^(BUF|INV|HB)} $master] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+              incr loads
+            }
           }
         }
-        if {[regexp {^(BUF|INV|HB)} $master] && $loads == 1} {
+        if {$loads == 1} {
           set target [get_full_name $input]
         }
       }

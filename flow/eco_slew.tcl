@@ -246,10 +246,18 @@ proc smaller_hold_buffer {master} {
   }
   return HB[expr {$size - 1}]xp67_ASAP7_75t_$flavour
 }
+# The paths are found again now that the fillers are gone, and each
+# round takes the cells of every path before it swaps any: a path found
+# before a swap holds timing-graph objects that the swap's update may
+# free, and OpenSTA stopped on an assertion at the second path on the
+# routed top of run top-route-13
+set setup_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max $setup_margin -sort_by_slack]
 set made_smaller 0
 for {set round 1} {$round <= 8 && [llength $setup_ends]} {incr round} {
-  set changed 0
+  set path_cells {}
   foreach end $setup_ends {
+    set cells {}
     foreach pin [[$end path] pins] {
       if {![$pin is_driver]} {
         continue
@@ -259,9 +267,15 @@ for {set round 1} {$round <= 8 && [llength $setup_ends]} {incr round} {
         continue
       }
       set db_inst [sta::sta_to_db_inst $inst]
-      if {$db_inst eq "NULL"} {
-        continue
+      if {$db_inst ne "NULL"} {
+        lappend cells $db_inst
       }
+    }
+    lappend path_cells $cells
+  }
+  set changed 0
+  foreach cells $path_cells {
+    foreach db_inst $cells {
       set master [[$db_inst getMaster] getName]
       set smaller [smaller_hold_buffer $master]
       if {$smaller eq ""} {
