@@ -37,7 +37,7 @@ PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE rank-synth rank-floorplan rank-place rank-cts rank-global-route rank-route rank-eco rank-final rank-views \
-        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-cross top-eco-hold top-final flow-clean
+        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-cross top-eco-hold top-eco-clock top-final flow-clean
 FORCE:
 
 # $(1) digest file, $(2) inputs
@@ -267,9 +267,16 @@ $(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold.digest
 	done
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) flow/eco_hold_mrs_top.tcl > $(TOP_BUILD)/logs/eco_hold.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_hold.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+# The leaf clock buffers of registers more than 45 ps after the top's mean
+# take their SLVT twins, which change no wire
+$(eval $(call digest,$(TOP_BUILD)/eco_clock.digest,$(TOP_BUILD)/eco_hold.odb $(COMMON_TCL) flow/eco_clock_mrs_top.tcl \
+  constraints/mrs_top.sdc))
+$(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/eco_clock.digest
+	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco_clock_mrs_top.tcl > $(TOP_BUILD)/logs/eco_clock.log 2>&1
+
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_clock.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	MRS_SOURCE=eco_hold $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco_clock $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh
@@ -284,6 +291,7 @@ top-route:        $(TOP_BUILD)/route.odb
 top-eco:          $(TOP_BUILD)/eco.odb
 top-eco-cross:    $(TOP_BUILD)/eco_cross.odb
 top-eco-hold:     $(TOP_BUILD)/eco_hold.odb
+top-eco-clock:    $(TOP_BUILD)/eco_clock.odb
 top-final:        $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 flow-clean:

@@ -52,13 +52,17 @@ modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Scheduled clock offsets (constraints/mrs_top.offsets.tsv lists each sink)
+# Scheduled clock offsets (constraints/mrs_top.offsets.tsv lists each sink).
+# In these names * serves as the wildcard, and each register's name runs on
+# from its bus bit: 'u_command?.frame*' and a bracket class matched no
+# register in the clocks check, while 'u_command*.frame[*' matches the
+# frame bits alone and not u_command*.frame_valid
 [[timing.offset]]
-name   = ["u_command*.frame", "u_write_steer*.rank_wdata", "u_loopback.west_stage"]
-reason = "host and loopback input registers, clocked about 45 to 57 ps early at FF (90 to 103 ps at SS) from a tree of their own, so that the inputs' 0 ps minimum delay, counted from the mean arrival without common-path credit, meets hold without delay cells (block specification, section 10.5)"
+name   = ["u_command*.frame[*", "u_write_steer*.rank_wdata[*", "u_loopback.west_stage[*"]
+reason = "host and loopback input registers, clocked about 45 to 56 ps early at FF (90 to 100 ps at SS) from a tree of their own, so that the inputs' 0 ps minimum delay, counted from the mean arrival without common-path credit, meets hold without delay cells (block specification, section 10.5)"
 
 [[timing.offset]]
-name   = ["u_loopback.loopback_out", "u_command*.partition_frame"]
+name   = ["u_loopback.loopback_out[*", "u_command*.partition_frame[*"]
 reason = "the stage after the host and loopback input registers through buffers and inverters alone, on the same early tree, since clocked with the mean it missed hold from the early stage by up to 35 ps while its own outputs had 67 to 119 ps of hold to spare (block specification, section 10.5)"
 
 [[timing.offset]]
@@ -67,7 +71,7 @@ reason = "lock-up latch after the last host or loopback input register of its ch
 
 [[timing.offset]]
 name   = ["u_read_fifo*.u_slice*.u_macro"]
-reason = "read-FIFO SRAMs, clocked about 35 to 52 ps early at FF (80 to 98 ps at SS) from a tree of their own, for their 50 ps input hold at every corner, which also leaves their read data more of the cycle across the merge (block specification, section 10.5)"
+reason = "read-FIFO SRAMs, clocked about 34 to 51 ps early at FF (82 to 105 ps at SS) from a tree of their own, for their 50 ps input hold at every corner, which also leaves their read data more of the cycle across the merge (block specification, section 10.5)"
 
 # Scan cells and the top's own chains are added after synthesis
 [[inserted]]
