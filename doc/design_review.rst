@@ -171,7 +171,8 @@ delays of about half of SS.
    O2   medium    Moving 976 of about 5,000 registers early by O      Every offset is sized at FF by its group's least    Hold groups at SS and FF after the tree: 4 host
                   moves the mean by 0.2 O, so an input gains 0.86 O;  early sink, with the mean's shift included (the     inputs under 0 ps, against 976 in run top-route-10
                   at FF the miss is about 26 ps, so 60 ps at SS       early registers are a third of the top's 3,711,     (run top-route-12). Sign-off clocks check and the
-                  misses FF, and the unmoved port registers end 12    and the host group needs 44 ps at FF); no sink      clock-tree target check (offsets within 120 ps).
+                  misses FF, and the unmoved port registers end 12    and the host group needs 44 ps at FF); no sink      clock-tree target check, offsets within 105.2 ps
+                                                                                                                          (runs signoff-top-12 and top-route-13).
                   to 16 ps late of the new mean.                      leads by more than 105 ps at SS (section 10.5).
    O3   medium    Paths launched by the early host registers carry    Timed at FF on the tree: the stage after the early  Hold groups by start group after the tree and the
                   the offset: host write data into the write-data     registers through buffers and inverters alone       hold-buffer share at global route (run

@@ -824,6 +824,16 @@ a level down to leaves of up to 32 registers, with BUFx16f cells. The
 SRAM clock pins load 25 fF each, so each SRAM tree leaf drives one SRAM's
 two pins.
 
+Sign-off holds every port register that is not listed within 5% of the
+period (50 ps) of the top's own mean at each corner. That mean includes the
+early groups, so the balanced registers sit about 30 ps after it at SS, and
+the latest port register came 51.6 ps after it on the routed top of run
+top-route-13. A last ECO stage on the routed top therefore swaps the leaf
+buffer of every register more than 45 ps after the mean to its SLVT twin,
+which has the same outline and pins, and undoes a swap that leaves its
+registers under 2 ps of hold. In run top-route-13 it swapped 8 leaf
+buffers, and the latest port register came to 45.2 ps.
+
 The offset list of the hand-off (constraints/mrs_top.offsets.tsv, written by
 make offset-list from the final layout) gives every early sink with its
 offset at SS, its path and its reason, and the sign-off configuration

@@ -137,6 +137,14 @@ any hold repair. A dash means that the stage did not reach the figure.
    top-cts-3     mrs_top   balance to the         \-       \-       \-       \-        \-     \-          \-      top-cts-3
                            partitions' mean,
                            tries on early views
+   rank-route-9  mrs_rank  release 1.1 build,     +6.3     0        +11.8    0         0      6,257.9     \-      rank-route-9
+                           empty build folder
+   top-route-13  mrs_top   global route, balance  +3.8     0        +6.0     0         \-     \-          \-      top-route-13
+                           to the partitions'
+                           mean, 40 ps input
+                           margin
+   top-route-13  mrs_top   slew, stack, hold and  +20.4    0        +4.8     0         0      2,762.6     \-      top-route-13
+                           clock ECOs, to GDS
    ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -165,12 +173,20 @@ with run top-route-10), and signoff-top-5 and signoff-top-6 (SIGNOFF PASS,
 recorded with run top-route-11). The release build of a clean clone of
 commit c3f1f7b and its sign-off runs signoff-rank-13, signoff-rank-14,
 signoff-top-7 and signoff-top-8 (SIGNOFF PASS each, the first and third
-with the release bars) are recorded as run release-1.
+with the release bars) are recorded as run release-1. The release 1.1
+build's sign-off runs signoff-rank-18 (SIGNOFF PASS with the release bars)
+and signoff-top-10 (before the clock ECO and the offset list's new names)
+are recorded with runs rank-route-9 and top-route-13, and so are
+signoff-top-11 (which records the figures) and signoff-top-12 (with the
+release bars) on the final top. Runs mutants-dev-1 (survivor 106 applied by
+hand to the RTL and run on the bench) and mutants-dev-2 (the top's lock,
+design, bench and mutant checks at commit a25560e) are recorded in
+Top-level verification, section 8.2.
 
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
 outlined and named, and the power straps drawn. The routed partition comes
-from run rank-route-7 and the routed top from run top-route-11.
+from run rank-route-7 and the routed top from run top-route-13.
 
 .. image:: mrs_rank_units.png
 
