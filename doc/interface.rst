@@ -286,7 +286,10 @@ command. dfi_wrdata carries row 0 bits 159:0, row 0 bits 319:160, row 1 bits
 value in other cycles.
 
 dfi_rddata_en is high for the four cycles starting RDEN cycles after the RD
-command. RD commands are at least four cycles apart. The PHY must return the
+command. RD commands are at least four cycles apart, and a RD that follows
+the first RD of a stream (the first after a reset or a read recovery, or
+one more than 10 cycles after the RD before it) is at least five cycles
+after it. The PHY must return the
 burst as four beats in consecutive rd_clk cycles with dfi_rddata_valid high,
 in the order of the RD commands, and must keep the spacing of the commands.
 When a RD follows the one before it by 4 to 10 cycles, its burst must follow
@@ -403,7 +406,10 @@ values only while the core and ring resets are both asserted.
    =======  ==========  =====  =====  ===================================================
 
 tRFC_HI and tRFCSB_HI store and return all eight bits, of which only bits 1:0
-are used. Addresses 0x17 to 0xFF read as zero.
+are used. Addresses 0x17 to 0xFF read as zero. tRREFD, the spacing of a
+same-bank refresh from the next REFsb or ACT to another bank, has no
+register. It is fixed at 30 cycles (Lukmanier-MRS block specification,
+Table 4).
 
 5.3 Commit
 ----------

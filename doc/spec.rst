@@ -201,6 +201,8 @@ the longer remaining time wins. Table 4 lists the counters.
    rank WR      1       RD (tRTW), WR (tCCD_S)
    rank ACT     1       ACT (tRRD_S)
    four-ACT     4       ACT (tFAW), the fifth ACT waits for the first
+   rank REFsb   1       REFsb (tRREFD, fixed at 30 cycles), which gates
+                        every REFsb and ACT
    ===========  ======  =================================================
 
 REFab needs every bank closed and its ACT counter expired. REFsb needs bank b
@@ -262,13 +264,14 @@ The window alone cannot see a lost beat inside a stream of bursts, because
 the next burst's first beat then takes its place with the right timing. The
 core side therefore records, for a RD issued 4 to 10 cycles after the one
 before it, that spacing less four, and requires exactly that idle count on
-the read's first beat. A read that follows a longer gap, or the first read
-after a reset or recovery, is not checked this way. If the first beat of such
-a read is lost and the next burst follows within four cycles, that burst is
-taken one beat late and the stream stays shifted until it pauses, when its
-last burst misses its fourth beat and starts recovery. The DFI carries no
-tag, and a shift of one beat cannot be told apart across the asynchronous
-read clock at every phase, so this case is left open.
+the read's first beat. A RD that opens a stream (the first after a reset or
+a recovery, or one more than 10 cycles after the RD before it) has no such
+check, and a one-cycle shift of its burst cannot be told apart from the
+read clock's phase. The partition therefore issues the next RD at least
+five cycles after a stream's first RD. Its burst is then followed by at
+least one idle cycle, so a lost beat leaves a run of three, the next beat
+pops with position 0 where 3 is expected, or none pops before the deadline,
+and either starts recovery.
 
 The top marks a slot as an error burst if any of its beats has rdata_error
 high.

@@ -50,6 +50,10 @@ package mrs_pkg;
   localparam int REG_STATUS    = 'h16;
   localparam int PARAM_COUNT   = 22;
 
+  // Same-bank refresh to a same-bank refresh or ACT of another bank
+  // (JESD79-5 tRREFD, 16 Gb), fixed in core cycles
+  localparam int TRREFD        = 30;
+
   // Register defaults, DDR5-4000
   localparam logic [8*PARAM_COUNT-1:0] PARAM_DEFAULTS = {
     8'd28,   // RDWIN

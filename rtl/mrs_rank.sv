@@ -232,6 +232,7 @@ module mrs_rank #(
   logic        rank_rd_allowed;
   logic        rank_wr_allowed;
   logic        rank_act_allowed;
+  logic        rank_refsb_allowed;
   logic [31:0] act_low;
   logic [31:0] column_low;
   logic [31:0] pre_low;
@@ -390,12 +391,14 @@ module mrs_rank #(
     .column_group      (column_group),
     .grant_act         (grant_act_any),
     .grant_column      (grant_column),
+    .grant_refresh     (refresh_issue),
     .pre_allowed       (pre_allowed),
     .act_allowed_next  (act_allowed_next),
     .pre_allowed_next  (pre_allowed_next),
     .rank_rd_allowed   (rank_rd_allowed),
     .rank_wr_allowed   (rank_wr_allowed),
     .rank_act_allowed  (rank_act_allowed),
+    .rank_refsb_allowed (rank_refsb_allowed),
     .act_low           (act_low),
     .column_low        (column_low),
     .pre_low           (pre_low),
@@ -444,6 +447,7 @@ module mrs_rank #(
     .rank_rd_allowed   (rank_rd_allowed),
     .rank_wr_allowed   (rank_wr_allowed),
     .rank_act_allowed  (rank_act_allowed),
+    .rank_refsb_allowed (rank_refsb_allowed),
     .grant_act         (grant_act),
     .grant_pre         (grant_pre),
     .dequeue           (dequeue),

@@ -37,6 +37,7 @@ module mrs_rank_picker #(
   input  logic                          rank_rd_allowed,
   input  logic                          rank_wr_allowed,
   input  logic                          rank_act_allowed,
+  input  logic                          rank_refsb_allowed,
 
   // Grants
   output logic [QUEUE_DEPTH-1:0]        grant_act,
@@ -171,7 +172,7 @@ module mrs_rank_picker #(
 
   assign ready_refresh = enable
                        & entry_valid[0]
-                       & ((entry_refab[0] & refab_ok) | (entry_refsb[0] & (|(entry_subbank[0] & refsb_ok))));
+                       & ((entry_refab[0] & refab_ok) | (entry_refsb[0] & rank_refsb_allowed & (|(entry_subbank[0] & refsb_ok))));
 
   // Oldest first
   always_comb begin

@@ -64,6 +64,7 @@ module mrs_rank_read_check (
   logic         retire;
   logic         first_missed;
   logic         burst_late;
+  logic         lead_read;
 
   // Window limits are counted from the RD on the DFI port to the FIFO read,
   // one cycle before the beat is on rdata. The deadline for the whole burst
@@ -160,6 +161,18 @@ module mrs_rank_read_check (
     end
   end
 
+  // Read that opens a stream
+  // Its first beat has no idle count to check, so the next RD waits one
+  // cycle more. A burst that lost a beat is then followed by an idle cycle,
+  // which resets the writer's position and exposes the short burst.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || recovering) begin
+      lead_read <= 1'b0;
+    end else if (read_issued) begin
+      lead_read <= (read_spacing < 4'd4) || (read_spacing > 4'd10);
+    end
+  end
+
   // Window flags one cycle ahead, for the head and for the read behind it.
   // A slot written in this cycle is read through, so a read that becomes
   // the head at once gets the right age.
@@ -198,7 +211,7 @@ module mrs_rank_read_check (
     if (core_reset) begin
       read_blocked <= 1'b1;
     end else begin
-      read_blocked <= recovering_next || ((count_next + {3'd0, read_grant}) >= 4'd8);
+      read_blocked <= recovering_next || ((count_next + {3'd0, read_grant}) >= 4'd8) || (lead_read && read_spacing == 4'd2);
     end
   end
 

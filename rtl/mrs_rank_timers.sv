@@ -39,6 +39,7 @@ module mrs_rank_timers (
   input  logic [7:0]  column_group,
   input  logic        grant_act,
   input  logic        grant_column,
+  input  logic        grant_refresh,
 
   // Allowed next cycle, and the same flags a cycle ahead
   output logic [31:0] pre_allowed,
@@ -47,6 +48,7 @@ module mrs_rank_timers (
   output logic        rank_rd_allowed,
   output logic        rank_wr_allowed,
   output logic        rank_act_allowed,
+  output logic        rank_refsb_allowed,
 
   // At most one cycle left, for the flags kept by the queue entries
   output logic [31:0] act_low,
@@ -130,8 +132,8 @@ module mrs_rank_timers (
   logic [7:0]  group_wr_next_unused;
   logic [7:0]  group_act_allowed_unused;
   logic [7:0]  group_act_next_unused;
-  logic [2:0]  rank_next_unused;
-  logic [2:0]  rank_low_unused;
+  logic [3:0]  rank_next_unused;
+  logic [3:0]  rank_low_unused;
 
   // Bank counters
   for (genvar bank = 0; bank < 32; bank++) begin : g_bank
@@ -270,6 +272,26 @@ module mrs_rank_timers (
     .low         (rank_low_unused[2])
   );
 
+  // Same-bank refresh spacing
+  logic grant_refsb;
+  logic rank_refsb_flag;
+
+  assign grant_refsb = grant_refresh & ~head_is_refab;
+
+  mrs_rank_timer #(
+    .WIDTH   (8),
+    .SOURCES (1)
+  ) u_rank_refsb (
+    .clock       (clock),
+    .reset       (reset),
+    .reset_value (8'(mrs_pkg::TRREFD)),
+    .load        (grant_refsb),
+    .value       (8'(mrs_pkg::TRREFD)),
+    .allowed     (rank_refsb_flag),
+    .allowed_next (rank_next_unused[3]),
+    .low         (rank_low_unused[3])
+  );
+
   // Four-activate window
   // Four counters hold the last four ACTs, the pointer marks the oldest, and
   // an ACT needs the oldest one expired. The flag for the next cycle picks
@@ -313,8 +335,9 @@ module mrs_rank_timers (
   end
 
   // Rank flags
-  assign rank_rd_allowed  = rank_rd_flag;
-  assign rank_wr_allowed  = rank_wr_flag;
-  assign rank_act_allowed = rank_act_flag & window_allowed;
+  assign rank_rd_allowed    = rank_rd_flag;
+  assign rank_wr_allowed    = rank_wr_flag;
+  assign rank_act_allowed   = rank_act_flag & window_allowed & rank_refsb_flag;
+  assign rank_refsb_allowed = rank_refsb_flag;
 
 endmodule
