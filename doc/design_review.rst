@@ -77,8 +77,8 @@ Table 1 lists the findings of the first review.
                   behind the other's precharge and activate, so the   arrives, and host-order waits are reported apart    read_order_wait_cycles.
                   14-cycle limit fails on a correct design.           (section 11.4).
    R10  medium    Two write buffers held from data arrival to the     None in the design, because the two buffers are     Bench run workload prints
-                  last DFI beat allow far fewer write bursts than     required. The bound 4 / (WL + 13) bursts a cycle    write_bursts_per_1000_cycles.
-                  one every two cycles.                               for a subchannel, 133 per 1000 cycles at WL 17, is
+                  last DFI beat allow far fewer write bursts than     required. The bound 3 / (WL + 13) bursts a cycle    write_bursts_per_1000_cycles.
+                  one every two cycles.                               for a subchannel, 100 per 1000 cycles at WL 17, is
                                                                       derived and kept as an open item (section 7.3).
    R11  medium    A 4 um host strip holds 1,642 scan flops, port      Host strip of 6 um. The merge reads straight into   Floorplan check (make top-check) of utilization by
                   buffers and taps at 67% or more before hold         the host read register, and the latency table is    region. Bench run latency.

@@ -70,7 +70,7 @@ The ports of mrs_top are listed in Table 1.
    dfi{r}_ca_p1         out  14     core_clk   0            command address of phase 1
    dfi{r}_rddata_en     out  1      core_clk   0            read data is expected from the PHY
    dfi{r}_wrdata_en     out  1      core_clk   0            a write beat is on dfi{r}_wrdata
-   dfi{r}_wrdata        out  160    core_clk   held         four DRAM beats of write data
+   dfi{r}_wrdata        out  160    core_clk   section 3.2  four DRAM beats of write data
    dfi{r}_rddata_valid  in   1      rd_clk{r}  ignored      a read beat is on dfi{r}_rddata
    dfi{r}_rddata        in   160    rd_clk{r}  ignored      four DRAM beats of read data
    loopback_in          in   256    core_clk                training data from the PHY training engine
@@ -86,6 +86,12 @@ domain, and the reset acts two cycles after the port changes. scan_mode and
 scan_en are 0 in functional mode and 1 in shift mode. Outside shift mode each
 scan chain runs on the functional clock of its registers, so scan_out shows
 the last register of each chain.
+
+rd_clk{r} may stop while partition r has no RD waiting for its burst, from
+the fourth rd_clk{r} cycle after its last beat, because the writer takes a
+beat at the edge after the one that samples it. ring_clk may stop while no
+packet is on the ring and STATUS bit 0 of every partition is clear, because
+the commit handshake needs it.
 
 1.3 Partition ports
 -------------------
@@ -127,7 +133,7 @@ register with only wire and buffers between.
    dfi_ca_p1         out  14     core_clk  0            as dfi{r}_ca_p1
    dfi_rddata_en     out  1      core_clk  0            as dfi{r}_rddata_en
    dfi_wrdata_en     out  1      core_clk  0            as dfi{r}_wrdata_en
-   dfi_wrdata        out  160    core_clk  held         as dfi{r}_wrdata
+   dfi_wrdata        out  160    core_clk  section 3.2  as dfi{r}_wrdata
    dfi_rddata_valid  in   1      rd_clk    ignored      as dfi{r}_rddata_valid
    dfi_rddata        in   160    rd_clk    ignored      as dfi{r}_rddata
    ring_in_valid     in   1      ring_clk  ignored      a ring byte is on ring_in_data
@@ -283,24 +289,29 @@ timers of Lukmanier-MRS block specification, section 4.
 dfi_wrdata_en is high for the four cycles starting WL cycles after the WR
 command. dfi_wrdata carries row 0 bits 159:0, row 0 bits 319:160, row 1 bits
 159:0 and row 1 bits 319:160 of the burst, in that order, and holds its last
-value in other cycles.
+value in other cycles. A core reset that cuts a burst can load the burst's
+next beat in cycle 5 of Table 15. The PHY takes write data only with
+dfi_wrdata_en, so that beat is never written.
 
 dfi_rddata_en is high for the four cycles starting RDEN cycles after the RD
-command. RD commands are at least four cycles apart, and a RD that follows
-the first RD of a stream (the first after a reset or a read recovery, or
-one more than 10 cycles after the RD before it) is at least five cycles
-after it. The PHY must return the
-burst as four beats in consecutive rd_clk cycles with dfi_rddata_valid high,
-in the order of the RD commands, and must keep the spacing of the commands.
-When a RD follows the one before it by 4 to 10 cycles, its burst must follow
-the previous burst after exactly that many cycles less four with
-dfi_rddata_valid low, so bursts of RDs four cycles apart are back to
-back. RDWIN must be programmed as the number
-of core cycles from the RD command to the first beat on dfi_rddata, plus 6.
-A burst outside that window, a missing or extra burst, a burst with fewer
-than four beats, or a burst whose spacing differs from that of its RD is a
-fault, which the partition answers by read recovery
-(Lukmanier-MRS block specification, section 5.4).
+command. RDEN must be at most RDWIN - 6, so that the enable comes no later
+than the read data, as in DFI. The partition holds at most eight enables
+waiting, which is then never fewer than the reads outstanding.
+
+RD commands are at least four cycles apart. A RD that follows the first RD
+of a stream (the first after a reset or a read recovery, or one more than 10
+cycles after the RD before it) is at least five cycles after it. The PHY
+must return each burst as four beats in consecutive rd_clk cycles with
+dfi_rddata_valid high, in the beat order of dfi_wrdata and in the order of
+the RD commands, and must keep the spacing of the commands. When a RD
+follows the one before it by 4 to 10 cycles, its burst must follow the
+previous burst after exactly that many cycles less four with
+dfi_rddata_valid low, so bursts of RDs four cycles apart are back to back.
+RDWIN must be programmed as the number of core cycles from the RD command to
+the first beat on dfi_rddata, plus 6. A burst outside that window, a missing
+or extra burst, a burst with fewer than four beats, or a burst whose spacing
+differs from that of its RD is a fault, which the partition answers by read
+recovery (Lukmanier-MRS block specification, section 5.4).
 
 4 Partition interface
 =====================
@@ -350,7 +361,8 @@ at least one cycle with ring_in_valid low. The bytes are given in Table 7.
 
 A node takes a packet whose opcode is not response and whose hop count is
 zero, and forwards it as a response with the same address and a new data
-byte. Every other packet is forwarded with its hop count less one, and
+byte. A response keeps byte 0 of its request with the opcode set to 3. The
+top node answers every packet that it takes with data 0. Every other packet is forwarded with its hop count less one, and
 responses pass unchanged. A packet with a hop count above 4 passes every node
 and leaves on ring_out as a request with its hop count less five.
 
@@ -399,7 +411,8 @@ values only while the core and ring resets are both asserted.
    0x11     tRFCSB_LO   130    8      REFsb to the refreshed banks, bits 7:0
    0x12     tRFCSB_HI   0      2      tRFCsb bits 9:8
    0x13     WL          17     8      WR command to the first cycle of dfi_wrdata_en
-   0x14     RDEN        18     8      RD command to the first cycle of dfi_rddata_en
+   0x14     RDEN        18     8      RD command to the first cycle of dfi_rddata_en,
+                                      at most RDWIN - 6 (section 3.2)
    0x15     RDWIN       28     8      RD command to the latest cycle for its first beat
                                       on rdata (section 3.2)
    0x16     STATUS      0      1      read only, bit 0 set while a commit is pending
@@ -417,10 +430,12 @@ Table 4).
 Ring writes change only the node's registers. A commit packet, whose address
 and data are ignored, raises the node's commit request. The partition's core
 logic then copies every register into its parameter copies at one core_clk
-edge, at most four core cycles after the ring_clk edge that took the commit.
-STATUS bit 0 is set from that edge until the request and acknowledge have
-both fallen, at most eight ring_clk cycles, and a new commit can start only
-after it clears. Each partition commits only on its own commit packet, so a
+edge, at most four core cycles after the ring_clk edge at which the node
+takes the commit's data byte. STATUS bit 0 is set from that ring_clk edge
+until the request and acknowledge have both fallen, at most eight ring_clk
+cycles, and a new commit can start only after it clears. A write while
+STATUS bit 0 is set can be refused, and its response then carries the
+unchanged value. Each partition commits only on its own commit packet, so a
 change to all four partitions takes four commits and lands at four different
 times.
 
@@ -669,8 +684,8 @@ The core logic uses only the parameter copies, which change only at a commit
                              DFI port.                            their read window and write beats
                                                                   follow the new ones.
    Write during a commit     Refused while the commit request is  The response carries the unchanged   STATUS bit 0 set for
-                             high.                                value.                               at most eight ring_clk
-                                                                                                       cycles
+                             high, and can be refused at any      value.                               at most eight ring_clk
+                             time while STATUS bit 0 is set.                                           cycles
    Commit during a commit    A new commit starts only after       The response is 0, and there is no   none
                              STATUS bit 0 has cleared.            other effect.
    Packets without a gap     A node finds the start of a packet   The second packet is taken for       six ring_clk cycles
@@ -752,9 +767,10 @@ the cycles in which each reset acts are those of section 7.
                              and masks the copy before it         staged values or has no effect. The
                              changes the ring-side registers.     copies do not take the reset
                                                                   values.
-   Core and ring reset       A core reset that sees the ring      The parameter copies return to the   none
-                             reset loads the reset values into    reset values of Table 8.
-                             the copies.
+   Core and ring reset       A core and a ring reset that are     The parameter copies return to the   eight ring_clk cycles
+                             low together for at least eight      reset values of Table 8. A shorter   of overlap
+                             ring_clk cycles load the reset       overlap may leave them unchanged.
+                             values into the copies.
    Core, read-clock resets   Each side of the dual-clock FIFO     Both pointers of that partition's    none
                              clears its Gray pointer only while   FIFO are cleared, and neither reset
                              it also sees the other side's        alone changes them. If a short
@@ -814,8 +830,8 @@ are. The cycles of Table 15 are counted in core_clk.
    4             the first write row for that frame may be sent
    after 4       each partition issues PREab once every precharge timer has run from its
                  programmed maximum, exactly max(tRAS, tRTP, tWR, tRFC, tRFCsb) + 7
-                 cycles after core_rst_n rises, then no command
-                 for at least max(tRFC, tRC, RDWIN) + 4 cycles, and then its queue
+                 cycles after core_rst_n rises, then its next command no sooner than
+                 max(tRFC, tRC, RDWIN) + 4 cycles after the PREab, and then its queue
    ============  ===========================================================================
 
 At the reset values the first command after PREab reaches the DFI port about

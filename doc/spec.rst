@@ -97,9 +97,9 @@ The DRAM is not reset, so on release each partition:
 1. treats every bank as open and every timer as running from its programmed
    maximum,
 2. issues a precharge-all (PREab) once every precharge timer has expired,
-3. then issues no command for a quiet period of
-   max(tRFC, tRC, RDWIN) + 4 cycles, which covers a refresh or an activate
-   issued before the reset and the return of its last read,
+3. then issues its next command no sooner than max(tRFC, tRC, RDWIN) + 4
+   cycles after the PREab, which covers a refresh or an activate issued
+   before the reset and the return of its last read,
 4. and discards every DFI read beat until the read path has been flushed
    (section 5.4).
 
@@ -373,14 +373,17 @@ tCCD_L = 5 cycles, so only a stream that alternates bank groups reaches one
 burst every four cycles, 250 per 1000 cycles. Two pseudo-ranks give 500 bursts
 per 1000 cycles on a subchannel, which is one burst every two cycles at the
 host port. This is the exact peak, with no margin, so the picker must grant a
-RD in every cycle that the timers allow one.
+RD in every cycle that the timers allow one. The second RD of a stream waits
+one cycle more (section 5.2), which a stream that stays busy never pays
+again.
 
 A read is outstanding from its RD until its fourth beat pops, at most
 RDWIN + 3 cycles, and eight may be outstanding, so one read every four cycles
 is sustained only while RDWIN + 3 is at most 32, that is RDWIN at most 29.
 A larger RDWIN throttles reads to one every (RDWIN + 3) / 8 cycles. With
-every read a row miss, each needs an ACT, and tFAW = 20 cycles allows four
-ACTs in 20 cycles, so an all-miss stream reaches 80% of the peak.
+every read a row miss, each needs an ACT, and tFAW = 20 cycles allows at
+most four ACTs in 20 cycles, so an all-miss stream gets at most 80% of the
+peak, and 75% at the reset values.
 
 7.3 Write rate
 --------------
@@ -406,10 +409,14 @@ queue wait, one credit goes around the loop of Table 5.
 Both rows arrive while the frame travels to the queue, so they add nothing.
 The next frame is taken in the cycle in which ready is high, so it adds no
 cycle of its own.
-Each partition has two buffers and each subchannel two partitions, so the
-sustained write rate of a subchannel is at most 4 / (WL + 13) bursts a cycle.
-At the default WL of 17 this is 133 bursts per 1000 cycles, and a stream to
-one pseudo-rank alone gets half of it. Row misses, tWTR and tRTW turnarounds
+Each partition has two buffers and each subchannel two partitions, so a
+subchannel holds four buffers. host{s}_cmd_ready needs a write-buffer credit
+in both partitions of the subchannel (Lukmanier-MRS interface specification,
+section 2.2), so writes that alternate between the pseudo-ranks keep only
+three buffers in the loop, and the sustained write rate of a subchannel is
+at most 3 / (WL + 13) bursts a cycle: 100 bursts per 1000 cycles at the
+default WL of 17, and 183 per 2000 cycles at WL 20. A stream to one
+pseudo-rank alone gets exactly 2 / (WL + 13). Row misses, tWTR and tRTW turnarounds
 and queue waits lengthen the loop. The two write buffers are required, so the
 write rate stays below one burst every two cycles. This is an open item, and
 the workload run reports write_bursts_per_1000_cycles against it. The
@@ -929,7 +936,10 @@ hierarchy checks the sum.
 The budget from the first beat at a DFI port to the first row at the host
 port, for a burst at the head of host order with the merge idle, is given in
 Table 12. It must stay within 14 cycles, which the host programs as a fixed
-read latency.
+read latency. It is counted from the rd_clk{r} edge that samples the first
+beat to the core_clk edge that launches the first row onto host{s}_rdata,
+in core cycles rounded up, and the testbench measures it so at every
+read-clock phase that it tries.
 
 .. table:: Table 12. Read latency
 
