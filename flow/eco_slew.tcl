@@ -305,6 +305,51 @@ for {set round 1} {$round <= 8 && [llength $setup_ends]} {incr round} {
   set setup_ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -slack_max $setup_margin -sort_by_slack]
 }
+# A register has no stronger variant, so a buffer beside it takes every
+# load of its net. An output register of the partition's read data sat
+# 68 um from its port inverter, whose input reached 371.7 ps at SS on the
+# routed wire (run rank-route-10). The buffer also adds its delay to the
+# scan hop that shares the net, so shift hold can only grow.
+set register_buffer BUFx6f_ASAP7_75t_R
+proc buffer_register_net {net driver} {
+  global block touched register_buffer
+  if {[llength [$net getBTerms]]} {
+    puts "eco_slew: [$net getName] is not buffered, it reaches a port"
+    return 0
+  }
+  set master [[ord::get_db] findMaster $register_buffer]
+  set buffer [odb::dbInst_create $block $master [$net getName]_buffer]
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  set spot [free_spot $buffer $master]
+  if {$spot eq ""} {
+    odb::dbInst_destroy $buffer
+    puts "eco_slew: [$net getName] is not buffered, no free row within 20 um of [$driver getName]"
+    return 0
+  }
+  lassign $spot x y orient
+  $buffer setOrient $orient
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block [$net getName]_buffered]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  dict set touched [$net getName] $net
+  dict set touched [$new_net getName] $new_net
+  puts "eco_slew: [$net getName] buffered, [llength $loads] loads of [$driver getName] to [$buffer getName] ($register_buffer) at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  return 1
+}
+
 foreach name $violators {
   set net [$block findNet $name]
   set driver ""
@@ -318,8 +363,11 @@ foreach name $violators {
   }
   set master [[$driver getMaster] getName]
   set strong [strongest_master $master]
+  if {$strong eq "NULL" && [regexp {^(DFF|SDF)} $master] && [buffer_register_net $net $driver]} {
+    continue
+  }
   if {$strong eq "NULL"} {
-    # A macro, a register or a cell without a stronger variant: the net
+    # A macro, a clock cell or a cell without a stronger variant: the net
     # stays over its limit, and sign-off's electrical check reports it
     puts "eco_slew: $name is driven by [$driver getName] ($master), which this ECO does not resize"
     incr not_resized
