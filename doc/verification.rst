@@ -146,16 +146,27 @@ closed. A same-bank refresh loads the PRE counters of its banks with tRFCsb,
 so a PREab inside tRFCsb of any refreshed bank fails. This follows DDR5, in
 which the banks of a same-bank refresh cannot be accessed for tRFCsb.
 
+Every REFsb loads the rank REFsb counter with tRREFD, which is fixed at 30
+cycles, and every later REFsb and every ACT, to any bank, must wait for it.
+
+RD commands must be at least four cycles apart, and a RD that follows the
+first RD of a stream at least five. The monitor takes a RD as the first of a
+stream when it is the first after a core reset or comes more than 10 cycles
+after the RD before it. Read recovery is not visible at the port, but it
+lasts at least RDWIN + 4 cycles after the last RD, so with RDWIN of 7 or
+more the first RD after recovery is also found by its gap.
+
 After a core reset the first command must be PREab, at the cycle of Table 3,
 followed by the quiet period. The RD and WR counters of every bank group and
 of the rank restart from their programmed maxima, max(tCCD_L, tWTR_L),
 max(tRTW, tCCD_L_WR), max(tCCD_S, tWTR_S) and max(tRTW, tCCD_S), and allow
 their command from 6 cycles after core_rst_n rises plus that maximum, one
 cycle sooner than PREab because the picker registers PREab readiness once
-more. dfi_rddata_en and dfi_wrdata_en must rise
-exactly RDEN and WL cycles after their command and stay high four cycles. A
-write cut by a core reset may lose its beats, and its address then holds
-unknown data.
+more. The rank REFsb counter restarts from tRREFD at the same time, so no
+REFsb or ACT comes sooner than 36 cycles after the rise. dfi_rddata_en and
+dfi_wrdata_en must rise exactly RDEN and WL cycles after their command and
+stay high four cycles. A write cut by a core reset may lose its beats, and
+its address then holds unknown data.
 
 3.2 Hazard rules and idle cycles
 --------------------------------
@@ -208,6 +219,9 @@ can inject.
    Dropped first beat      the first beat of a read issued four cycles after the
                            previous one, so its remaining beats and the next
                            read's first beat form four consecutive beats
+   Dropped first beat,     the first beat of a read issued more than 10 cycles
+   stream opener           after the previous one, with its other three beats and
+                           every later burst at their normal times
    Stray burst             four beats with no read outstanding
    Lone beat and burst     one beat, one idle cycle and four beats, with no read
                            outstanding
@@ -217,6 +231,16 @@ In a sustained read stream the bench checks for each fault that the reads
 really were four cycles apart, that the beats on both sides of the lost one
 were back to back, that the faulty read returns as an error burst, and that
 the partition then delivers sixteen good bursts within 200 cycles.
+
+The dropped first beat of a stream opener is applied on partition 3 at the
+reset values. Rows are open in bank 0 of bank groups 0 and 1, the partition
+has been idle for more than 10 cycles, and host1 offers twelve RD frames for
+pseudo-rank 1, one every two cycles and the bank groups in turn. The faulty
+read must be the stream's first, more than 10 cycles after the RD before it,
+and must return as an error burst. Every burst answered as good must carry
+its own data, so a stream shifted by one beat fails. The same fault on a
+lone read of each partition must return an error burst, which only the
+deadline of the fourth beat can cause.
 
 Read latency is counted in core_clk rising edges from the read clock edge
 that captures the first DFI beat up to the edge that launches the first host
@@ -247,11 +271,11 @@ The runs are listed in Table 5. Each is named by its plusargs, receives
 cycle count. The review cases are those of the design review record. The
 wall times were measured on RTL with one thread, 7.0 s for all twelve runs
 before the latency sweep and the cases of section 8.3 were added. The
-latency and cases runs now take 13,557 and 46,064 cycles against 9,596 and
-31,444, so their wall times are scaled from that measurement by the cycle
-counts, about 8.0 s for all twelve runs. The bench check of this revision
-was made by the sign-off command as part of run signoff-rank-6, where every
-run passed.
+latency, phy_faults and cases runs now take 13,557, 7,629 and 49,075 cycles
+against 9,596, 6,590 and 31,444, so their wall times are scaled from that
+measurement by the cycle counts, about 8.2 s for all twelve runs. Every run
+passed in the bench check of run signoff-rank-6, which came before the
+checks of tRREFD and of the RD after a stream's first RD.
 
 .. table:: Table 5. Runs
 
@@ -278,11 +302,12 @@ run passed.
                          alone in mid-traffic, commit pending across a core reset,
                          every register bit at both levels, writes that must not
                          stick, two packets without a gap for every node
-   +test=phy_faults      late, missing and stray bursts and a dropped fourth beat    R3, S1        0.4 s
+   +test=phy_faults      late, missing and stray bursts and a dropped fourth beat    R3, S1        0.5 s
                          in mixed traffic at two phase settings; a dropped fourth
-                         beat alone; a dropped fourth beat, a missing burst and a
-                         dropped first beat inside a sustained stream on every
-                         partition
+                         beat alone; a dropped first beat on a stream's first
+                         read, with reads behind it and alone; a dropped fourth
+                         beat, a missing burst and a dropped first beat inside a
+                         sustained stream on every partition
    +test=credits         a pseudo-rank stalled behind a refresh while its partner    R5            0.1 s
                          fills all 32 read slots, back-to-back writes to one
                          pseudo-rank, full queues
@@ -292,7 +317,7 @@ run passed.
                          of a waiting REFsb, every bank after each kind of refresh
                          at two sets of refresh times
    +test=loopback        random loopback data every cycle, through a core reset                    0.1 s
-   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7        2.2 s
+   +test=cases           WR and RD patterns on bank groups, an all-miss read stream  R2, R7        2.3 s
                          on every partition, ACT ten cycles and REFab just before a
                          core reset, beats returning in the quiet period, a WR
                          whose second row comes 40 cycles late, two rows in turn on
@@ -561,7 +586,8 @@ frame holds the queue, so that frames behind it reach known slots.
    tRCD raised to 40                     staged tRCD after its ACT
    eight frames behind a waiting WR and  the ninth frame taken exactly 2 cycles after the WR
    a ninth at the host port              is on the DFI port
-   REFsb to bank 0 and bank 1, every     the second REFsb in the cycle after the first
+   four REFsb of partition 0 to banks 0  each REFsb exactly tRREFD (30 cycles) after the
+   to 3 in consecutive frames, every     one before it
    bank closed
    ====================================  ===================================================
 

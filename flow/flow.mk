@@ -13,7 +13,7 @@ BUILD_ROOT   ?= build
 RTL_DIR      ?= rtl
 # Thread counts are pinned, since a route repeats exactly only at the same
 # count. The top's detailed route runs alone and takes the whole machine.
-RANK_THREADS ?= 8
+RANK_THREADS ?= 12
 TOP_THREADS  ?= 8
 TOP_ROUTE_THREADS ?= 14
 

@@ -211,7 +211,7 @@ module mrs_rank_read_check (
     if (core_reset) begin
       read_blocked <= 1'b1;
     end else begin
-      read_blocked <= recovering_next || ((count_next + {3'd0, read_grant}) >= 4'd8) || (lead_read && read_spacing == 4'd2);
+      read_blocked <= recovering_next || ((count_next + {3'd0, read_grant}) >= 4'd8) || (lead_read && read_spacing == 4'd1);
     end
   end
 
