@@ -95,13 +95,12 @@ Table 2 lists the cases of the second review.
    ===  ========  ==================================================  ==================================================  ==================================================
    S1   high      Reads A and B four cycles apart. The PHY drops A's  Each beat carries its position in the burst and     Bench run phy_faults, with a dropped fourth beat,
                   fourth beat and B's first beat arrives one cycle    the idle cycles before it through the FIFO. The     a dropped first beat and a missing burst inside
-                  after it was due, so A is taken as A0, A1, A2, B0   core side requires positions 0 to 3 in order, an
-                  with no error and every later burst shifts.         idle gap equal to the RD spacing less four before   sustained streams.
+                  after it was due, so A is taken as A0, A1, A2, B0   core side requires positions 0 to 3 in order, an    sustained streams, and a lost first beat of a
+                  with no error and every later burst shifts.         idle gap equal to the RD spacing less four before   stream's first read.
                                                                       each first beat, and a three-cycle window that
                                                                       closes before the next read's earliest beat. RD
-                                                                      commands stay four cycles apart (sections 4.1,
-                                                                      5.2 and 5.3). A lost first beat of the first
-                                                                      read of a stream stays open (section 5.2).
+                                                                      commands stay four cycles apart, and five after
+                                                                      a stream's first RD (sections 4.1, 5.2 and 5.3).
    S2   high      A reset asserted asynchronously into logic that     mrs_reset_sync samples each reset port with two     Sign-off crossing check of the reset scheme. Bench
                   takes it synchronously can reach some pointer or    plain flip-flops, so assertion is synchronous too   runs core_reset, rd_reset and ring.
                   state bits a cycle before others.                   and every reset path is timed (section 2.3).

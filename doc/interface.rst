@@ -564,16 +564,16 @@ in Table 10.
                              left the queue, and the column                                            tRFCsb after a REFsb
                              command follows the refresh in
                              queue order.
-   Bank not covered, REFsb   The access's ACT and PRE may be      REFsb, then the access. Its ACT may  no refresh time
-                             issued ahead of the REFsb, and its   come before or after the REFsb, and
-                             column command follows the REFsb in  that order is free.
+   Bank not covered, REFsb   The access's ACT and PRE may be      REFsb, then the access. Its ACT may  an ACT at least
+                             issued ahead of the REFsb, and its   come before or after the REFsb, and  tRREFD after the
+                             column command follows the REFsb in  that order is free.                  REFsb
                              queue order.
    Two refreshes             Arrival order. The later one needs   Both, in arrival order.              the later at least
                              its covered banks closed and their                                        tRFC or tRFCsb after
                              ACT counters expired.                                                     the earlier if they
-                                                                                                       share a bank, and no
-                                                                                                       refresh time between
-                                                                                                       them otherwise
+                                                                                                       share a bank, and a
+                                                                                                       REFsb at least tRREFD
+                                                                                                       after a REFsb
    ========================  ===================================  ===================================  ======================
 
 6.3 Host ports, credits and write data
