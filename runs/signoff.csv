@@ -19,23 +19,23 @@ mrs_rank,setup_slack_ns,0.007482
 mrs_rank,synth_cells,42182
 mrs_rank,timed_endpoints,26794
 mrs_rank,wire_length_um,310044
-mrs_top,bench_cycles,6485
+mrs_top,bench_cycles,6499
 mrs_top,bench_read_bursts_per_1000_cycles,500
 mrs_top,bench_read_latency_cycles,11
 mrs_top,bench_read_order_wait_cycles,43
-mrs_top,bench_steady_end_ns,2122
-mrs_top,bench_steady_start_ns,1122
+mrs_top,bench_steady_end_ns,2121
+mrs_top,bench_steady_start_ns,1121
 mrs_top,bench_write_bursts_per_1000_cycles,99
-mrs_top,cell_area_um2,2762.6
-mrs_top,core_area_um2,56569.5
-mrs_top,die_area_um2,57638.8
+mrs_top,cell_area_um2,2826.67
+mrs_top,core_area_um2,56972.6
+mrs_top,die_area_um2,58044.7
 mrs_top,excepted_endpoints,68
 mrs_top,exceptions,14
-mrs_top,hold_slack_ns,0.0017
+mrs_top,hold_slack_ns,0.004398
 mrs_top,max_delays_ns,1
 mrs_top,period_ns,1
-mrs_top,power_mw,228.37
-mrs_top,setup_slack_ns,0.060383
+mrs_top,power_mw,229.268
+mrs_top,setup_slack_ns,0.016016
 mrs_top,synth_cells,11168
 mrs_top,timed_endpoints,25724
-mrs_top,wire_length_um,365826
+mrs_top,wire_length_um,367532
