@@ -129,7 +129,8 @@ top-signoff: top-final rank-signoff
 
 signoff: rank-signoff top-signoff
 	$(MAKE) rank-scan top-scan top-scan-latch SCAN_RANK_DB=$(RANK_BUILD)/final.odb SCAN_TOP_DB=$(TOP_BUILD)/final.odb
-	$(MAKE) -k rank-targets top-targets flat-timing
+	$(MAKE) -k rank-targets top-targets flat-timing rank-check top-check \
+	  RANK_CHECK_DB=$(RANK_BUILD)/final.odb TOP_CHECK_DB=$(TOP_BUILD)/final.odb
 
 # Models
 .PHONY: model

@@ -311,17 +311,30 @@ pictures: $(RANK_BUILD)/place.odb $(TOP_BUILD)/place.odb
 # =============================================================================
 
 .PHONY: rank-check top-check
-check_floorplan = MRS_LEVEL=$(1) MRS_ODB=$(2) openroad -no_init -threads $(3) -exit scripts/check_floorplan.tcl
+check_floorplan = MRS_LEVEL=$(1) MRS_ODB=$(2) MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) \
+  openroad -no_init -threads $(3) -exit scripts/check_floorplan.tcl
 
-# The check runs on the placed partition, then on a copy with a DFI pin on
-# the wrong edge and a scan cell off its chain, where exactly those rules
-# must fail
-rank-check: $(RANK_BUILD)/place.odb
-	$(call check_floorplan,mrs_rank,$<,$(RANK_THREADS))
-	MRS_ODB=$< MRS_FAULTY=$(RANK_BUILD)/faulty.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl
-	! $(call check_floorplan,mrs_rank,$(RANK_BUILD)/faulty.odb,$(RANK_THREADS)) > $(RANK_BUILD)/logs/check_faulty.log 2>&1
-	grep -q '^FAIL pin_sides' $(RANK_BUILD)/logs/check_faulty.log
-	grep -q '^FAIL scan_chains' $(RANK_BUILD)/logs/check_faulty.log
+# The placed databases by default; make signoff names the final ones
+RANK_CHECK_DB ?= $(RANK_BUILD)/place.odb
+TOP_CHECK_DB  ?= $(TOP_BUILD)/place.odb
+CHECK_BUILD   ?= $(BUILD_ROOT)/check
 
-top-check: $(TOP_BUILD)/place.odb
-	$(call check_floorplan,mrs_top,$<,$(TOP_THREADS))
+# $(1) level, $(2) database, $(3) threads, $(4) rules that must fail. The
+# check runs on the database, then on a copy with a DFI pin on the wrong
+# edge and a scan cell off its chain (at the top also a mirrored SRAM of
+# the east column, a row across the partition stack and a host pin in the
+# other subchannel's half), where those rules must fail.
+define check_with_faults
+	$(call check_floorplan,$(1),$(2),$(3))
+	mkdir -p $(CHECK_BUILD)
+	MRS_ODB=$(2) MRS_FAULTY=$(CHECK_BUILD)/$(1)_faulty.odb openroad -no_init -exit tests/cases/floorplan_faults.tcl \
+	  > $(CHECK_BUILD)/$(1)_faults.log 2>&1
+	! $(call check_floorplan,$(1),$(CHECK_BUILD)/$(1)_faulty.odb,$(3)) > $(CHECK_BUILD)/$(1)_faulty.log 2>&1
+	for rule in $(4); do grep "^FAIL $$rule:" $(CHECK_BUILD)/$(1)_faulty.log || exit 1; done
+endef
+
+rank-check: $(RANK_CHECK_DB)
+	$(call check_with_faults,mrs_rank,$<,$(RANK_THREADS),pin_sides scan_chains)
+
+top-check: $(TOP_CHECK_DB)
+	$(call check_with_faults,mrs_top,$<,$(TOP_THREADS),pin_sides scan_chains sram_orientation stack_rows host_halves)

@@ -17,29 +17,35 @@ TOP_TARGET_SPEF  ?= $(wildcard $(TOP_BUILD)/final.spef)
 
 .PHONY: rank-targets top-targets flat-timing targets-fault offsets-fault
 
-# $(1) level, $(2) database, $(3) parasitics, $(4) offset list
+# $(1) level, $(2) database, $(3) parasitics, $(4) offset list, $(5) mode
 target_check = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(abspath $(TARGETS_BUILD)) \
-  MRS_THREADS=$(TARGET_THREADS) MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) SIGNOFF_MODE=func \
+  MRS_THREADS=$(TARGET_THREADS) MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) SIGNOFF_MODE=$(5) \
   TARGET_ODB=$(2) TARGET_SPEF=$(3) TARGET_OFFSETS=$(4) openroad -no_init -threads $(TARGET_THREADS) -exit
 
-# $(1) level, $(2) checks, $(3) database, $(4) parasitics. Every check runs,
-# and the target fails after them if any failed.
+# $(1) level, $(2) checks, each as script:mode, $(3) database, $(4)
+# parasitics. Every check runs, and the target fails after them if any
+# failed.
 define run_targets
 	@mkdir -p $(TARGETS_BUILD)
 	@status=0; \
-	for check in $(2); do \
-	  $(call target_check,$(1),$(3),$(4),constraints/$(1).offsets.tsv) scripts/targets/$$check.tcl \
-	    > $(TARGETS_BUILD)/$(1)_$$check.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|  )' $(TARGETS_BUILD)/$(1)_$$check.log; \
+	for item in $(2); do \
+	  check=$${item%:*}; \
+	  mode=$${item#*:}; \
+	  $(call target_check,$(1),$(3),$(4),constraints/$(1).offsets.tsv,$$mode) scripts/targets/$$check.tcl \
+	    > $(TARGETS_BUILD)/$(1)_$${check}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|  )' $(TARGETS_BUILD)/$(1)_$${check}_$$mode.log; \
 	done; \
 	exit $$status
 endef
 
+# The clock-tree targets name no clock or mode, so scan_clk is measured in
+# shift, where it clocks every register, as the functional clocks are in
+# func
 rank-targets:
-	$(call run_targets,mrs_rank,cells clock_tree,$(RANK_TARGET_ODB),$(RANK_TARGET_SPEF))
+	$(call run_targets,mrs_rank,cells:func clock_tree:func clock_tree:shift,$(RANK_TARGET_ODB),$(RANK_TARGET_SPEF))
 
 top-targets:
-	$(call run_targets,mrs_top,cells channels clock_tree,$(TOP_TARGET_ODB),$(TOP_TARGET_SPEF))
+	$(call run_targets,mrs_top,cells:func channels:func clock_tree:func clock_tree:shift,$(TOP_TARGET_ODB),$(TOP_TARGET_SPEF))
 
 # The top's offset list, written from the final layout and committed.
 # OFFSET_RUN names the run in the file's header.
@@ -103,10 +109,19 @@ flat-timing:
 make_fault = MRS_LEVEL=$(1) TARGET_ODB=$(2) FAULT_DIR=$(FAULT_BUILD)/$(1) FAULT_KIND=$(3) \
   openroad -no_init -exit tests/cases/target_faults.tcl >> $(FAULT_BUILD)/$(1)_faults.log 2>&1
 
-# $(1) level, $(2) check, $(3) database, $(4) offset list, $(5) log, $(6) items that must fail
+# $(1) level, $(2) check, $(3) database, $(4) offset list, $(5) log, $(6)
+# items that must fail, $(7) mode (func unless given)
 define expect_failure
-	! $(call target_check,$(1),$(3),,$(4)) scripts/targets/$(2).tcl > $(FAULT_BUILD)/$(1)_$(5).log 2>&1
+	! $(call target_check,$(1),$(3),,$(4),$(or $(7),func)) scripts/targets/$(2).tcl > $(FAULT_BUILD)/$(1)_$(5).log 2>&1
 	for item in $(6); do grep "^FAIL $$item " $(FAULT_BUILD)/$(1)_$(5).log || exit 1; done
+endef
+
+# The design misses scan_clk's targets in shift already, so a shift run on
+# the damaged database must also name its damaged register as scan_clk's
+# latest sink. $(1) level, $(2) log
+define expect_latest
+	sink=$$(sed -n 's/^fault: 30 buffers ahead of //p' $(FAULT_BUILD)/$(1)_faults.log); \
+	awk -v sink="$$sink" '/^  scan_clk: / && $$NF == sink { found = 1 } END { exit !found }' $(FAULT_BUILD)/$(1)_$(2).log
 endef
 
 targets-fault:
@@ -117,6 +132,8 @@ targets-fault:
 	$(call expect_failure,mrs_rank,cells,$(FAULT_BUILD)/mrs_rank/hold.odb,,hold,hold_buffer_area_pct)
 	$(call expect_failure,mrs_rank,cells,$(FAULT_BUILD)/mrs_rank/utilization.odb,,utilization,utilization_pct)
 	$(call expect_failure,mrs_rank,clock_tree,$(FAULT_BUILD)/mrs_rank/clock.odb,constraints/mrs_rank.offsets.tsv,clock,rd_clk_skew_ps rd_clk_insertion_ps)
+	$(call expect_failure,mrs_rank,clock_tree,$(FAULT_BUILD)/mrs_rank/clock.odb,constraints/mrs_rank.offsets.tsv,clock_shift,scan_clk_skew_ps scan_clk_insertion_ps,shift)
+	$(call expect_latest,mrs_rank,clock_shift)
 	$(call expect_failure,mrs_rank,clock_tree,$(FAULT_RANK_ODB),$(FAULT_BUILD)/mrs_rank/offsets.tsv,offsets,offset_bound_ps offset_reasons)
 	! $(call flat_sta,slow,$(FAULT_BUILD)/mrs_rank/clock.v,$(FAULT_BUILD)/flat) > $(FAULT_BUILD)/flat_clock.log 2>&1
 	for item in rd_clk0_skew_ps rd_clk0_insertion_ps; do grep "^FAIL $$item " $(FAULT_BUILD)/flat_clock.log || exit 1; done
@@ -126,6 +143,8 @@ targets-fault:
 	$(call expect_failure,mrs_top,cells,$(FAULT_BUILD)/mrs_top/utilization.odb,,utilization,utilization_pct)
 	$(call expect_failure,mrs_top,channels,$(FAULT_BUILD)/mrs_top/channel.odb,,channel,plain_channel_um)
 	$(call expect_failure,mrs_top,clock_tree,$(FAULT_BUILD)/mrs_top/clock.odb,constraints/mrs_top.offsets.tsv,clock,core_clk_skew_ps core_clk_insertion_ps)
+	$(call expect_failure,mrs_top,clock_tree,$(FAULT_BUILD)/mrs_top/clock.odb,constraints/mrs_top.offsets.tsv,clock_shift,scan_clk_skew_ps scan_clk_insertion_ps,shift)
+	$(call expect_latest,mrs_top,clock_shift)
 	$(call expect_failure,mrs_top,clock_tree,$(FAULT_TOP_ODB),$(FAULT_BUILD)/mrs_top/offsets.tsv,offsets,offset_bound_ps offset_reasons)
 
 # The top's own offset list with one SRAM clock pin listed 150 ps early

@@ -101,10 +101,13 @@ if {$cell_property eq "NULL" || $sram_property eq "NULL"} {
 }
 
 # Placed utilization: every cell, taps and SRAMs too, over the core less
-# the partitions
+# the partitions. Fillers of a routed database stay out.
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   if {![$master isBlock] || [$master getName] eq "fakeregfile_64x64"} {
     set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
@@ -130,10 +133,10 @@ foreach inst $macros {
 verdict macros_inside $inside "[llength $macros] macros inside the core"
 verdict macros_fixed [expr {[llength $unfixed] == 0}] "unfixed: [lrange $unfixed 0 4]"
 
-# No standard cell under a macro
+# No placed standard cell under a macro
 set overlaps 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+  if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "fakeregfile_64x64" || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]
@@ -146,94 +149,246 @@ foreach inst [$block getInsts] {
 }
 verdict keep_out [expr {$overlaps == 0}] "$overlaps cells under macros"
 
+# =============================================================================
+# Partitions of the top
+# =============================================================================
+
+# A routing obstruction on the layer covers the box, to within 1 dbu
+proc obstructed {layer x0 y0 x1 y1} {
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x0 + 1 && [$box yMin] <= $y0 + 1
+        && [$box xMax] >= $x1 - 1 && [$box yMax] >= $y1 - 1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {$level eq "mrs_top"} {
-  # Partitions: four, unrotated, stacked on the east edge, u_rank0 north,
-  # plain channels of 4 to 12 um
+  # Macros on the grid of rows, sites and the M4 and M5 tracks, so that the
+  # pins of every copy land on the same tracks
+  set x_grid [expr {round(0.432 * $dbu)}]
+  set y_grid [expr {round(2.16 * $dbu)}]
+  set off_grid {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] % $x_grid || [$box yMin] % $y_grid} {
+      lappend off_grid [$inst getName]
+    }
+  }
+  verdict macro_grid [expr {[llength $off_grid] == 0}] "off the 0.432 x 2.16 um grid: [lrange $off_grid 0 3]"
+
+  # Four, unrotated, in one column on the east edge, u_rank0 north
   set order [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $ranks]
   set names [lmap inst $order { regsub {.*u_rank} [$inst getName] {} }]
   verdict partition_order [expr {$names eq {0 1 2 3}}] "north to south: $names"
-  set orient [lsort -unique [lmap inst $ranks { $inst getOrient }]]
-  verdict partition_orientation [expr {$orient eq "R0"}] "orientations $orient"
-  set east [expr {[um [$core xMax]] - [tcl::mathfunc::max {*}[lmap inst $ranks { um [[$inst getBBox] xMax] }]]}]
-  verdict east_strip [expr {$east >= 2.9 && $east <= 12.0}] [format "%.2f um east of the partitions" $east]
-  set gaps {}
-  foreach upper [lrange $order 0 end-1] lower [lrange $order 1 end] {
-    lappend gaps [format %.2f [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]]
-  }
-  set north_channel [expr {[$core yMax] - [[[lindex $order 0] getBBox] yMax]}]
-  set south_channel [expr {[[[lindex $order end] getBBox] yMin] - [$core yMin]}]
-  set widths [concat $gaps [format %.2f [um $north_channel]] [format %.2f [um $south_channel]]]
-  verdict plain_channels [expr {[tcl::mathfunc::min {*}$widths] >= 3.99 && [tcl::mathfunc::max {*}$widths] <= 12.0}] \
-    "channels $widths um"
+  if {[llength $ranks] == 4} {
+    set orient [lsort -unique [lmap inst $ranks { $inst getOrient }]]
+    verdict partition_orientation [expr {$orient eq "R0"}] "orientations $orient"
+    set faces [lsort -integer -unique [lmap inst $ranks { [$inst getBBox] xMin }]]
+    verdict partition_column [expr {[llength $faces] == 1}] "west faces at [lmap x $faces { format %.3f [um $x] }] um"
+    set stack_x0 [tcl::mathfunc::min {*}[lmap inst $ranks { [$inst getBBox] xMin }]]
+    set stack_x1 [tcl::mathfunc::max {*}[lmap inst $ranks { [$inst getBBox] xMax }]]
+    set east [um [expr {[$core xMax] - $stack_x1}]]
+    verdict east_strip [expr {$east >= 2.9 && $east <= 12.0}] [format "%.2f um east of the partitions" $east]
 
-  # SRAMs: 20, mirrored so their pins face east, seven bands of three and
-  # a last of two, bands at least 2 um apart
-  verdict sram_count [expr {[llength $srams] == 20}] "[llength $srams] SRAMs"
-  set orient [lsort -unique [lmap inst $srams { $inst getOrient }]]
-  verdict sram_orientation [expr {$orient eq "MY"}] "orientations $orient (pins east)"
-  set rows {}
-  foreach inst $srams {
-    dict lappend rows [[$inst getBBox] yMin] $inst
-  }
-  set band_ys [lsort -integer -decreasing [dict keys $rows]]
-  set counts [lmap y $band_ys { llength [dict get $rows $y] }]
-  verdict sram_bands [expr {$counts eq {3 3 3 3 3 3 2}}] "bands of $counts, north to south"
-  set band_gaps {}
-  foreach upper [lrange $band_ys 0 end-1] lower [lrange $band_ys 1 end] {
-    set height [[[lindex [dict get $rows $lower] 0] getMaster] getHeight]
-    lappend band_gaps [format %.2f [um [expr {$upper - $lower - $height}]]]
-  }
-  verdict sram_band_gaps [expr {[llength $band_gaps] && [tcl::mathfunc::min {*}$band_gaps] >= 2.0}] "gaps $band_gaps um"
-
-  # Each macro's east channel: at least 4 um of rows and nothing else
-  set narrow {}
-  foreach inst $srams {
-    set box [$inst getBBox]
-    set channel_x1 [expr {[$box xMax] + 4 * $dbu}]
-    foreach other $macros {
-      set keep [$other getBBox]
-      if {$other ne $inst && [$keep xMin] < $channel_x1 && [$keep xMax] > [$box xMax] && [$keep yMax] > [$box yMin] && [$keep yMin] < [$box yMax]} {
-        lappend narrow [$inst getName]
-      }
+    # Neighbours at least one grid step apart, so that the pins of facing
+    # faces never abut, and gaps and ends no wider than a plain channel
+    set gaps {}
+    foreach upper [lrange $order 0 end-1] lower [lrange $order 1 end] {
+      lappend gaps [format %.2f [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]]
     }
-    set rows_in_channel 0
+    set ends [list [format %.2f [um [expr {[$core yMax] - [[[lindex $order 0] getBBox] yMax]}]]] \
+                   [format %.2f [um [expr {[[[lindex $order end] getBBox] yMin] - [$core yMin]}]]]]
+    verdict partition_gaps [expr {[tcl::mathfunc::min {*}$gaps] >= 2.16 && [tcl::mathfunc::min {*}$ends] >= 0
+                                  && [tcl::mathfunc::max {*}$gaps {*}$ends] <= 12.0}] \
+      "gaps $gaps um, ends $ends um"
+
+    # No rows over the stack's width, gaps and ends included, nor within
+    # 0.648 um of a partition's west face
+    set face_halo [expr {round(0.648 * $dbu)}]
+    set over_stack 0
+    set at_face 0
     foreach row [$block getRows] {
-      set row_box [$row getBBox]
-      if {[$row_box xMin] <= [$box xMax] + 0.3 * $dbu && [$row_box xMax] >= $channel_x1 && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
-        incr rows_in_channel
+      set box [$row getBBox]
+      if {[$box xMax] > $stack_x0 && [$box xMin] < $stack_x1} {
+        incr over_stack
+        continue
+      }
+      if {[$box xMax] <= $stack_x0 && [$box xMax] > $stack_x0 - $face_halo} {
+        foreach inst $ranks {
+          set keep [$inst getBBox]
+          if {[$box yMax] > [$keep yMin] && [$box yMin] < [$keep yMax]} {
+            incr at_face
+            break
+          }
+        }
       }
     }
-    if {$rows_in_channel < 90} {
-      lappend narrow "[$inst getName] ($rows_in_channel rows)"
-    }
-  }
-  verdict sram_pin_channels [expr {[llength $narrow] == 0}] "channels under 4 um or without rows: [lrange $narrow 0 3]"
+    verdict stack_rows [expr {$over_stack == 0}] "$over_stack rows over the partition stack"
+    verdict face_rows [expr {$at_face == 0}] "$at_face rows within 0.648 um of a partition's west face"
 
-  # Subchannel 0 north; both pseudo-ranks of a slice in one band or adjacent bands
-  set band_of {}
-  foreach inst $srams {
-    if {![regexp {read_fifo([0-3])\.u_slice([0-4])} [$inst getName] -> rank slice]} {
-      verdict sram_names 0 "[$inst getName] names no read FIFO and slice"
-      continue
-    }
-    dict set band_of $rank $slice [lsearch $band_ys [[$inst getBBox] yMin]]
-  }
-  set apart {}
-  set north_ok 1
-  foreach subchannel {0 1} {
-    foreach slice {0 1 2 3 4} {
-      set first  [dict get $band_of [expr {2 * $subchannel}] $slice]
-      set second [dict get $band_of [expr {2 * $subchannel + 1}] $slice]
-      if {abs($first - $second) > 1} {
-        lappend apart "$subchannel/$slice"
+    # M2 and M3 kept out of the gaps and ends over the stack's width, to the
+    # die's edge, and off strips of 0.144 and 0.288 um at each west face
+    set open {}
+    set free_y0 [$die yMin]
+    foreach inst [concat [lreverse $order] {{}}] {
+      set free_y1 [expr {$inst eq "" ? [$die yMax] : [[$inst getBBox] yMin]}]
+      foreach layer {M2 M3} {
+        if {$free_y1 > $free_y0 && ![obstructed $layer $stack_x0 $free_y0 $stack_x1 $free_y1]} {
+          lappend open [format "%s at y %.2f um" $layer [um $free_y0]]
+        }
       }
-      if {$subchannel == 1 && min($first, $second) < 3} {
-        set north_ok 0
+      if {$inst ne ""} {
+        set free_y0 [[$inst getBBox] yMax]
       }
     }
+    foreach inst $order {
+      set box [$inst getBBox]
+      foreach {layer strip} {M2 0.144 M3 0.288} {
+        if {![obstructed $layer [expr {[$box xMin] - round($strip * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]} {
+          lappend open "$layer at the face of [$inst getName]"
+        }
+      }
+    }
+    verdict stack_obstructions [expr {[llength $open] == 0}] "open: [lrange $open 0 3]"
   }
-  verdict slice_pairs [expr {[llength $apart] == 0}] "slices apart: $apart"
-  verdict subchannel_north $north_ok "subchannel 0 in the northern bands"
+}
+
+# =============================================================================
+# SRAMs of the top
+# =============================================================================
+
+# Side of a macro that holds its signal pins, east or west
+proc pin_face {inst} {
+  set sum 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      set sum [expr {$sum + ([$pin xMin] + [$pin xMax]) / 2.0}]
+      incr pins
+    }
+  }
+  if {$pins == 0} {
+    return none
+  }
+  set box [$inst getBBox]
+  expr {$sum / $pins > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}
+}
+
+if {$level eq "mrs_top"} {
+  verdict sram_count [expr {[llength $srams] == 20}] "[llength $srams] SRAMs"
+  if {[llength $srams]} {
+    # Two columns of ten facing one pin channel, the west column mirrored
+    set column_of {}
+    foreach inst $srams {
+      dict lappend column_of [[$inst getBBox] xMin] $inst
+    }
+    set column_xs [lsort -integer [dict keys $column_of]]
+    set counts [lmap x $column_xs { llength [dict get $column_of $x] }]
+    verdict sram_columns [expr {$counts eq {10 10}}] "columns of $counts, west to east"
+    set west_column [dict get $column_of [lindex $column_xs 0]]
+    set east_column [dict get $column_of [lindex $column_xs end]]
+    set west_orient [lsort -unique [lmap inst $west_column { $inst getOrient }]]
+    set east_orient [lsort -unique [lmap inst $east_column { $inst getOrient }]]
+    verdict sram_orientation [expr {$west_orient eq "MY" && $east_orient eq "R0"}] \
+      "west column $west_orient, east column $east_orient"
+    set astray {}
+    foreach inst $srams {
+      if {[pin_face $inst] ne [expr {$inst in $west_column ? "east" : "west"}]} {
+        lappend astray [$inst getName]
+      }
+    }
+    verdict sram_pin_faces [expr {[llength $astray] == 0}] "pins away from the channel: [lrange $astray 0 3]"
+
+    # Each macro's pin side: at least 4 um of rows and no other macro
+    set narrow {}
+    set width [expr {round(4.0 * $dbu)}]
+    foreach inst $srams {
+      set box [$inst getBBox]
+      if {$inst in $west_column} {
+        set channel_x0 [$box xMax]
+        set channel_x1 [expr {[$box xMax] + $width}]
+      } else {
+        set channel_x0 [expr {[$box xMin] - $width}]
+        set channel_x1 [$box xMin]
+      }
+      foreach other $macros {
+        set keep [$other getBBox]
+        if {$other ne $inst && [$keep xMin] < $channel_x1 && [$keep xMax] > $channel_x0
+            && [$keep yMax] > [$box yMin] && [$keep yMin] < [$box yMax]} {
+          lappend narrow [$inst getName]
+        }
+      }
+      set rows_in_channel 0
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] <= $channel_x0 + 0.3 * $dbu && [$row_box xMax] >= $channel_x1 - 0.3 * $dbu
+            && [$row_box yMin] >= [$box yMin] && [$row_box yMax] <= [$box yMax]} {
+          incr rows_in_channel
+        }
+      }
+      if {$rows_in_channel < 90} {
+        lappend narrow "[$inst getName] ($rows_in_channel rows)"
+      }
+    }
+    verdict sram_pin_channels [expr {[llength $narrow] == 0}] "channels under 4 um or without rows: [lrange $narrow 0 3]"
+
+    # Macros of a column at least 2 um apart
+    set column_gaps {}
+    foreach column [list $west_column $east_column] {
+      set sorted [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $column]
+      foreach upper [lrange $sorted 0 end-1] lower [lrange $sorted 1 end] {
+        lappend column_gaps [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+      }
+    }
+    set narrowest [expr {[llength $column_gaps] ? [tcl::mathfunc::min {*}$column_gaps] : 0}]
+    verdict sram_gaps [expr {$narrowest >= 2.0}] [format "narrowest gap in a column %.2f um" $narrowest]
+
+    # Host strip west of the SRAMs
+    set strip [um [expr {[lindex $column_xs 0] - [$core xMin]}]]
+    verdict host_strip [expr {$strip >= 6.0}] [format "%.2f um west of the SRAMs, at least 6" $strip]
+
+    # Even pseudo-ranks in the west column, both pseudo-ranks of a slice in
+    # one row or adjacent rows, subchannel 0 north
+    set row_ys [lsort -integer -decreasing -unique [lmap inst $srams { [$inst getBBox] yMin }]]
+    set row_of {}
+    set misplaced {}
+    foreach inst $srams {
+      if {![regexp {read_fifo([0-3])\.u_slice([0-4])} [$inst getName] -> rank slice]} {
+        lappend misplaced "[$inst getName] names no read FIFO and slice"
+        continue
+      }
+      dict set row_of $rank $slice [lsearch $row_ys [[$inst getBBox] yMin]]
+      if {($rank % 2 == 0) != ($inst in $west_column)} {
+        lappend misplaced [$inst getName]
+      }
+    }
+    verdict sram_ranks [expr {[llength $misplaced] == 0}] "outside their pseudo-rank's column: [lrange $misplaced 0 3]"
+    set apart {}
+    set rows {0 {} 1 {}}
+    foreach subchannel {0 1} {
+      foreach slice {0 1 2 3 4} {
+        set pair {}
+        foreach rank [list [expr {2 * $subchannel}] [expr {2 * $subchannel + 1}]] {
+          if {[dict exists $row_of $rank $slice]} {
+            lappend pair [dict get $row_of $rank $slice]
+          }
+        }
+        if {[llength $pair] != 2 || abs([lindex $pair 0] - [lindex $pair 1]) > 1} {
+          lappend apart "$subchannel/$slice"
+        }
+        dict lappend rows $subchannel {*}$pair
+      }
+    }
+    verdict slice_pairs [expr {[llength $apart] == 0}] "slices apart: $apart"
+    set north [lsort -integer -unique [dict get $rows 0]]
+    set south [lsort -integer -unique [dict get $rows 1]]
+    verdict subchannel_north [expr {[llength $north] && [llength $south] && [lindex $north end] < [lindex $south 0]}] \
+      "subchannel 0 in rows $north and 1 in rows $south, north to south"
+  }
 }
 
 # =============================================================================
@@ -293,6 +448,63 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {[llength $wrong] == 0}] "misplaced: [lrange $wrong 0 4]"
 if {$level eq "mrs_top"} {
   verdict dfi_beside_partition [expr {[llength $outside_partition] == 0}] "outside their partition: [lrange $outside_partition 0 4]"
+
+  # Ring and scan pins west of the partition stack, over the top's logic
+  set stack_x0 [expr {[llength $ranks] ? [tcl::mathfunc::min {*}[lmap inst $ranks { [$inst getBBox] xMin }]] : [$die xMax]}]
+  set over_stack {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(ring_|scan_)} [$bterm getName]]} {
+      foreach pin [$bterm getBPins] {
+        if {[[$pin getBBox] xMax] > $stack_x0} {
+          lappend over_stack [$bterm getName]
+        }
+      }
+    }
+  }
+  verdict north_pins [expr {[llength $over_stack] == 0}] "over the partition stack: [lrange $over_stack 0 4]"
+
+  # Host subchannel 0 in the north half and 1 in the south. Bits 64k to
+  # 64k+63 of the read and write data beside the SRAM row of slice k, which
+  # holds those bits of the read data.
+  proc centre_y {box} {
+    expr {([$box yMin] + [$box yMax]) / 2.0}
+  }
+  set slice_y {}
+  foreach subchannel {0 1} {
+    foreach slice {0 1 2 3 4} {
+      set macro [$block findInst u_read_fifo[expr {2 * $subchannel}].u_slice$slice.u_macro]
+      if {$macro ne "NULL"} {
+        dict set slice_y $subchannel $slice [centre_y [$macro getBBox]]
+      }
+    }
+  }
+  set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+  set wrong_half {}
+  set off_slice {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^host([01])_} [$bterm getName]] || ![llength [$bterm getBPins]]} {
+      continue
+    }
+    set subchannel [string index [$bterm getName] 4]
+    set y [centre_y [[lindex [$bterm getBPins] 0] getBBox]]
+    if {($subchannel == 0) != ($y >= $middle)} {
+      lappend wrong_half [$bterm getName]
+    }
+    if {![regexp {^host[01]_[rw]data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      continue
+    }
+    set slice [expr {$bit / 64}]
+    if {![dict exists $slice_y $subchannel $slice] || ![dict exists $slice_y $subchannel 1]} {
+      lappend off_slice "[$bterm getName] (no SRAM row)"
+      continue
+    }
+    set pitch [expr {abs([dict get $slice_y $subchannel 0] - [dict get $slice_y $subchannel 1])}]
+    if {abs($y - [dict get $slice_y $subchannel $slice]) > $pitch / 2} {
+      lappend off_slice [$bterm getName]
+    }
+  }
+  verdict host_halves [expr {[llength $wrong_half] == 0}] "in the other subchannel's half: [lrange $wrong_half 0 4]"
+  verdict host_slices [expr {[llength $off_slice] == 0}] "away from their slice's SRAM row: [lrange $off_slice 0 4]"
 }
 
 # =============================================================================

@@ -43,6 +43,28 @@ run_checks {
   }
 
   # ===========================================================================
+  # Parasitics
+  # ===========================================================================
+
+  # Read ahead of the constraints, as sign-off reads them: each port budget
+  # names the register nearest the mean clock arrival, and without wires
+  # the constraints chose another one. The session has one corner, so the
+  # files are read without -corner: OpenSTA 3.1 replaces a corner's
+  # parasitics at each read that names the corner, which kept only the
+  # last partition.
+  if {$with_parasitics} {
+    require_file $::env(FLAT_TOP_SPEF) "top parasitics"
+    require_file $::env(FLAT_RANK_SPEF) "partition parasitics"
+    read_spef $::env(FLAT_TOP_SPEF)
+    foreach rank $ranks {
+      read_spef -path u_rank$rank $::env(FLAT_RANK_SPEF)
+    }
+    report_parasitic_annotation
+  } else {
+    puts "  no parasitics: these figures are not for sign-off"
+  }
+
+  # ===========================================================================
   # Constraints
   # ===========================================================================
 
@@ -83,25 +105,6 @@ run_checks {
   # Asynchronous crossing: hold is not a constraint
   set_false_path -hold -from $core -to $ring
   set_propagated_clock [all_clocks]
-
-  # ===========================================================================
-  # Parasitics
-  # ===========================================================================
-
-  # The session has one corner, so the files are read without -corner:
-  # OpenSTA 3.1 replaces a corner's parasitics at each read that names the
-  # corner, which kept only the last partition
-  if {$with_parasitics} {
-    require_file $::env(FLAT_TOP_SPEF) "top parasitics"
-    require_file $::env(FLAT_RANK_SPEF) "partition parasitics"
-    read_spef $::env(FLAT_TOP_SPEF)
-    foreach rank $ranks {
-      read_spef -path u_rank$rank $::env(FLAT_RANK_SPEF)
-    }
-    report_parasitic_annotation
-  } else {
-    puts "  no parasitics: these figures are not for sign-off"
-  }
 
   # ===========================================================================
   # Slack

@@ -114,9 +114,18 @@ proc timing_derates {} {
   return $derates
 }
 
+# A clock gate passes the clock on and is no sink
+proc passes_clock {inst} {
+  foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # {clock {sink {early late}}} over the clock pins of registers and SRAMs.
-# A clock gate passes the clock on and is no sink, and a partition's
-# timing view stands for sinks that the caller adds.
+# A partition's timing view stands for sinks that the caller adds.
 proc register_sinks {clocks} {
   set sinks {}
   foreach name $clocks {
@@ -124,16 +133,7 @@ proc register_sinks {clocks} {
     foreach edge {rise fall} {
       foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
         set inst [$pin instance]
-        if {[[$inst cell] name] eq "mrs_rank"} {
-          continue
-        }
-        set passes 0
-        foreach output [get_pins -of_objects $inst -filter "direction == output"] {
-          if {[sta::is_clock $output]} {
-            set passes 1
-          }
-        }
-        if {$passes} {
+        if {[[$inst cell] name] eq "mrs_rank" || [passes_clock $inst]} {
           continue
         }
         set latency [pin_latency $pin $name $edge]
@@ -188,8 +188,9 @@ proc read_offsets {offset_list} {
 # offsets aside. Insertion delay is the latest arrival at any sink. A
 # measured offset is the sink's late arrival less the mean of the clock's
 # balanced sinks, and must stay within half the skew limit of the listed
-# one, since the balanced sinks themselves spread that far.
-proc judge_clocks {sinks clocks offsets skew_limit insertion_limit} {
+# one, since the balanced sinks themselves spread that far. The offset
+# items take the prefix, so that each mode's stay apart.
+proc judge_clocks {sinks clocks offsets skew_limit insertion_limit {prefix ""}} {
   if {![dict size $sinks]} {
     error "no clock reaches a register"
   }
@@ -247,12 +248,12 @@ proc judge_clocks {sinks clocks offsets skew_limit insertion_limit} {
     set mismatch [expr {max($mismatch, abs($measured - $offset))}]
     puts [format "  offset %s %s: listed %.1f ps, measured %.1f ps" $clock $sink $offset $measured]
   }
-  verdict offset_bound_ps [expr {$widest <= 120}] [format %.1f $widest] "<=120"
+  verdict ${prefix}offset_bound_ps [expr {$widest <= 120}] [format %.1f $widest] "<=120"
   if {$unmatched} {
-    verdict offset_match_ps 0 "$unmatched unmatched" "<=$tolerance"
+    verdict ${prefix}offset_match_ps 0 "$unmatched unmatched" "<=$tolerance"
   } else {
-    verdict offset_match_ps [expr {$mismatch <= $tolerance}] [format %.1f $mismatch] "<=$tolerance"
+    verdict ${prefix}offset_match_ps [expr {$mismatch <= $tolerance}] [format %.1f $mismatch] "<=$tolerance"
   }
-  verdict offset_reasons [expr {$unexplained == 0}] $unexplained "==0"
+  verdict ${prefix}offset_reasons [expr {$unexplained == 0}] $unexplained "==0"
   puts "  [dict size $offsets] offsets listed"
 }
