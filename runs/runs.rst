@@ -14,138 +14,144 @@ any hold repair. A dash means that the stage did not reach the figure.
 
 .. table:: Table 1. Flow runs
 
-   ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
-   Run           Level     Stage reached          WNS ps   TNS ps   Hold ps  Overflow  DRC    Area um2    Cells   Record
-   ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
-   rank-synth-1  mrs_rank  synthesis, depth 16    \-       \-       \-       \-        \-     6,270.9     49,906  rank-synth-1
-   rank-synth-1  mrs_rank  synthesis, depth 8     \-       \-       \-       \-        \-     5,334.7     41,824  rank-synth-1
-   rank-synth-1  mrs_rank  synthesis, depth 24    \-       \-       \-       \-        \-     7,291.4     57,825  rank-synth-1
-   rank-place-1  mrs_rank  placement, stopped     \-       \-       \-       \-        \-     \-          \-      rank-place-1
-   rank-place-1  mrs_rank  placement              +11.0    0        +0.4     \-        \-     5,834.5     40,852  rank-place-1
-   rank-place-2  mrs_rank  placement              +11.3    0        +0.3     \-        \-     5,812.4     41,307  rank-place-2
-   rank-place-2  mrs_rank  placement              +14.7    0        +0.2     \-        \-     5,746.3     40,317  rank-place-2
-   top-synth-1   mrs_top   synthesis              \-       \-       \-       \-        \-     1,613.3     11,168  outline-1
-   top-place-1   mrs_top   placement, stopped     -7,477   \-       \-       \-        \-     \-          \-      top-place-1
-   top-place-1   mrs_top   placement              +15.4    0        -12.1    \-        \-     2,293.8     16,921  top-place-1
-   top-place-2   mrs_top   placement              +11.9    0        -12.3    \-        \-     2,292.7     16,904  top-place-1
-   top-groute-1  mrs_top   global route           -135.7   -432.5   \-       23,225    \-     2,292.7     16,904  top-groute-1
-   top-groute-1  mrs_top   global route, 8.7 um   -139.3   -449.3   \-       11,804    \-     (scratch)   \-      top-groute-1
-                           band gaps
-   top-groute-1  mrs_top   global route, INVx6    +71.9    0        \-       23,246    \-     2,309.9     16,871  top-groute-1
-                           loopback drivers
-   rank-cts-1    mrs_rank  clock trees, repair    +12.0    0        +11.9    \-        \-     \-          43,517  rank-cts-1
-   rank-route-1  mrs_rank  global route           \-       \-       \-       190       \-     \-          \-      rank-route-1
-                           0.5 and 0.3, stopped
-   rank-route-1  mrs_rank  global route           +5.6     0        +8.0     0         \-     6,028.2     43,557  rank-route-1
-                           0.3 and 0.2, repaired
-   rank-route-1  mrs_rank  detailed route,        \-       \-       \-       \-        0      \-          \-      rank-route-1
-                           stopped in fill
-   rank-route-2  mrs_rank  detailed route         +206.7   0        -61.4    \-        0      6,028.2     43,557  rank-route-2
-   rank-route-2  mrs_rank  ECO, stopped           \-       \-       \-       \-        713k   \-          \-      rank-route-2
-   top-cts-1     mrs_top   clock trees, stopped   \-       \-       -411     \-        \-     \-          \-      top-cts-1
-                           in hold repair
-   top-cts-1     mrs_top   clock trees, repair    +21.7    0        +10.2    \-        \-     2,802.6     21,463  top-cts-1
-   top-groute-2  mrs_top   global route, 10.88    -847.8   \-       \-       1,906     \-     2,802.6     21,463  top-groute-2
-                           um band gaps
-   top-groute-3  mrs_top   clock trees, wider     +13.3    \-       +10.1    \-        \-     \-          \-      top-groute-3
-                           edge strips
-   top-groute-3  mrs_top   global route           -40.6    -42.7    +12.1    0         \-     \-          \-      top-groute-3
-   rank-route-3  mrs_rank  global route, shift    +30.6    0        +14.5    0         \-     \-          \-      rank-route-3
-                           hold repaired
-   rank-route-3  mrs_rank  detailed route and     +7.4     0        +10.8    \-        0      6,175.2     45,538  rank-route-3
-                           threshold ECO
-   top-route-1   mrs_top   clock trees, repair    +13.5    \-       +11.5    \-        \-     \-          \-      top-route-1
-   top-route-1   mrs_top   global route           +30.8    0        +14.1    0         \-     \-          \-      top-route-1
-   top-route-1   mrs_top   detailed route and     +47.5    0        +6.8     \-        0      \-          \-      top-route-1
-                           ECO; shift hold
-                           -68.8
-   rank-route-4  mrs_rank  global route           +30.6    0        +14.5    0         \-     \-          \-      rank-route-4
-   rank-route-4  mrs_rank  detailed route and     +5.5     0        +10.1    \-        0      6,175.2     45,538  rank-route-4
-                           ECO, shift pass with
-                           scan_en free
-   top-route-2   mrs_top   global route, shift    +30.3    0        +15.0    0         \-     \-          \-      top-route-2
-                           port budgets
-   top-route-2   mrs_top   detailed route and     +46.0    0        +6.5     \-        0      2,889.7     22,333  top-route-2
-                           ECO; shift hold
-                           -26.9
-   rank-route-5  mrs_rank  global route           +30.5    0        +15.0    0         \-     \-          \-      rank-route-5
-   rank-route-5  mrs_rank  detailed route and     +7.2     0        +10.9    \-        0      6,199.7     \-      rank-route-5
-                           ECO
-   top-groute-4  mrs_top   global route, 2.8 um   +14.2    0        \-       1,949     \-     2,338.1     17,243  top-groute-4
-                           east strip, 3
-                           iterations
-   top-route-3   mrs_top   clock trees of its     +5.9     0        +11.4    \-        \-     2,821.3     21,588  top-route-3
-                           own, repair
-   top-route-3   mrs_top   global route, stopped  \-       \-       \-       457       \-     \-          \-      top-route-3
-                           in design repair
-   rank-route-6  mrs_rank  slew ECO on            +6.7     0        +10.9    \-        0      \-          \-      rank-route-6
-                           rank-route-5
-   rank-route-7  mrs_rank  slew ECO with net      +4.9     0        +12.0    \-        0      6,202.3     \-      rank-route-7
-                           splits
-   top-route-4   mrs_top   placement, stopped     \-       \-       \-       \-        \-     \-          \-      top-route-4
-                           by check_setup
-   top-route-4   mrs_top   placement              +168.3   0        -36.7    \-        \-     \-          \-      top-route-4
-   top-route-4   mrs_top   clock trees, repair    +25.4    0        +10.6    \-        \-     \-          \-      top-route-4
-   top-route-4   mrs_top   global route, stopped  -7.3     \-       -421.6   446       \-     \-          \-      top-route-4
-                           in hold repair
-   top-groute-5  mrs_top   global route, SRAM     +16.3    \-       -25.2    2,114     \-     \-          \-      top-route-4
-                           spine, 3 iterations
-   top-route-5   mrs_top   clock trees, SRAM      +25.6    0        +11.4    \-        \-     \-          \-      top-route-5
-                           spine, repair
-   top-route-5   mrs_top   global route, stopped  -13.8    \-       -162.2   489       \-     \-          \-      top-route-5
-                           in hold repair
-   top-route-6   mrs_top   global route, clock    +11.9    \-       +2.6     \-        \-     \-          \-      top-route-6
-                           first, 3 iterations
-   top-route-6   mrs_top   clock trees, routed    +26.2    0        +11.1    \-        \-     \-          \-      top-route-6
-                           partition views
-   top-route-6   mrs_top   global route, clock    +20.4    \-       +15.0    548       \-     \-          \-      top-route-6
-                           first, repair
-   top-route-7   mrs_top   global route, early    +37.4    \-       +8.0     489       \-     \-          \-      top-route-7
-                           views, repair
-   top-route-7   mrs_top   detailed route,        \-       \-       \-       \-        679    \-          \-      top-route-7
-                           stopped, iteration 7
-   top-route-8   mrs_top   clock trees, host      +85.4    0        +11.5    \-        \-     \-          \-      top-route-8
-                           pins by SRAM row
-   top-route-8   mrs_top   global route, repair   +9.2     \-       -0.4     0         \-     \-          \-      top-route-8
-   top-route-8   mrs_top   detailed route and     +18.8    0        -46.8    \-        0      2,977.4     \-      top-route-8
-                           ECO
-   top-route-9   mrs_top   global route, repair   +9.1     \-       +15.0    0         \-     \-          \-      top-route-9
-                           to 220 ps
-   top-route-9   mrs_top   detailed route and     +23.9    0        +7.6     \-        6      \-          \-      top-route-9
-                           ECO, stopped
-   top-route-10  mrs_top   global route, strip    \-       \-       \-       30        \-     \-          \-      top-route-10
-                           at the faces
-   top-route-10  mrs_top   detailed route, halo   \-       \-       \-       0         8      \-          \-      top-route-10
-                           and strip, stopped
-   top-route-10  mrs_top   clock trees, own       +93.1    0        +11.1    \-        \-     \-          \-      top-route-10
-                           ring trunk
-   top-route-10  mrs_top   global route, repair   +80.8    \-       +15.0    0         \-     \-          \-      top-route-10
-   top-route-10  mrs_top   detailed route and     +16.8    0        +6.3     \-        0      \-          \-      top-route-10
-                           ECO
-   top-route-11  mrs_top   stack ECO, 18          +16.7    0        +5.8     \-        0      \-          \-      top-route-11
-                           repeaters
-   top-route-11  mrs_top   hold ECO, 2 delay      +16.7    0        +5.8     \-        0      3,131.0     \-      top-route-11
-                           cells
-   release-1     mrs_rank  clean clone, to GDS    +4.9     0        +12.0    \-        0      \-          \-      release-1
-   release-1     mrs_top   clean clone, to GDS    +16.7    0        +5.8     \-        0      3,131.0     \-      release-1
-   top-cts-2     mrs_top   early trees, tries on  \-       \-       \-       \-        \-     \-          \-      top-cts-2
-                           early views
-   rank-route-8  mrs_rank  DFI read budget from   +6.3     0        +10.2    0         0      6,257.9     \-      rank-route-8
-                           the pin, setup ECO
-   top-route-12  mrs_top   clock offsets, chains  +24.3    0        +4.8     0         0      2,744.8     \-      top-route-12
-                           by leaf, to GDS
-   top-cts-3     mrs_top   balance to the         \-       \-       \-       \-        \-     \-          \-      top-cts-3
-                           partitions' mean,
-                           tries on early views
-   rank-route-9  mrs_rank  release 1.1 build,     +6.3     0        +11.8    0         0      6,257.9     \-      rank-route-9
-                           empty build folder
-   top-route-13  mrs_top   global route, balance  +3.8     0        +6.0     0         \-     \-          \-      top-route-13
-                           to the partitions'
-                           mean, 40 ps input
-                           margin
-   top-route-13  mrs_top   slew, stack, hold and  +20.4    0        +4.8     0         0      2,762.6     \-      top-route-13
-                           clock ECOs, to GDS
-   ============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
+   =============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
+   Run            Level     Stage reached          WNS ps   TNS ps   Hold ps  Overflow  DRC    Area um2    Cells   Record
+   =============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
+   rank-synth-1   mrs_rank  synthesis, depth 16    \-       \-       \-       \-        \-     6,270.9     49,906  rank-synth-1
+   rank-synth-1   mrs_rank  synthesis, depth 8     \-       \-       \-       \-        \-     5,334.7     41,824  rank-synth-1
+   rank-synth-1   mrs_rank  synthesis, depth 24    \-       \-       \-       \-        \-     7,291.4     57,825  rank-synth-1
+   rank-place-1   mrs_rank  placement, stopped     \-       \-       \-       \-        \-     \-          \-      rank-place-1
+   rank-place-1   mrs_rank  placement              +11.0    0        +0.4     \-        \-     5,834.5     40,852  rank-place-1
+   rank-place-2   mrs_rank  placement              +11.3    0        +0.3     \-        \-     5,812.4     41,307  rank-place-2
+   rank-place-2   mrs_rank  placement              +14.7    0        +0.2     \-        \-     5,746.3     40,317  rank-place-2
+   top-synth-1    mrs_top   synthesis              \-       \-       \-       \-        \-     1,613.3     11,168  outline-1
+   top-place-1    mrs_top   placement, stopped     -7,477   \-       \-       \-        \-     \-          \-      top-place-1
+   top-place-1    mrs_top   placement              +15.4    0        -12.1    \-        \-     2,293.8     16,921  top-place-1
+   top-place-2    mrs_top   placement              +11.9    0        -12.3    \-        \-     2,292.7     16,904  top-place-1
+   top-groute-1   mrs_top   global route           -135.7   -432.5   \-       23,225    \-     2,292.7     16,904  top-groute-1
+   top-groute-1   mrs_top   global route, 8.7 um   -139.3   -449.3   \-       11,804    \-     (scratch)   \-      top-groute-1
+                            band gaps
+   top-groute-1   mrs_top   global route, INVx6    +71.9    0        \-       23,246    \-     2,309.9     16,871  top-groute-1
+                            loopback drivers
+   rank-cts-1     mrs_rank  clock trees, repair    +12.0    0        +11.9    \-        \-     \-          43,517  rank-cts-1
+   rank-route-1   mrs_rank  global route           \-       \-       \-       190       \-     \-          \-      rank-route-1
+                            0.5 and 0.3, stopped
+   rank-route-1   mrs_rank  global route           +5.6     0        +8.0     0         \-     6,028.2     43,557  rank-route-1
+                            0.3 and 0.2, repaired
+   rank-route-1   mrs_rank  detailed route,        \-       \-       \-       \-        0      \-          \-      rank-route-1
+                            stopped in fill
+   rank-route-2   mrs_rank  detailed route         +206.7   0        -61.4    \-        0      6,028.2     43,557  rank-route-2
+   rank-route-2   mrs_rank  ECO, stopped           \-       \-       \-       \-        713k   \-          \-      rank-route-2
+   top-cts-1      mrs_top   clock trees, stopped   \-       \-       -411     \-        \-     \-          \-      top-cts-1
+                            in hold repair
+   top-cts-1      mrs_top   clock trees, repair    +21.7    0        +10.2    \-        \-     2,802.6     21,463  top-cts-1
+   top-groute-2   mrs_top   global route, 10.88    -847.8   \-       \-       1,906     \-     2,802.6     21,463  top-groute-2
+                            um band gaps
+   top-groute-3   mrs_top   clock trees, wider     +13.3    \-       +10.1    \-        \-     \-          \-      top-groute-3
+                            edge strips
+   top-groute-3   mrs_top   global route           -40.6    -42.7    +12.1    0         \-     \-          \-      top-groute-3
+   rank-route-3   mrs_rank  global route, shift    +30.6    0        +14.5    0         \-     \-          \-      rank-route-3
+                            hold repaired
+   rank-route-3   mrs_rank  detailed route and     +7.4     0        +10.8    \-        0      6,175.2     45,538  rank-route-3
+                            threshold ECO
+   top-route-1    mrs_top   clock trees, repair    +13.5    \-       +11.5    \-        \-     \-          \-      top-route-1
+   top-route-1    mrs_top   global route           +30.8    0        +14.1    0         \-     \-          \-      top-route-1
+   top-route-1    mrs_top   detailed route and     +47.5    0        +6.8     \-        0      \-          \-      top-route-1
+                            ECO; shift hold
+                            -68.8
+   rank-route-4   mrs_rank  global route           +30.6    0        +14.5    0         \-     \-          \-      rank-route-4
+   rank-route-4   mrs_rank  detailed route and     +5.5     0        +10.1    \-        0      6,175.2     45,538  rank-route-4
+                            ECO, shift pass with
+                            scan_en free
+   top-route-2    mrs_top   global route, shift    +30.3    0        +15.0    0         \-     \-          \-      top-route-2
+                            port budgets
+   top-route-2    mrs_top   detailed route and     +46.0    0        +6.5     \-        0      2,889.7     22,333  top-route-2
+                            ECO; shift hold
+                            -26.9
+   rank-route-5   mrs_rank  global route           +30.5    0        +15.0    0         \-     \-          \-      rank-route-5
+   rank-route-5   mrs_rank  detailed route and     +7.2     0        +10.9    \-        0      6,199.7     \-      rank-route-5
+                            ECO
+   top-groute-4   mrs_top   global route, 2.8 um   +14.2    0        \-       1,949     \-     2,338.1     17,243  top-groute-4
+                            east strip, 3
+                            iterations
+   top-route-3    mrs_top   clock trees of its     +5.9     0        +11.4    \-        \-     2,821.3     21,588  top-route-3
+                            own, repair
+   top-route-3    mrs_top   global route, stopped  \-       \-       \-       457       \-     \-          \-      top-route-3
+                            in design repair
+   rank-route-6   mrs_rank  slew ECO on            +6.7     0        +10.9    \-        0      \-          \-      rank-route-6
+                            rank-route-5
+   rank-route-7   mrs_rank  slew ECO with net      +4.9     0        +12.0    \-        0      6,202.3     \-      rank-route-7
+                            splits
+   top-route-4    mrs_top   placement, stopped     \-       \-       \-       \-        \-     \-          \-      top-route-4
+                            by check_setup
+   top-route-4    mrs_top   placement              +168.3   0        -36.7    \-        \-     \-          \-      top-route-4
+   top-route-4    mrs_top   clock trees, repair    +25.4    0        +10.6    \-        \-     \-          \-      top-route-4
+   top-route-4    mrs_top   global route, stopped  -7.3     \-       -421.6   446       \-     \-          \-      top-route-4
+                            in hold repair
+   top-groute-5   mrs_top   global route, SRAM     +16.3    \-       -25.2    2,114     \-     \-          \-      top-route-4
+                            spine, 3 iterations
+   top-route-5    mrs_top   clock trees, SRAM      +25.6    0        +11.4    \-        \-     \-          \-      top-route-5
+                            spine, repair
+   top-route-5    mrs_top   global route, stopped  -13.8    \-       -162.2   489       \-     \-          \-      top-route-5
+                            in hold repair
+   top-route-6    mrs_top   global route, clock    +11.9    \-       +2.6     \-        \-     \-          \-      top-route-6
+                            first, 3 iterations
+   top-route-6    mrs_top   clock trees, routed    +26.2    0        +11.1    \-        \-     \-          \-      top-route-6
+                            partition views
+   top-route-6    mrs_top   global route, clock    +20.4    \-       +15.0    548       \-     \-          \-      top-route-6
+                            first, repair
+   top-route-7    mrs_top   global route, early    +37.4    \-       +8.0     489       \-     \-          \-      top-route-7
+                            views, repair
+   top-route-7    mrs_top   detailed route,        \-       \-       \-       \-        679    \-          \-      top-route-7
+                            stopped, iteration 7
+   top-route-8    mrs_top   clock trees, host      +85.4    0        +11.5    \-        \-     \-          \-      top-route-8
+                            pins by SRAM row
+   top-route-8    mrs_top   global route, repair   +9.2     \-       -0.4     0         \-     \-          \-      top-route-8
+   top-route-8    mrs_top   detailed route and     +18.8    0        -46.8    \-        0      2,977.4     \-      top-route-8
+                            ECO
+   top-route-9    mrs_top   global route, repair   +9.1     \-       +15.0    0         \-     \-          \-      top-route-9
+                            to 220 ps
+   top-route-9    mrs_top   detailed route and     +23.9    0        +7.6     \-        6      \-          \-      top-route-9
+                            ECO, stopped
+   top-route-10   mrs_top   global route, strip    \-       \-       \-       30        \-     \-          \-      top-route-10
+                            at the faces
+   top-route-10   mrs_top   detailed route, halo   \-       \-       \-       0         8      \-          \-      top-route-10
+                            and strip, stopped
+   top-route-10   mrs_top   clock trees, own       +93.1    0        +11.1    \-        \-     \-          \-      top-route-10
+                            ring trunk
+   top-route-10   mrs_top   global route, repair   +80.8    \-       +15.0    0         \-     \-          \-      top-route-10
+   top-route-10   mrs_top   detailed route and     +16.8    0        +6.3     \-        0      \-          \-      top-route-10
+                            ECO
+   top-route-11   mrs_top   stack ECO, 18          +16.7    0        +5.8     \-        0      \-          \-      top-route-11
+                            repeaters
+   top-route-11   mrs_top   hold ECO, 2 delay      +16.7    0        +5.8     \-        0      3,131.0     \-      top-route-11
+                            cells
+   release-1      mrs_rank  clean clone, to GDS    +4.9     0        +12.0    \-        0      \-          \-      release-1
+   release-1      mrs_top   clean clone, to GDS    +16.7    0        +5.8     \-        0      3,131.0     \-      release-1
+   top-cts-2      mrs_top   early trees, tries on  \-       \-       \-       \-        \-     \-          \-      top-cts-2
+                            early views
+   rank-route-8   mrs_rank  DFI read budget from   +6.3     0        +10.2    0         0      6,257.9     \-      rank-route-8
+                            the pin, setup ECO
+   top-route-12   mrs_top   clock offsets, chains  +24.3    0        +4.8     0         0      2,744.8     \-      top-route-12
+                            by leaf, to GDS
+   top-cts-3      mrs_top   balance to the         \-       \-       \-       \-        \-     \-          \-      top-cts-3
+                            partitions' mean,
+                            tries on early views
+   rank-route-9   mrs_rank  release 1.1 build,     +6.3     0        +11.8    0         0      6,257.9     \-      rank-route-9
+                            empty build folder
+   top-route-13   mrs_top   global route, balance  +3.8     0        +6.0     0         \-     \-          \-      top-route-13
+                            to the partitions'
+                            mean, 40 ps input
+                            margin
+   top-route-13   mrs_top   slew, stack, hold and  +20.4    0        +4.8     0         0      2,762.6     \-      top-route-13
+                            clock ECOs, to GDS
+   rank-route-10  mrs_rank  tRREFD and stream      +7.5     0        +8.0     0         0      6,317.6     \-      rank-route-10
+                            spacing RTL, register
+                            net buffers in slew
+                            ECO, to GDS
+   top-route-14   mrs_top   on rank-route-10, to   +16.0    0        +4.4     0         0      2,826.7     \-      top-route-14
+                            GDS
+   =============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
 20 SRAMs (4,586.5 um2), and its cell count excludes the SRAMs and the four
