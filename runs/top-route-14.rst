@@ -42,8 +42,7 @@ was written again from this layout (1,323 sinks, within 111.7 ps).
                                    at SS and -0.1 ps at FF,
                                    offsets 124.3 ps
    Scan shift simulation           40 of 40 chains flush           pass
-   Floorplan check                 every rule but scan_chains,     miss
-                                   scan_coverage, scan_balance
+   Floorplan check                 37 rules                        pass
    ==============================  ==============================  ==========
 
 The flat setup miss is the same host0_cmd_frame[0] to ready_register path,
@@ -51,6 +50,6 @@ through hold buffers of 113.9, 102.3 and 35.1 ps, timed from the
 hierarchy's mean clock arrival (the reference register inside u_rank3 at
 550.2 ps), which lies later than the top's own mean that sign-off uses.
 Flat hold at FF is -0.1 ps, also a miss. The floorplan check's
-trace of the scan chains stops at cells that the ECO stages put on chain
-nets (chain 3 after 106 cells), while the scan shift simulation of the
-same database flushes every chain. Each miss is listed in signoff/pending.
+chain trace now passes through the hold repair's delay cells: before, it
+stopped at them (chain 3 after 106 cells) while the scan shift simulation
+of the same database flushed every chain. Each miss is listed in signoff/pending.

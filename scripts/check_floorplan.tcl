@@ -1,8 +1,8 @@
 # =============================================================================
-# check_floorplan.tcl : placed design against floorplan and scan targets
+# check_floorplan.tcl : placed or final design against floorplan targets
 # =============================================================================
 
-# Usage: MRS_LEVEL=mrs_rank|mrs_top MRS_ODB=placed.odb openroad -exit scripts/check_floorplan.tcl
+# Usage: MRS_LEVEL=mrs_rank|mrs_top MRS_ODB=place.odb|final.odb openroad -exit scripts/check_floorplan.tcl
 # Each rule prints PASS or FAIL. Anything that cannot be judged fails.
 
 set level $::env(MRS_LEVEL)
@@ -551,8 +551,9 @@ verdict routing_layers [expr {[llength $above] == 0}] "above $top_layer: [lrange
 # Scan chains
 # =============================================================================
 
-# Loads reached from a net through buffers, or through inverters too
-proc loads_through_buffers {net {pass {^BUF}}} {
+# Loads reached from a net through buffers, or through inverters too. The
+# hold repair of a routed database adds delay buffers (HB) to the chains.
+proc loads_through_buffers {net {pass {^(BUF|HB)}}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -595,7 +596,7 @@ foreach inst [$block getInsts] {
 set plain [llength [lsearch -all -regexp [lmap inst [$block getInsts] { [$inst getMaster] getName }] {^DFF}]]
 verdict scan_cells [expr {$plain == 0 && [dict size $scan_cells] > 0}] "[dict size $scan_cells] scan cells, $plain plain flip-flops"
 
-# Nets of the scan_en tree, through buffers only
+# Nets of the scan_en tree, through buffers and delay buffers only
 set enable_nets {}
 set pending [list [[$block findBTerm scan_en] getNet]]
 while {[llength $pending]} {
@@ -603,7 +604,7 @@ while {[llength $pending]} {
   dict set enable_nets $net 1
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL" && ![dict exists $enable_nets $output]} {
         lappend pending $output
@@ -633,7 +634,7 @@ dict for {clock indices} $chains {
     while {$net ne "NULL"} {
       set next ""
       set functional ""
-      foreach load [loads_through_buffers $net {^(BUF|INV)}] {
+      foreach load [loads_through_buffers $net {^(BUF|HB|INV)}] {
         if {![catch {$load getMTerm} mterm] && [$mterm getName] eq "D"} {
           lappend functional [$load getInst]
         }
