@@ -98,6 +98,11 @@ hierarchy=()
 if [[ $level == mrs_top ]]; then
   printf '`verilator_config\nhier_block -module "mrs_rank"\n' > "$out/scan.vlt"
   hierarchy=(--hierarchical "$out/scan.vlt")
+
+  # Verilator's hierarchical makefile builds the block's library twice at
+  # once under make -j, and one top link read a half-written archive
+  # (undefined typeinfo for Vmrs_rank). One job avoids that race.
+  threads=1
 fi
 
 start=$(date +%s)
