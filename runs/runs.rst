@@ -151,6 +151,8 @@ any hold repair. A dash means that the stage did not reach the figure.
                             ECO, to GDS
    top-route-14   mrs_top   on rank-route-10, to   +16.0    0        +4.4     0         0      2,826.7     \-      top-route-14
                             GDS
+   release-2      mrs_rank  clean clone, to GDS    +7.5     0        +8.0     0         0      6,317.6     \-      release-2
+   release-2      mrs_top   clean clone, to GDS    +16.0    0        +4.4     0         0      2,826.7     \-      release-2
    =============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -184,7 +186,12 @@ build's sign-off runs signoff-rank-18 (SIGNOFF PASS with the release bars)
 and signoff-top-10 (before the clock ECO and the offset list's new names)
 are recorded with runs rank-route-9 and top-route-13, and so are
 signoff-top-11 (which records the figures) and signoff-top-12 (with the
-release bars) on the final top. Runs mutants-dev-1 (survivor 106 applied by
+release bars) on the final top. The release 1.1 build's sign-off runs signoff-rank-19 and
+signoff-top-13 (SIGNOFF PASS, which record the figures) are recorded with
+runs rank-route-10 and top-route-14, and the release run of a clean clone
+of commit 38f3d17 and its sign-off runs signoff-rank-20, signoff-rank-21,
+signoff-top-14 and signoff-top-15 (the second and fourth with the release
+bars) as run release-2. Runs mutants-dev-1 (survivor 106 applied by
 hand to the RTL and run on the bench) and mutants-dev-2 (the top's lock,
 design, bench and mutant checks at commit a25560e) are recorded in
 Top-level verification, section 8.2.
@@ -192,7 +199,7 @@ Top-level verification, section 8.2.
 The levels are shown below, drawn by ``flow/layout_picture.py`` (make
 layout-pictures) with the cells shaded by unit, the partitions and SRAMs
 outlined and named, and the power straps drawn. The routed partition comes
-from run rank-route-7 and the routed top from run top-route-13.
+from run rank-route-10 and the routed top from run top-route-14.
 
 .. image:: mrs_rank_units.png
 
