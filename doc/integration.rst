@@ -269,24 +269,26 @@ every output drives 5 fF.
 A budget of a clock with registers in the top counts from the clock edge
 at one register of that clock, which the SDC names with
 ``-reference_pin``. The reference pins in Table 8 are those of the
-release 1.1 hand-off, built from run top-route-13. They are chosen on the
-final layout (section 5.2), so they change with every routed top, and the
-chip must use the SDC of the hand-off that it places.
+release 1.1 hand-off, built by run release-2 from the final database of
+run top-route-14. They are chosen on the final layout (section 5.2), so
+they change with every routed top, and the chip must use the SDC of the
+hand-off that it places. The core_clk reference in func is the clock pin
+of a scan lock-up latch, which the choice counts as a register.
 
 .. table:: Table 8. Port budgets of mrs_top
 
    ======================================  =====  ==========  =========  ==============================================
-   Ports                                   Mode   Clock       Max delay  Counted from, hand-off of top-route-13
+   Ports                                   Mode   Clock       Max delay  Counted from, hand-off of release-2
    ======================================  =====  ==========  =========  ==============================================
-   host{s}_* inputs and outputs            func   core_clk    400 ps     ``u_read_fifo1.pack_data[102]$_DFF_P_/CLK``
-   loopback_in, loopback_out               func   core_clk    400 ps     ``u_read_fifo1.pack_data[102]$_DFF_P_/CLK``
-   dfi{r} command and write data outputs   func   core_clk    450 ps     ``u_read_fifo1.pack_data[102]$_DFF_P_/CLK``
+   host{s}_* inputs and outputs            func   core_clk    400 ps     ``scan_lockup_u_read_fifo2_2_1/CLK``
+   loopback_in, loopback_out               func   core_clk    400 ps     ``scan_lockup_u_read_fifo2_2_1/CLK``
+   dfi{r} command and write data outputs   func   core_clk    450 ps     ``scan_lockup_u_read_fifo2_2_1/CLK``
    dfi{r}_rddata_valid, dfi{r}_rddata      func   rd_clk{r}   450 ps     the rd_clk{r} edge at the port
-   ring_in_*, ring_out_*                   func   ring_clk    5 ns       ``u_ring.ring_out_data[7]$_DFF_P_/CLK``
-   scan bits of core_clk chains            func   core_clk    500 ps     ``u_read_fifo1.pack_data[102]$_DFF_P_/CLK``
+   ring_in_*, ring_out_*                   func   ring_clk    5 ns       ``u_ring_reset_sync.reset_n_out$_DFF_P_/CLK``
+   scan bits of core_clk chains            func   core_clk    500 ps     ``scan_lockup_u_read_fifo2_2_1/CLK``
    scan bits of rd_clk chains              func   rd_clk{r}   500 ps     the rd_clk{r} edge at the port
-   scan bits of ring_clk chains            func   ring_clk    5 ns       ``u_ring.ring_out_data[7]$_DFF_P_/CLK``
-   every data port                         shift  scan_clk    5 ns       ``u_read_fifo1.beat_data[89]$_DFF_P_/CLK``
+   scan bits of ring_clk chains            func   ring_clk    5 ns       ``u_ring_reset_sync.reset_n_out$_DFF_P_/CLK``
+   every data port                         shift  scan_clk    5 ns       ``u_read_fifo1.beat_data[96]$_DFF_P_/CLK``
    core_rst_n, ring_rst_n, rd_rst{r}_n     func   async       1000 ps    path bound from the port, no hold
    ======================================  =====  ==========  =========  ==============================================
 
@@ -473,8 +475,8 @@ notes, which count each partition with the power of its own run.
 folder for each level (mrs_rank and mrs_top), with the two offset lists
 and the folder's own notes (Lukmanier-MRS hand-off views) beside them.
 Each view is made from the final database of its level. For release 1.1
-make builds them from the final databases of runs rank-route-9 and
-top-route-13. The views of release 1.0 were built by make from a clean
+make built them in run release-2, from the final databases of runs
+rank-route-10 and top-route-14. The views of release 1.0 were built by make from a clean
 clone of commit c3f1f7b (run release-1), from final databases whose DEF
 and netlist are identical to those of runs rank-route-7 and top-route-11.
 
@@ -586,31 +588,32 @@ the two broken views, with four failures: the partition's GDS was reported
 missing and unreadable and its KLayout session unclean, and the top's func
 slow Liberty view unreadable; every other view passed (run release-1).
 
-The hand-off of release 1.1 was built by make handoff from the final
-databases of runs rank-route-9 and top-route-13, after the top's clock ECO
-stage. Its check read every view with no failure, and its timing at the
-slow corner is given in Table 15. The fault run on this hand-off failed on
-exactly the two broken views, with the same four failures as in release
+The hand-off of release 1.1 was built by make handoff in the folder of run
+release-2, from the final databases of runs rank-route-10 and
+top-route-14. Its check read every view with no failure, and its timing at
+the slow corner is given in Table 15. The fault run on this hand-off failed
+on exactly the two broken views, with the same four failures as in release
 1.0.
 
-.. table:: Table 15. View check, hand-off of release 1.1 (runs rank-route-9 and top-route-13)
+.. table:: Table 15. View check, hand-off of release 1.1 (run release-2)
 
    ========  =====  ===========  ========  ======================  ======================================
    Level     Mode   Setup, SS    Hold, SS  Unannotated drivers     Sign-off at SS
    ========  =====  ===========  ========  ======================  ======================================
-   mrs_rank  func   +6.3 ps      +30.4 ps  0 (31 without a load)   setup +6.3 ps, hold +30.4 ps (run
-                                                                   signoff-rank-18)
-   mrs_rank  shift  +4,340.6 ps  +24.1 ps  0 (31 without a load)   setup +4,340.6 ps, hold +24.0 ps
-   mrs_top   func   +60.4 ps     +25.7 ps  0 (182 without a load)  setup +60.4 ps, hold +25.7 ps (run
-                                                                   signoff-top-12)
-   mrs_top   shift  +4,250.7 ps  +6.5 ps   0 (182 without a load)  setup +4,265.9 ps, hold +6.5 ps
+   mrs_rank  func   +7.5 ps      +25.8 ps  0 (33 without a load)   setup +7.5 ps, hold +26.0 ps (run
+                                                                   signoff-rank-21)
+   mrs_rank  shift  +4,304.0 ps  +26.6 ps  0 (33 without a load)   setup +4,304.0 ps, hold +14.2 ps
+   mrs_top   func   +16.0 ps     +25.0 ps  0 (184 without a load)  setup +16.0 ps, hold +25.0 ps (run
+                                                                   signoff-top-15)
+   mrs_top   shift  +4,215.9 ps  +25.0 ps  0 (184 without a load)  setup +4,211.7 ps, hold +25.0 ps
    ========  =====  ===========  ========  ======================  ======================================
 
-The figures agree with sign-off's within 0.1 ps, except the top's shift
-setup, which differs by 15.2 ps. A difference between reference registers
-is expected, as for release 1.0, and its cause was not traced. At the fast
-corner, where the check gives no figure, sign-off's hold reads +11.8 ps in
-the partition and +1.7 ps at the top.
+The figures agree with sign-off's within 0.2 ps, except the partition's
+shift hold, which reads 12.4 ps more, and the top's shift setup, 4.2 ps
+more. A difference between reference registers is expected, as for
+release 1.0, and its cause was not traced. At the fast corner, where the
+check gives no figure, sign-off's hold reads +8.0 ps in the partition and
++4.4 ps at the top.
 
 10 Open items
 =============
