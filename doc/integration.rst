@@ -206,12 +206,16 @@ offset, and flat timing, which counts from the hierarchy's mean, within
 taps, so the offsets hold in shift too. The partition clocks no sink early,
 so its offset list is empty.
 
-The top's last ECO stage gives 10 leaf clock buffers of its latest
+The top's clock ECO stage gives 10 leaf clock buffers of its latest
 registers their SLVT twins, which have the same outline and pins, so that
 no port register lies more than 50 ps after the top's mean (run
 top-route-14). Sign-off finds the latest port register,
 u_merge0.host_rdata[53], 44.6 ps after the mean at the slow corner (run
-signoff-top-13).
+signoff-top-13). The swaps move clock arrivals, and with them the mean
+from which each mode's port budgets count, so a last hold round follows
+on the database after the clock ECO: it puts a delay cell on each path
+within 5 ps of hold in each mode at each corner, and on this layout finds
+none (run top-route-15).
 
 4 Resets
 ========

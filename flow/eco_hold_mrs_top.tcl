@@ -11,25 +11,42 @@
 # flow had read +5.8 ps (run signoff-top-5).
 #
 # With MRS_HOLD_FIND set, a session loads the mode of SIGNOFF_MODE and the
-# corner of MRS_CORNER alone, as sign-off does, and appends to
-# eco_hold_pins.txt the cell input at which each path short of the 5 ps
-# margin gets its delay cell. Without it, the session places a delay cell
-# at each listed input and routes the changed nets.
+# corner of MRS_CORNER alone, as sign-off does, and appends to the pin file
+# the cell input at which each path short of the 5 ps margin gets its delay
+# cell. Without it, the session places a delay cell at each listed input
+# and routes the changed nets.
+#
+# The stage runs twice. The first round (the defaults below) reads the
+# database after the stack ECO. The clock ECO then moves some registers'
+# clock arrivals, and with them the mean arrival from which each mode's
+# port budgets count, so a last round reads the database after the clock
+# ECO (MRS_HOLD_FROM=eco_clock, MRS_HOLD_TO=eco_hold_last) and is the last
+# stage that changes the layout. A round that finds no path short of the
+# margin writes the database as it read it.
 
 source $::env(MRS_ROOT)/flow/common.tcl
 
 set margin 5.0
-set pin_file $build/eco_hold_pins.txt
+# Database read (with its parasitics), database written, and the prefix of
+# the delay cells' names, which starts with 'hold' so that the targets'
+# hold-buffer area counts them
+set from   [expr {[info exists ::env(MRS_HOLD_FROM)]   ? $::env(MRS_HOLD_FROM)   : "eco_cross"}]
+set to     [expr {[info exists ::env(MRS_HOLD_TO)]     ? $::env(MRS_HOLD_TO)     : "eco_hold"}]
+set prefix [expr {[info exists ::env(MRS_HOLD_PREFIX)] ? $::env(MRS_HOLD_PREFIX) : "hold_delay"}]
+if {![string match hold* $prefix]} {
+  stop_stage "hold ECO: delay cell prefix $prefix does not start with hold"
+}
+set pin_file $build/${to}_pins.txt
 
 if {[info exists ::env(MRS_HOLD_FIND)]} {
   set corner $::env(MRS_CORNER)
   read_libraries $corner
-  read_db $build/eco_cross.odb
+  read_db $build/$from.odb
   # The parasitics come before the constraints, as in sign-off: the SDC
   # picks its reference registers when it is read, and without wires it
   # picked u_read_fifo1.slot_error[12] (321.7 ps at FF) where sign-off
   # picked u_merge1.host_rdata[38] (304.2 ps), 17.5 ps of hold apart
-  read_spef $build/eco_cross.spef
+  read_spef $build/$from.spef
   read_constraints 1
   set_propagated_clock [all_clocks]
   set mode $::env(SIGNOFF_MODE)
@@ -77,14 +94,14 @@ if {[info exists ::env(MRS_HOLD_FIND)]} {
 }
 
 read_libraries
-read_db $build/eco_cross.odb
+read_db $build/$from.odb
 set block [ord::get_db_block]
 read_constraints 1
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_cross.spef
+  read_spef -corner $corner $build/$from.spef
 }
 
 # One delay cell for each listed input, however many modes and corners
@@ -102,6 +119,14 @@ if {[file exists $pin_file]} {
   close $handle
 }
 puts "hold ECO: [dict size $targets] inputs get a delay cell"
+if {![dict size $targets]} {
+  puts "hold ECO: no path within $margin ps of hold in any mode or corner, $from.odb is copied to $to.odb"
+  file copy -force $build/$from.odb $build/$to.odb
+  file copy -force $build/$from.spef $build/$to.spef
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  exit
+}
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 
 remove_fillers
@@ -133,8 +158,8 @@ dict for {pin_name why} $targets {
   set net [$iterm getNet]
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
-  set buffer [odb::dbInst_create $block $master hold_delay_[incr index]]
-  set out_net [odb::dbNet_create $block hold_delay_net_$index]
+  set buffer [odb::dbInst_create $block $master ${prefix}_[incr index]]
+  set out_net [odb::dbNet_create $block ${prefix}_net_$index]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $out_net
   $iterm disconnect
@@ -210,13 +235,13 @@ global_connect
 if {[catch {check_placement -verbose} message]} {
   stop_stage "check_placement: $message"
 }
-write_db $build/eco_hold.odb
+write_db $build/$to.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_hold.spef
+write_spef $build/$to.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco_hold.spef
+  read_spef -corner $corner $build/$to.spef
 }
 set_max_transition 280 [current_design]
 report_check_types -max_slew -violators

@@ -11,11 +11,16 @@ export FLOW_HOME
 MRS_ROOT     := $(abspath .)
 BUILD_ROOT   ?= build
 RTL_DIR      ?= rtl
-# Thread counts are pinned, since a route repeats exactly only at the same
-# count. The top's detailed route runs alone and takes the whole machine.
+# Thread counts are pinned: the layout is known to repeat exactly only at
+# these counts. openroad takes no more threads than the machine has
+# processors, whatever -threads asks, so each stage's session starts
+# through scripts/openroad_threads.sh, which stops the stage where openroad
+# grants fewer than its pinned count: the build needs a machine with at
+# least 12 processors. The top's detailed routes gave the same databases
+# at 12, 13 and 14 threads.
 RANK_THREADS ?= 12
 TOP_THREADS  ?= 8
-TOP_ROUTE_THREADS ?= 14
+TOP_ROUTE_THREADS ?= 12
 
 RTL_FILES    = $(RTL_DIR)/mrs_pkg.sv $(filter-out $(RTL_DIR)/mrs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 # The partition's own modules; a change to the top's alone leaves it be
@@ -37,7 +42,7 @@ PLACE_TCL    = flow/place.tcl flow/scan_stitch.tcl
 .DELETE_ON_ERROR:
 
 .PHONY: FORCE rank-synth rank-floorplan rank-place rank-cts rank-global-route rank-route rank-eco rank-final rank-views \
-        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-cross top-eco-hold top-eco-clock top-final flow-clean
+        top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco-cross top-eco-hold top-eco-clock top-eco-hold-last top-final flow-clean
 FORCE:
 
 # $(1) digest file, $(2) inputs
@@ -54,7 +59,7 @@ endef
 # setup or hold at the slow corner, and the top's trees are balanced to the
 # partition's insertion that the views give.
 openroad_stage = MRS_LEVEL=$(1) MRS_ROOT=$(MRS_ROOT) MRS_BUILD=$(2) MRS_THREADS=$(3) \
-  MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) openroad -no_init -threads $(3) -exit
+  MRS_RANK_VIEWS=$(abspath $(RANK_VIEWS)) scripts/openroad_threads.sh $(3) -exit
 
 # =============================================================================
 # mrs_rank
@@ -78,6 +83,8 @@ $(eval $(call digest,$(RANK_BUILD)/floorplan.digest,$(RANK_BUILD)/synth.v $(COMM
   flow/outline_mrs_rank.tcl flow/pins_mrs_rank.tcl flow/pdn_mrs_rank.tcl constraints/mrs_rank.sdc))
 $(RANK_BUILD)/floorplan.odb: $(RANK_BUILD)/floorplan.digest
 	mkdir -p $(RANK_BUILD)/logs
+	@# Asked here too, so that a refusal shows outside the stage's log
+	scripts/openroad_threads.sh $(RANK_THREADS) -exit scripts/thread_count.tcl
 	$(call openroad_stage,mrs_rank,$(RANK_BUILD),$(RANK_THREADS)) flow/floorplan.tcl > $(RANK_BUILD)/logs/floorplan.log 2>&1
 
 $(eval $(call digest,$(RANK_BUILD)/place.digest,$(RANK_BUILD)/floorplan.odb $(COMMON_TCL) $(PLACE_TCL) constraints/mrs_rank.sdc))
@@ -205,6 +212,8 @@ $(eval $(call digest,$(TOP_BUILD)/floorplan.digest,$(TOP_BUILD)/synth.v $(COMMON
   constraints/mrs_top.sdc $(RANK_VIEWS)/mrs_rank.lef $(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	mkdir -p $(TOP_BUILD)/logs
+	@# The detailed route's count, asked before the top's first stage
+	scripts/openroad_threads.sh $(TOP_ROUTE_THREADS) -exit scripts/thread_count.tcl
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/floorplan.tcl > $(TOP_BUILD)/logs/floorplan.log 2>&1
 
 $(eval $(call digest,$(TOP_BUILD)/place.digest,$(TOP_BUILD)/floorplan.odb $(COMMON_TCL) $(PLACE_TCL) constraints/mrs_top.sdc))
@@ -255,17 +264,26 @@ $(TOP_BUILD)/eco_cross.odb: $(TOP_BUILD)/eco_cross.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) flow/eco_cross_mrs_top.tcl > $(TOP_BUILD)/logs/eco_cross.log 2>&1
 
 # Hold margin in each mode at each corner, a session each as sign-off
-# times them, and a delay cell on each path short of it
-$(eval $(call digest,$(TOP_BUILD)/eco_hold.digest,$(TOP_BUILD)/eco_cross.odb $(COMMON_TCL) flow/eco_hold_mrs_top.tcl constraints/mrs_top.sdc))
-$(TOP_BUILD)/eco_hold.odb: $(TOP_BUILD)/eco_hold.digest
-	rm -f $(TOP_BUILD)/eco_hold_pins.txt
+# times them, and a delay cell on each path short of it. $(1) database
+# read, with its parasitics, $(2) database written, $(3) delay cells'
+# prefix, $(4) further recipe lines ahead of the round
+define hold_round
+$(eval $(call digest,$(TOP_BUILD)/$(2).digest,$(TOP_BUILD)/$(1).odb $(COMMON_TCL) flow/extract.tcl flow/eco_hold_mrs_top.tcl \
+  constraints/mrs_top.sdc))
+$(TOP_BUILD)/$(2).odb: $(TOP_BUILD)/$(2).digest
+	$(4)
+	rm -f $(TOP_BUILD)/$(2)_pins.txt
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
-	    MRS_HOLD_FIND=1 SIGNOFF_MODE=$$mode MRS_CORNER=$$corner $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) \
-	      flow/eco_hold_mrs_top.tcl > $(TOP_BUILD)/logs/eco_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    MRS_HOLD_FIND=1 SIGNOFF_MODE=$$$$mode MRS_CORNER=$$$$corner MRS_HOLD_FROM=$(1) MRS_HOLD_TO=$(2) MRS_HOLD_PREFIX=$(3) \
+	      $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco_hold_mrs_top.tcl \
+	      > $(TOP_BUILD)/logs/$(2)_$$$${mode}_$$$$corner.log 2>&1 || exit 1; \
 	  done; \
 	done
-	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) flow/eco_hold_mrs_top.tcl > $(TOP_BUILD)/logs/eco_hold.log 2>&1
+	MRS_HOLD_FROM=$(1) MRS_HOLD_TO=$(2) MRS_HOLD_PREFIX=$(3) $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) \
+	  flow/eco_hold_mrs_top.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1
+endef
+$(eval $(call hold_round,eco_cross,eco_hold,hold_delay,true))
 
 # The leaf clock buffers of registers more than 45 ps after the top's mean
 # take their SLVT twins, which change no wire
@@ -274,9 +292,16 @@ $(eval $(call digest,$(TOP_BUILD)/eco_clock.digest,$(TOP_BUILD)/eco_hold.odb $(C
 $(TOP_BUILD)/eco_clock.odb: $(TOP_BUILD)/eco_clock.digest
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/eco_clock_mrs_top.tcl > $(TOP_BUILD)/logs/eco_clock.log 2>&1
 
-$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_clock.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
+# The last hold round, on the database after the clock ECO: its swaps move
+# registers' clock arrivals and the mean arrival from which the port
+# budgets count. It is the last stage that changes the layout, and it
+# copies the database unchanged where no path is short of the margin.
+$(eval $(call hold_round,eco_clock,eco_hold_last,hold_last_delay,\
+  MRS_SOURCE=eco_clock $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/extract.tcl > $(TOP_BUILD)/logs/extract_eco_clock.log 2>&1))
+
+$(eval $(call digest,$(TOP_BUILD)/final.digest,$(TOP_BUILD)/eco_hold_last.odb $(COMMON_TCL) flow/final.tcl constraints/mrs_top.sdc))
 $(TOP_BUILD)/final.odb: $(TOP_BUILD)/final.digest
-	MRS_SOURCE=eco_clock $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
+	MRS_SOURCE=eco_hold_last $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/final.tcl > $(TOP_BUILD)/logs/final.log 2>&1
 $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef: $(TOP_BUILD)/final.odb
 
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(RANK_BUILD)/final.gds $(RANK_VIEWS)/mrs_rank.lef flow/gds.sh
@@ -292,10 +317,20 @@ top-eco:          $(TOP_BUILD)/eco.odb
 top-eco-cross:    $(TOP_BUILD)/eco_cross.odb
 top-eco-hold:     $(TOP_BUILD)/eco_hold.odb
 top-eco-clock:    $(TOP_BUILD)/eco_clock.odb
+top-eco-hold-last: $(TOP_BUILD)/eco_hold_last.odb
 top-final:        $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.gds
 
 flow-clean:
 	rm -rf $(RANK_BUILD) $(TOP_BUILD)
+
+# The stages' thread guard asked for one thread more than the machine has
+# processors: it must refuse, naming the counts
+.PHONY: threads-fault
+threads-fault:
+	mkdir -p $(BUILD_ROOT)
+	! scripts/openroad_threads.sh $$(( $$(getconf _NPROCESSORS_ONLN) + 1 )) -exit scripts/thread_count.tcl \
+	  > $(BUILD_ROOT)/threads_fault.log 2>&1
+	grep 'openroad grants' $(BUILD_ROOT)/threads_fault.log
 
 # =============================================================================
 # Pictures of the levels for the run records

@@ -153,6 +153,13 @@ any hold repair. A dash means that the stage did not reach the figure.
                             GDS
    release-2      mrs_rank  clean clone, to GDS    +7.5     0        +8.0     0         0      6,317.6     \-      release-2
    release-2      mrs_top   clean clone, to GDS    +16.0    0        +4.4     0         0      2,826.7     \-      release-2
+   clean-1        mrs_rank  clean clone on a new   +7.5     0        +8.0     0         0      6,317.6     \-      clean-1
+                            machine, to GDS
+   clean-1        mrs_top   clean clone on a new   +16.0    0        +4.4     0         0      2,826.7     \-      clean-1
+                            machine, to GDS
+   top-route-15   mrs_top   last hold round,       +16.0    0        +4.4     0         0      2,826.7     \-      top-route-15
+                            routes at 12 threads,
+                            to GDS
    =============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -191,7 +198,11 @@ signoff-top-13 (SIGNOFF PASS, which record the figures) are recorded with
 runs rank-route-10 and top-route-14, and the release run of a clean clone
 of commit 38f3d17 and its sign-off runs signoff-rank-20, signoff-rank-21,
 signoff-top-14 and signoff-top-15 (the second and fourth with the release
-bars) as run release-2. Runs mutants-dev-1 (survivor 106 applied by
+bars) as run release-2. The build of a clean clone of commit 2ed6bab on
+a new machine, its sign-off runs signoff-rank-22 and signoff-top-16
+(SIGNOFF PASS, every recorded figure found again) and the builds at capped
+thread counts are recorded as run clean-1, and the sign-off run
+signoff-top-17 (SIGNOFF PASS) with run top-route-15. Runs mutants-dev-1 (survivor 106 applied by
 hand to the RTL and run on the bench) and mutants-dev-2 (the top's lock,
 design, bench and mutant checks at commit a25560e) are recorded in
 Top-level verification, section 8.2.

@@ -32,6 +32,7 @@ step top_function  signoff run -j 5 signoff/mrs_top.toml  --only lock,design,ben
 step rank_function signoff run -j 3 signoff/mrs_rank.toml --only lock,design,bench,coverage,mutants --out build/ci/rank_function &
 step reset_xcheck  make xcheck &
 step xcheck_fault  make xcheck-fault &
+step threads_fault make threads-fault &
 
 # =============================================================================
 # Top through synthesis
@@ -64,7 +65,7 @@ rank_steps &
 wait
 
 # Verdicts, in a fixed order
-steps="top_function rank_function reset_xcheck xcheck_fault rank_place rank_early rank_check rank_scan top_synth top_early"
+steps="top_function rank_function reset_xcheck xcheck_fault threads_fault rank_place rank_early rank_check rank_scan top_synth top_early"
 passed=0
 failed=0
 for name in $steps; do
