@@ -18,7 +18,12 @@ Its function, ports and registers are given in Lukmanier-MRS block
 specification and Lukmanier-MRS interface specification. These notes give
 what the chip needs around it.
 
-These notes describe release 1.1, commit 38f3d17. Its release run,
+These notes describe release 1.2, commit 670ad6e, whose design and
+figures are those of release 1.1, commit 38f3d17: release 1.2 changes the
+flow only (a last hold round after the top's clock ECO, and a thread-count
+guard on every stage), and with it run top-route-15 built the top's final
+database, DEF and netlist identical byte for byte to those of run clean-1,
+a clean build of release 1.1 on a new machine. Release 1.1's release run,
 release-2, built both levels with ``make signoff`` from a clean clone with
 an empty build folder, and its final databases are identical byte for
 byte to those of the partition's run rank-route-10 and the top's run

@@ -61,7 +61,8 @@ count. Three builds were made with the processor count so set:
                stage at 8)                         its clock trees; its global-route database
                                                    differs in its bytes, while its DEF is
                                                    identical and its log differs only in the
-                                                   thread count
+                                                   thread count (the build was stopped in the
+                                                   partition's detailed route)
    ==========  ==================================  ============================================
 
 So the top's detailed routes give the same result at 12, 13 and 14

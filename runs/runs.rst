@@ -201,8 +201,10 @@ signoff-top-14 and signoff-top-15 (the second and fourth with the release
 bars) as run release-2. The build of a clean clone of commit 2ed6bab on
 a new machine, its sign-off runs signoff-rank-22 and signoff-top-16
 (SIGNOFF PASS, every recorded figure found again) and the builds at capped
-thread counts are recorded as run clean-1, and the sign-off run
-signoff-top-17 (SIGNOFF PASS) with run top-route-15. Runs mutants-dev-1 (survivor 106 applied by
+thread counts are recorded as run clean-1, and the sign-off runs
+signoff-top-17 (SIGNOFF PASS) and, with the release bars, signoff-rank-23
+(on the partition of run clean-1) and signoff-top-18 (SIGNOFF PASS each)
+with run top-route-15. Runs mutants-dev-1 (survivor 106 applied by
 hand to the RTL and run on the bench) and mutants-dev-2 (the top's lock,
 design, bench and mutant checks at commit a25560e) are recorded in
 Top-level verification, section 8.2.

@@ -45,5 +45,8 @@ The stack ECO's, first hold round's and clock ECO's databases, the final
 database, DEF and netlist are identical byte for byte to those of run
 clean-1, whose figures are those of runs rank-route-10 and top-route-14;
 the final SPEF differs only in its date line. Sign-off of this final top
-(run signoff-top-17) gives SIGNOFF PASS with every recorded figure found
-again.
+(run signoff-top-17) gives SIGNOFF PASS, 30 checks, with all 22 recorded
+figures found again. With the release bars, each in its own output folder,
+sign-off gives SIGNOFF PASS on this top (run signoff-top-18, 30 checks) and
+on the partition of run clean-1 (run signoff-rank-23, 28 checks), with the
+record check passing at both.
