@@ -11,16 +11,18 @@ export FLOW_HOME
 MRS_ROOT     := $(abspath .)
 BUILD_ROOT   ?= build
 RTL_DIR      ?= rtl
-# Thread counts are pinned: the layout is known to repeat exactly only at
-# these counts. openroad takes no more threads than the machine has
-# processors, whatever -threads asks, so each stage's session starts
-# through scripts/openroad_threads.sh, which stops the stage where openroad
-# grants fewer than its pinned count: the build needs a machine with at
-# least 12 processors. The top's detailed routes gave the same databases
-# at 12, 13 and 14 threads.
-RANK_THREADS ?= 12
-TOP_THREADS  ?= 8
-TOP_ROUTE_THREADS ?= 12
+# Thread counts are pinned: the layout repeats exactly only at a fixed
+# count (the detailed router's results, and the partition's global-route
+# database, change with it). openroad takes no more threads than the
+# machine has processors, whatever -threads asks, so every stage of both
+# levels is pinned to 8 threads, synthesis included, and each stage's
+# session starts through scripts/openroad_threads.sh, which stops the stage
+# where openroad grants fewer: the build needs a machine with at least 8
+# processors, and gives the same layout on any such machine.
+FLOW_THREADS ?= 8
+RANK_THREADS ?= $(FLOW_THREADS)
+TOP_THREADS  ?= $(FLOW_THREADS)
+TOP_ROUTE_THREADS ?= $(FLOW_THREADS)
 
 RTL_FILES    = $(RTL_DIR)/mrs_pkg.sv $(filter-out $(RTL_DIR)/mrs_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 # The partition's own modules; a change to the top's alone leaves it be
@@ -212,7 +214,7 @@ $(eval $(call digest,$(TOP_BUILD)/floorplan.digest,$(TOP_BUILD)/synth.v $(COMMON
   constraints/mrs_top.sdc $(RANK_VIEWS)/mrs_rank.lef $(RANK_VIEWS)/mrs_rank_slow.lib $(RANK_VIEWS)/mrs_rank_fast.lib))
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.digest
 	mkdir -p $(TOP_BUILD)/logs
-	@# The detailed route's count, asked before the top's first stage
+	@# Asked here too, so that a refusal shows outside the stage's log
 	scripts/openroad_threads.sh $(TOP_ROUTE_THREADS) -exit scripts/thread_count.tcl
 	$(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_THREADS)) flow/floorplan.tcl > $(TOP_BUILD)/logs/floorplan.log 2>&1
 

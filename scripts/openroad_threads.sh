@@ -7,13 +7,13 @@
 # Usage: scripts/openroad_threads.sh THREADS OPENROAD_ARGS...
 # Runs 'openroad -no_init -threads THREADS OPENROAD_ARGS...'. openroad takes
 # at most as many threads as the machine has processors, whatever -threads
-# asks for, and a layout is known to repeat only at the thread counts that
-# the flow pins (at 8 threads instead of 12, the partition's global-route
-# database already differs in its bytes). So the session is started only
-# where openroad grants the full count; elsewhere the stage fails here,
-# before it writes anything, with the counts named. make threads-fault asks
-# for one thread more than the machine has processors, where this must
-# refuse.
+# asks for, and a layout repeats exactly only at a fixed thread count (the
+# detailed router's results change with it, and at 8 threads instead of 12
+# the partition's global-route database already differs in its bytes). So
+# the session is started only where openroad grants the full count that the
+# flow pins; elsewhere the stage fails here, before it writes anything, with
+# the counts named. make threads-fault asks for one thread more than the
+# machine has processors, where this must refuse.
 set -Eeuo pipefail
 
 if [[ $# -lt 2 || ! $1 =~ ^[1-9][0-9]*$ ]]; then
