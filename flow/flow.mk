@@ -284,6 +284,9 @@ $(TOP_BUILD)/$(2).odb: $(TOP_BUILD)/$(2).digest
 	done
 	MRS_HOLD_FROM=$(1) MRS_HOLD_TO=$(2) MRS_HOLD_PREFIX=$(3) $(call openroad_stage,mrs_top,$(TOP_BUILD),$(TOP_ROUTE_THREADS)) \
 	  flow/eco_hold_mrs_top.tcl > $(TOP_BUILD)/logs/$(2).log 2>&1
+	@# A round with nothing to repair copies the database with its date,
+	@# which is older than the digest
+	touch $$@
 endef
 $(eval $(call hold_round,eco_cross,eco_hold,hold_delay,true))
 
