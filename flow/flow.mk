@@ -11,14 +11,13 @@ export FLOW_HOME
 MRS_ROOT     := $(abspath .)
 BUILD_ROOT   ?= build
 RTL_DIR      ?= rtl
-# Thread counts are pinned: the layout repeats exactly only at a fixed
-# count (the detailed router's results, and the partition's global-route
-# database, change with it). openroad takes no more threads than the
-# machine has processors, whatever -threads asks, so every stage of both
-# levels is pinned to 8 threads, synthesis included, and each stage's
-# session starts through scripts/openroad_threads.sh, which stops the stage
-# where openroad grants fewer: the build needs a machine with at least 8
-# processors, and gives the same layout on any such machine.
+# Thread counts are pinned, since openroad's multi-threaded stages are
+# only known to repeat a layout at a fixed count. openroad takes no more
+# threads than the machine has processors, whatever -threads asks, so
+# every stage of both levels is pinned to 8 threads, synthesis included,
+# and each stage's session starts through scripts/openroad_threads.sh,
+# which stops the stage where openroad grants fewer: the build needs a
+# machine with at least 8 processors.
 FLOW_THREADS ?= 8
 RANK_THREADS ?= $(FLOW_THREADS)
 TOP_THREADS  ?= $(FLOW_THREADS)

@@ -9,19 +9,20 @@
 # on their content. Two things besides the inputs change a layout:
 #
 # - openroad takes at most as many threads as the machine has processors,
-#   whatever -threads asks for, and the detailed router's results change
-#   with the thread count. So the session is started only where openroad
-#   grants the full count that the flow pins; elsewhere the stage fails
-#   here, before it writes anything, with the counts named. make
-#   threads-fault asks for one thread more than the machine has
-#   processors, where this must refuse.
+#   whatever -threads asks for, and its multi-threaded stages are only
+#   known to repeat a layout at a fixed thread count. So the session is
+#   started only where openroad grants the full count that the flow pins.
+#   Elsewhere the stage fails here, before it writes anything, with the
+#   counts named. make threads-fault asks for one thread more than the
+#   machine has processors, where this must refuse.
 # - The partition's global-route stage gave other route guides from the
 #   same database when its scripts were named by a path of another length
 #   (run repeat-1), so the layout followed the checkout folder. The
 #   session therefore runs in /tmp/mrs-flow-HASH, a copy of the files
-#   that the stages read (flow/*.tcl, constraints/*.sdc and
-#   scripts/targets/*.tcl), named by their content, with MRS_ROOT pointing
-#   there and the build folders given as absolute paths.
+#   that the stages read (flow/*.tcl, constraints/*.sdc,
+#   scripts/targets/*.tcl and the thread probe), named by their content,
+#   with MRS_ROOT pointing there and the build folders given as absolute
+#   paths.
 set -Eeuo pipefail
 
 if [[ $# -lt 2 || ! $1 =~ ^[1-9][0-9]*$ ]]; then
