@@ -35,6 +35,15 @@ signoff-rank-21 and signoff-top-15). Every figure below names the run that
 made it. The hand-off views of section 9 are built by ``make handoff`` from
 these databases.
 
+The flow after release 1.2 pins every stage to 8 threads and runs each
+openroad stage from a copy of its scripts at a path named by their
+content, so that a machine with 8 processors, or a checkout in another
+folder, builds the same layout (README, Releases). Run clean-3 built that
+layout on a machine with 8 processors and signed it off again (runs
+signoff-rank-24 and signoff-top-19), with every recorded figure found
+again. Run mend-1 built the same final DEF, netlist and parasitics with
+main's flow from other folders.
+
 Release 1.0 (commit c3f1f7b) was signed off by runs signoff-rank-12 and
 signoff-top-6 on the final databases of runs rank-route-7 and
 top-route-11. Figures that still come from release 1.0 say so.

@@ -3,9 +3,9 @@
    clean-2.rst : release 1.2 on a machine with 8 processors
    ============================================================================
 
-==================================================
+===================================================
 clean-2: release 1.2 on a machine with 8 processors
-==================================================
+===================================================
 
 1 Run
 =====

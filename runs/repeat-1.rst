@@ -3,9 +3,9 @@
    repeat-1.rst : repeats of the partition's global-route stage
    ============================================================================
 
-====================================================
+=======================================================
 repeat-1: repeats of the partition's global-route stage
-====================================================
+=======================================================
 
 1 Run
 =====

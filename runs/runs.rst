@@ -160,6 +160,21 @@ any hold repair. A dash means that the stage did not reach the figure.
    top-route-15   mrs_top   last hold round,       +16.0    0        +4.4     0         0      2,826.7     \-      top-route-15
                             routes at 12 threads,
                             to GDS
+   clean-2        mrs_rank  release 1.2 on 8       \-       \-       \-       \-        \-     \-          \-      clean-2
+                            processors, refused
+                            at floorplan
+   clean-3        mrs_rank  8 threads, 8           +7.5     0        +8.0     0         0      6,317.6     \-      clean-3
+                            processors, to GDS
+   clean-3        mrs_top   8 threads, 8           +16.0    0        +4.4     0         0      2,826.7     \-      clean-3
+                            processors, to GDS
+   repeat-1       mrs_rank  global route repeated  \-       \-       \-       0         \-     \-          \-      repeat-1
+                            from other folders
+   mend-1         mrs_rank  stage copies, other    +7.5     0        +8.0     0         0      6,317.6     \-      mend-1
+                            folder, 15
+                            processors, to GDS
+   mend-1         mrs_top   stage copies, other    +16.0    0        +4.4     0         0      2,826.7     \-      mend-1
+                            folder, 8 processors,
+                            to GDS
    =============  ========  =====================  =======  =======  =======  ========  =====  ==========  ======  ============
 
 The areas are standard cells only. The top's synthesis area excludes its
@@ -204,7 +219,9 @@ a new machine, its sign-off runs signoff-rank-22 and signoff-top-16
 thread counts are recorded as run clean-1, and the sign-off runs
 signoff-top-17 (SIGNOFF PASS) and, with the release bars, signoff-rank-23
 (on the partition of run clean-1) and signoff-top-18 (SIGNOFF PASS each)
-with run top-route-15. Runs mutants-dev-1 (survivor 106 applied by
+with run top-route-15. The sign-off runs signoff-rank-24 and
+signoff-top-19 (SIGNOFF PASS, every recorded figure found again) are
+recorded with run clean-3. Runs mutants-dev-1 (survivor 106 applied by
 hand to the RTL and run on the bench) and mutants-dev-2 (the top's lock,
 design, bench and mutant checks at commit a25560e) are recorded in
 Top-level verification, section 8.2.
