@@ -66,6 +66,11 @@ the comparison from there on is by DEF, netlist and parasitics.
 3 Conclusion
 ============
 
+The partition's sign-off in /work/m1 (run signoff-rank-25) gives SIGNOFF
+PASS, 28 checks, with all 22 recorded figures, and every figure of its
+report equals that of run signoff-rank-24 but the RTL simulation's run
+time.
+
 From two other folders, one of them on a machine of another size, main's
 flow builds the final DEF, netlist and parasitics of run clean-3, which
 sign-off passed (runs signoff-rank-24 and signoff-top-19) with every
