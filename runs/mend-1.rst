@@ -71,6 +71,23 @@ PASS, 28 checks, with all 22 recorded figures, and every figure of its
 report equals that of run signoff-rank-24 but the RTL simulation's run
 time.
 
+The top's sign-off in /work/m2x (run signoff-top-20) gives SIGNOFF FAIL on
+two checks, both from the copied partition, and passes the other 28:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mrs_rank: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       21 of 22 items passed, 0 s
+           fail power_mw: 181.89, recorded as 229.27 (within 4.59)
+
+No sign-off of the partition had run in that folder, so the top's run
+found no verdict for the partition's GDS and counted no power for the
+four partitions (229.27 less four times 11.84 mW is 181.91 mW). Its setup
+(0.016016 ns), hold (0.004398 ns), cell area and wire length equal those
+of run signoff-top-19. This is a miss of the shortcut, not of the layout,
+and it is listed here as it fell.
+
 From two other folders, one of them on a machine of another size, main's
 flow builds the final DEF, netlist and parasitics of run clean-3, which
 sign-off passed (runs signoff-rank-24 and signoff-top-19) with every
@@ -79,6 +96,7 @@ top's last hold round found no path within its 5 ps margin in any of its
 six sessions, as in run clean-3.
 
 Not run: ``make signoff`` of main's flow from a single clean clone, on a
-machine with 8 processors or on a larger one. The top was built on run
+machine with 8 processors or on a larger one, and so no SIGNOFF PASS of
+the top built by it. The top was built on run
 clean-3's partition, not on that of /work/m1. The GDS files were not
 compared, since each carries the date it was written.

@@ -221,7 +221,7 @@ signoff-top-17 (SIGNOFF PASS) and, with the release bars, signoff-rank-23
 (on the partition of run clean-1) and signoff-top-18 (SIGNOFF PASS each)
 with run top-route-15. The sign-off runs signoff-rank-24 and
 signoff-top-19 (SIGNOFF PASS, every recorded figure found again) are
-recorded with run clean-3, and signoff-rank-25 (SIGNOFF PASS, the same figures) with run mend-1. Runs mutants-dev-1 (survivor 106 applied by
+recorded with run clean-3, and signoff-rank-25 (SIGNOFF PASS, the same figures) and signoff-top-20 (SIGNOFF FAIL on the copied partition's verdict and power) with run mend-1. Runs mutants-dev-1 (survivor 106 applied by
 hand to the RTL and run on the bench) and mutants-dev-2 (the top's lock,
 design, bench and mutant checks at commit a25560e) are recorded in
 Top-level verification, section 8.2.
